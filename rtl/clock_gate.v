@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_gate.v
+// Integrated clock gate with scan override
+// ============================================================================
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 u_icg (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule

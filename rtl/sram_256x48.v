@@ -1,0 +1,81 @@
+// ============================================================================
+// sram_256x48.v
+// Registered wrapper of one 256x48 single-port SRAM
+// ============================================================================
+
+module sram_256x48 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        req,
+    input  wire        write,
+    input  wire [7:0]  addr,
+    input  wire [47:0] wdata,
+    output reg  [47:0] rdata,
+    output reg         rvalid
+);
+
+    // macro input registers
+    reg        men_q;
+    reg        wen_q;
+    reg        ren_q;
+    reg [7:0]  addr_q;
+    reg [47:0] din_q;
+    reg        read_q;
+
+    wire [47:0] dout;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            men_q <= 1'b0;
+            wen_q <= 1'b0;
+            ren_q <= 1'b0;
+        end else begin
+            men_q <= req;
+            wen_q <= req & write;
+            ren_q <= req & ~write;
+        end
+    end
+
+    // Address and data have no reset, so a reset never moves them.
+    always @(posedge clk) begin
+        addr_q <= addr;
+        din_q  <= wdata;
+    end
+
+    // output register at the pins
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_q <= 1'b0;
+            rvalid <= 1'b0;
+        end else begin
+            read_q <= men_q & ren_q;
+            rvalid <= read_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_q)
+            rdata <= dout;
+    end
+
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (men_q),
+        .A_WEN       (wen_q),
+        .A_REN       (ren_q),
+        .A_ADDR      (addr_q),
+        .A_DIN       (din_q),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({48{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (48'd0),
+        .A_BIST_BM   (48'd0)
+    );
+
+endmodule
