@@ -1,0 +1,436 @@
+====================================
+SFN Echo Analyzer: Block Specification
+====================================
+
+.. ---------------------------------------------------------------------------
+.. specification.rst
+.. Function, numbers, schedule and implementation plan of sfn_echo
+.. ---------------------------------------------------------------------------
+
+1 Design
+========
+
+The block ``sfn_echo`` measures the echo paths of a DTMB single-frequency
+network from the PN945 frame headers that a monitoring receiver's demodulator
+delivers. It correlates each header against the 511-chip m-sequence at 2,048
+half-chip lags, adds the phase-aligned profiles of 16 to 1,024 frames in eight
+profile banks, extracts up to 16 paths by repeated search and template
+subtraction, and compares the last header with one rebuilt from the paths
+(modulation error ratio, MER). Path list and MER sums leave on a 64-bit
+valid/ready stream. A register ring at 20 MHz sets the block up.
+
+The block is implemented flat on IHP SG13G2. The core clock ``clk`` runs at
+117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C). The ring clock
+``ring_clk`` runs at 20 MHz and is asynchronous to ``clk``. Revision A is the
+base layout with spare-cell clusters, and revision B is a metal-only change of
+revision A's routed database (section 11).
+
+Ports, registers and result words are given in the interface description
+(*SFN Echo Analyzer: Interface*). This document gives the function exactly
+enough for the reference model, the RTL and the testbench to agree bit for bit.
+
+2 Signal and numbers
+====================
+
+2.1 Frame and samples
+---------------------
+
+A PN945 frame lasts 4,725 symbols at 7.56 Msym/s, which is 625 us or 73,437
+core cycles. The demodulator delivers samples at twice the symbol rate
+(15.12 MS/s), one every 7.77 core cycles on average, as 12-bit two's complement
+I and Q. The header marker ``smp_hdr`` is high with the first sample of a
+header, and ``smp_hdr_mode`` gives the header mode (0 PN420, 1 PN595, 2 PN945).
+Only PN945 headers are analyzed.
+
+The PN945 header holds a 217-chip preamble, one period of the 511-chip
+m-sequence and a 217-chip postamble. The preamble repeats the last 217 chips of
+the period and the postamble repeats its first 217 chips.
+
+2.2 Window, lags and chips
+--------------------------
+
+The window of a frame is the 3,072 samples x[0] to x[3071] from the marker
+sample on (x[0] is the sample that carries the marker). Lag L (0 to 2,047,
+in half-chips) is
+
+    C(L) = sum over k = 0..510 of c(k) * x[L + 2k]
+
+for I and Q separately, where c(k) is +1 for chip bit b(k) = 0 and -1 for
+b(k) = 1. The largest sample index used is 2,047 + 1,020 = 3,067.
+
+The chip bits come from a 9-stage Fibonacci shift register with taps
+``PN_TAPS`` and start value ``PN_SEED``. With state s[8:0] = ``PN_SEED`` for
+k = 0, the chip bit is b(k) = s[0], and the next state is
+{parity(s & PN_TAPS), s[8:1]}. The reset values (taps 0x011, seed 0x1FF) give
+a 511-chip m-sequence. The generator restarts from the seed at every pass.
+
+A transmitter path whose m-sequence period starts at window sample d + 434
+(d is the path delay from the marker, 217 chips = 434 samples) peaks at lag
+L = d + 434. Its preamble and postamble are cyclic, so the correlation is the
+full periodic one for every lag within 434 samples of the peak.
+
+2.3 Number formats
+------------------
+
+All values are two's complement unless noted. The table below gives the widths
+at each stage.
+
+====================================  =========  ==============================
+Quantity                              Bits       Note
+====================================  =========  ==============================
+Sample I, Q                           12         port
+Correlation C(L), I and Q             21         511 x 2,048 < 2^20
+Strongest-lag magnitude               22 (uns.)  max + min/2 of C
+CORDIC datapath                       23         gain 1.6468 on 21 bits
+Scaled frame value                    25 - P     P = log2 N, N frames a period
+Profile bank value, I and Q           24         saturating
+Bank word                             48         I in [47:24], Q in [23:0]
+Search magnitude                      24 (uns.)  max + min/2 of a bank value
+Template tap T(k)                     12         k = 0..36, 2,047 is 1.0
+Path amplitude used for products      16         bank value bits [23:8]
+Reference sample r(m)                 16         m = 0..1,021
+Rebuilt sample s(n), I and Q          16         saturating
+MER sum Pxx                           34 (uns.)
+MER sum Pss                           42 (uns.)
+MER cross sums Cre, Cim               39
+====================================  =========  ==============================
+
+``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
+``sat24(v)`` clips v to -2^23 .. 2^23 - 1, and ``sat16(v)`` to
+-2^15 .. 2^15 - 1. ``|v|`` of a 24-bit value is a 24-bit unsigned number
+(|-2^23| = 2^23).
+
+3 Function
+==========
+
+3.1 Capture
+-----------
+
+While the analyzer is enabled and no frame is in progress, a sample with
+``smp_valid``, ``smp_hdr`` and ``smp_hdr_mode`` = 2 starts a frame. The capture
+unit stores that sample and the next 3,071 valid samples as 1,536 words of two
+samples:
+
+    word w = {I[2w], Q[2w], I[2w+1], Q[2w+1]}   (bits 47:36, 35:24, 23:12, 11:0)
+
+Word w is held in capture SRAM w / 256 at address w mod 256. When the last word
+is written the window is complete and correlation starts. A PN945 marker that
+arrives while a frame is in progress is ignored and counted in ``SKIPPED``
+(interface, section 4). Markers of other modes are ignored and not counted.
+Samples are ignored while the analyzer is disabled or the core is in reset.
+
+3.2 Correlation
+---------------
+
+The correlator has ``LANES`` = 32 lanes and runs one pass per group of 32
+consecutive lags. Group g holds lags 32g to 32g + 31, and lane j of that pass
+computes C(32g + j). The first pass is the group that holds the reference lag
+R, which is the strongest lag of the previous correlated frame (0 after reset).
+The passes then go up from that group and wrap at group 63, so all 64 groups
+run once.
+
+A pass loads the delay line with the 16 words from word 16g on, then runs 511
+chip cycles. In chip cycle k one window word enters the delay line, every tap
+moves by two samples, and every lane adds or subtracts its tap under the common
+chip sign c(k). At the end of the pass the accumulators move to shadow
+registers in one cycle, and the shadow registers drain to the accumulate unit
+during the next pass. The chip sign and the pass clear are registered in one
+copy per group of four lanes.
+
+The correlator delivers to the accumulate unit, for every frame, first the
+value at lag R (marked as the reference), then the 2,048 lag values in pass
+order, lanes in increasing lag within a pass.
+
+3.3 Accumulation
+----------------
+
+**Strongest lag.** For every lag of every frame the magnitude
+M(L) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) of C(L) is formed. The lag with the
+largest M becomes the reference lag of the next frame, and a tie goes to the
+lower lag. It is also readable as ``LAST_LAG``.
+
+**Reference phase.** The reference value (I_r, Q_r) = C(R) of the current frame
+is vectored by CORDIC. If I_r < 0 the value is first negated and the flip flag
+is set. Then, for i = 0 to 13 in 23-bit arithmetic, the direction
+d(i) = (y >= 0) is recorded and
+
+    d(i) = 1:  x' = x + (y >>> i),  y' = y - (x >>> i)
+    d(i) = 0:  x' = x - (y >>> i),  y' = y + (x >>> i)
+
+**Rotation.** Every lag value of the frame is negated if the flip flag is set,
+and then passes through the same 14 micro-rotations with the recorded
+directions. This turns it by minus the reference phase (and scales it by the
+CORDIC gain of 1.6468). The rotated value (x14, y14) is scaled to
+
+    a = x14 >>> (P - 2),  b = y14 >>> (P - 2)
+
+where N = 2^P frames make a period (P = 4 to 10). The scaled value has
+25 - P significant bits, one more than a full-scale period needs, so it is not
+clipped before the addition.
+
+**Bank update.** Lag L is held in profile bank L mod 8 at address L >> 3, as
+{I, Q}. The first frame of a period writes {a, b} sign-extended to 24 bits.
+Every later frame of the period writes sat24(old + a) and sat24(old + b). A
+saturation event (``sat_event``) is raised for every write in which either
+component is clipped.
+
+The first frame after the analyzer is enabled has no reference lag. It is
+correlated only to find its strongest lag and is not accumulated.
+
+3.4 Cancellation
+----------------
+
+At the end of a period the cancellation engine runs on the profile banks in
+three steps.
+
+**Image decoupling.** The cyclic preamble and postamble make every path at lag
+p appear at lags p + 1,022 and p - 1,022 with a gain of a = 217/511 of the
+path. One pass before the first search removes this coupling. For
+L = 0 to 1,023 in increasing order, with U = L + 1,022 and yL, yU the current
+bank values (I and Q separately),
+
+    xL = sat24((4997 * yL - 2122 * yU) >>> 12)
+    xU = sat24((4997 * yU - 2122 * yL) >>> 12)
+
+and both are written back. The constants are 1/(1 - a^2) and a/(1 - a^2) in
+units of 2^-12. Lags 1,022 and 1,023 are updated twice (as U of L = 0, 1 and
+later as L with U = 2,044, 2,045), and lags 2,046 and 2,047 are left as they
+are.
+
+**Search and stop.** The path list is cleared, and then each iteration runs as
+follows.
+
+1. If the path count equals the working ``MAX_PATHS`` the engine stops, so no
+   search runs once the list is full.
+2. The search reads address 0 to 255 of all eight banks and forms the magnitude
+   m(L) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) as 24 bits unsigned. The
+   candidate is the lag with the largest m, and a tie goes to the lower lag.
+   Its magnitude is ``cand_mag``.
+3. The stop term ``stop_term`` is raised when ``cand_mag`` is below the working
+   threshold (``THRESHOLD``, 24 bits unsigned). The engine then stops and
+   records nothing.
+4. Otherwise the candidate's lag c and value (I_c, Q_c) are appended to the path
+   list. The first path's magnitude is kept as ``first_mag``.
+5. The template is subtracted. With A_I = I_c >>> 8 and A_Q = Q_c >>> 8, every
+   lag L with k = |L - c| <= 36 and 0 <= L <= 2,047 is updated to
+
+       I(L) = sat24(I(L) - ((T(k) * A_I) >>> 3))
+       Q(L) = sat24(Q(L) - ((T(k) * A_Q) >>> 3))
+
+Each iteration completes within 300 cycles. The template T(0..36) is held in
+registers (reset values in the interface description), which are the
+raised-cosine pulse of roll-off 0.05 at half-chip offsets, T(k) =
+round(2047 * rc(k/2)). Its tails stay above 1/128 of the peak out to offset 35,
+so 37 taps are needed.
+
+3.5 MER
+-------
+
+The MER unit rebuilds the 1,022 samples of the last header's m-sequence period
+from the path list and compares them with the captured window. With n0 the
+first path's lag rounded down to even, the samples are n = n0 .. n0 + 1,021.
+For each n and each recorded path p (lag l_p, amplitudes A_I(p), A_Q(p) as in
+section 3.4) the reference index is m = (n - l_p) mod 1,022, and
+
+    s_I(n) = sat16((sum over p of A_I(p) * r(m)) >>> 15)
+    s_Q(n) = sat16((sum over p of A_Q(p) * r(m)) >>> 15)
+
+The reference r(0..1,021) is one period of the shaped m-sequence with chip k at
+m = 2k, loaded over the ring. Even samples are held in reference SRAM 0 and odd
+samples in reference SRAM 1, at address m >> 1. The unit then forms
+
+    Pxx = sum of x_I^2 + x_Q^2
+    Pss = sum of s_I^2 + s_Q^2
+    Cre = sum of x_I * s_I + x_Q * s_Q
+    Cim = sum of x_Q * s_I - x_I * s_Q
+
+over the 1,022 samples, from which the MER with the best complex gain is
+computed off chip. In each cycle both reference SRAMs are read, which gives one
+path's contribution to two samples, so 16 paths take 8,176 cycles plus the
+pipeline. With no path recorded the MER unit does not run and all four sums are
+0.
+
+3.6 Results
+-----------
+
+At the end of each period the result stream sends a header word, one word per
+recorded path in list order, and the four MER sums (interface, section 5).
+
+4 Frame and period control
+==========================
+
+A frame is in progress from the cycle in which its marker is accepted to the
+end of its accumulation, or, for the last frame of a period, to the cycle in
+which its last result word is taken. Frames run in this order:
+
+1. Capture of the window (section 3.1).
+2. Correlation and accumulation (sections 3.2, 3.3).
+3. For the last frame of a period only: cancellation, MER and the result
+   stream.
+
+Setting ``ENABLE`` makes the next accepted marker a find-only frame (section
+3.3). The frame after it starts a period. The working copies of ``PERIOD``,
+``MAX_PATHS``, ``THRESHOLD``, ``PN_TAPS`` and ``PN_SEED`` are taken when the
+marker of a find-only frame or of a period's first frame is accepted, so a ring
+write during a period acts from the next period on. The period start
+(``period_start``) is the cycle in which the marker of a period's first frame is
+accepted. Clearing ``ENABLE`` stops new markers from being accepted. A frame in
+progress completes, including the end of its period if it is the last. The next
+``ENABLE`` then begins again with a find-only frame.
+
+5 Frame schedule
+================
+
+The table below gives the worst-case frame at 32 lanes, with a period end and
+16 paths. The testbench reports the figure ``frame_cycles``, from the marker to
+the last result word of the worst frame, and it must stay within 73,400.
+
+=========================================  ========
+Step                                       Cycles
+=========================================  ========
+Capture of 3,072 samples                   23,865
+Correlation, 64 passes of at most 527      33,728
+Accumulate drain after the last pass       300
+Image decoupling, 1,024 pairs              1,100
+Cancellation, 16 iterations of 300         4,800
+MER                                        8,300
+Result words                               50
+Total                                      72,143
+=========================================  ========
+
+The margin to 73,400 is 1,257 cycles. At 32 lanes no frame is skipped when
+results are taken without backpressure.
+
+6 Memories
+==========
+
+The block holds sixteen single-port SRAMs of the kit. Each is behind a
+wrapper that drives every macro input straight from flip-flops, ties the BIST
+inputs inactive, ties ``A_DLY`` to 1 and the bit masks to all ones, and
+registers ``A_DOUT`` in flip-flops at the pins. A request in cycle t returns
+its read data in cycle t + 3.
+
+=========================================  =====  ==========================
+Macro                                      Count  Use
+=========================================  =====  ==========================
+RM_IHPSG13_1P_256x48_c2_bm_bist            6      capture, 1,536 words
+RM_IHPSG13_1P_256x48_c2_bm_bist            8      profile banks, lag mod 8
+RM_IHPSG13_1P_512x16_c2_bm_bist            2      reference, even and odd
+=========================================  =====  ==========================
+
+At the slow corner the clock-to-output is 5.3 to 5.5 ns for the 256x48 macro
+and 6.3 to 6.6 ns for the 512x16 macro, of the 8.51 ns period, so no logic
+lies between a macro output and its register. The input hold time is up to
+1.38 ns at the slow corner and 0.64 ns at the fast corner. The SRAM clock pins
+are clocked about 0.5 ns before the registers, which helps both the read path
+and the input hold, and hold buffers cover the rest.
+
+Capture writes and correlator reads never meet on one SRAM, because correlation
+starts when the window is complete. Accumulation and cancellation use the
+profile banks in different phases of a frame. The MER unit and the ring share
+the reference SRAMs, and a reference write is refused while the MER unit runs
+(interface, section 6).
+
+7 Clocks, resets and crossings
+==============================
+
+7.1 Clocks
+----------
+
+=============  ===========  ===========  ====================================
+Clock          Period (ns)  Mode         Source
+=============  ===========  ===========  ====================================
+``clk``        8.51         func         port, south edge centre
+``ring_clk``   50.0         func         port, west edge
+both           40.0         shift        scan shift, ``scan_en`` = 1
+=============  ===========  ===========  ====================================
+
+Clock gates stop the correlator lanes, the cancellation engine and the MER unit
+when they are idle. The gates are integrated cells with their test enable on
+``scan_en``.
+
+7.2 Ring access
+---------------
+
+The ring node holds a packet addressed to this block and passes the access to
+the core over a toggle handshake, with the held address and data stable until
+the acknowledge returns. Each toggle crosses through a two-flop synchronizer.
+The acknowledge reports whether the access was performed, and the packet is
+sent on with its done bit set only from that report. The held address, write
+data and read data have no reset, so a reset never changes a value while the
+other domain samples it.
+
+7.3 Resets
+----------
+
+Each reset clears its own domain, asserted asynchronously and released
+synchronously. Each is also synchronized into the other domain to clear that
+domain's half of the handshake, so a reset of one domain alone ends a transfer
+in flight cleanly. Both resets must be held low for at least 8 ring cycles
+(400 ns) with both clocks running. ``test_mode`` makes both resets follow
+their ports directly.
+
+8 Floorplan
+===========
+
+The outline is set at the first synthesis from the measured cell area at 52%
+starting utilization, near 1.5:1 with the long edge south, or larger where the
+macro rows and their halos need it. The macros stand in five rows of three
+slots in R0 or MX only, because their Metal4 supply pins must be crossed by
+horizontal Metal5 straps. The rows are arranged as follows, from north to
+south.
+
+=====  ======  ============  ===============  ============
+Row    Orient  Pins face     West slots       East slot
+=====  ======  ============  ===============  ============
+1      R0      channel A     banks 0, 1       bank 2
+2      MX      channel A     banks 3, 4       bank 5
+3      R0      channel B     capture 0, 1     bank 6
+4      MX      channel B     capture 2, 3     bank 7
+5      R0      south band    capture 4, 5     reference 0, 1
+=====  ======  ============  ===============  ============
+
+The two west slots lie against a 60 um corridor on the west edge and the east
+slot against the east edge. A logic spine between the second and third columns
+carries every vertical connection, since no signal can cross a macro below
+Metal5. The south band holds the capture unit and sample registers in the west,
+the lanes in the west and centre, MER and the result stream in the east, and
+the ring from west to east. The south-edge pin order is given in
+*SFN Echo Analyzer: Pin Order*.
+
+9 Power, clock tree and test
+============================
+
+The block grid has Metal1 followpins, TopMetal1 stripes over the whole block
+and Metal5 straps over the macros, with supply pins on TopMetal1. TopMetal2 is
+left to the chip. The static drop must stay within 3% on each rail.
+
+The ``clk`` tree starts at the south-centre port and is built at a fanout of 8
+at most. Scan uses sg13g2_sdfrbpq_1 flip-flops in eight chains, seven on
+``clk`` and one on ``ring_clk``.
+
+10 Spare cells
+==============
+
+Spare clusters of 2 to 3% of the cell area are placed on a lattice so that
+every cell has one within 75 um. A cluster holds NAND2, NOR2, NOR4, INV, A21OI,
+O21AI, XOR2 and MUX2 cells, and every second cluster a scan flip-flop. Their
+inputs are tied and the cells are kept.
+
+11 Revision B
+=============
+
+Revision B adds two changes, each with at most 30 spare gates, by rewiring
+spare cells of revision A's routed database.
+
+a. Cancellation also stops when the candidate falls below 1/128 of the first
+   path's magnitude: ``cand_mag[23:12] < (first_mag[23:12] >> 7)``, joined to
+   the existing ``stop_term``. In the first iteration ``first_mag`` is 0, so the
+   test cannot stop it.
+b. A sticky flag is set by ``sat_event``, cleared by ``period_start``, and reads
+   in the reserved ``STATUS`` bit 2 through the net ``status_spare``.
+
+Revision A keeps by name the nets that these changes connect to:
+``u_cancel/stop_term``, ``u_cancel/cand_mag``, ``u_cancel/first_mag``,
+``u_accum/sat_event``, ``u_frame_ctrl/period_start`` and
+``u_regs/status_spare``.
