@@ -186,16 +186,17 @@ three steps.
 **Image decoupling.** The cyclic preamble and postamble make every path at lag
 p appear at lags p + 1,022 and p - 1,022 with a gain of a = 217/511 of the
 path. One pass before the first search removes this coupling. For
-L = 0 to 1,023 in increasing order, with U = L + 1,022 and yL, yU the current
+L = 0 to 1,025 in increasing order, with U = L + 1,022 and yL, yU the current
 bank values (I and Q separately),
 
     xL = sat24((4997 * yL - 2122 * yU) >>> 12)
     xU = sat24((4997 * yU - 2122 * yL) >>> 12)
 
 and both are written back. The constants are 1/(1 - a^2) and a/(1 - a^2) in
-units of 2^-12. Lags 1,022 and 1,023 are updated twice (as U of L = 0, 1 and
-later as L with U = 2,044, 2,045), and lags 2,046 and 2,047 are left as they
-are.
+units of 2^-12. Lags 1,022 to 1,025 are updated twice, first as U of
+L = 0 to 3 and later as L with U = 2,044 to 2,047. A path within three lags of
+either end of the range throws pulse sidelobes beyond it, and their images
+(at lags 1,019 to 1,021 and 1,026 to 1,028) have no partner and stay.
 
 **Search and stop.** The path list is cleared, and then each iteration runs as
 follows.
@@ -291,7 +292,7 @@ Step                                       Cycles
 Capture of 3,072 samples                   23,865
 Correlation, 64 passes of at most 527      33,728
 Accumulate drain after the last pass       300
-Image decoupling, 1,024 pairs              1,100
+Image decoupling, 1,026 pairs              1,100
 Cancellation, 16 iterations of 300         4,800
 MER                                        8,300
 Result words                               50

@@ -1,0 +1,186 @@
+=====================================
+SFN Echo Analyzer: Reference Model
+=====================================
+
+.. ---------------------------------------------------------------------------
+.. model.rst
+.. Reference model, case generator and test cases
+.. ---------------------------------------------------------------------------
+
+1 Design
+========
+
+The reference model ``model/sfn_echo_model.py`` computes the result words of
+``sfn_echo`` from the captured windows and the ring register writes, bit for
+bit as the specification defines them. It is written in Python 3 with NumPy,
+and every step that the specification gives exactly is done in integer
+arithmetic. The widest value in the datapath is the 42-bit ``Pss`` sum, so
+64-bit integer arrays hold every intermediate value without loss.
+
+The model is written from the specification alone. It describes the function
+of the block and none of its timing. The table below lists its steps.
+
+=============================  ============  ====================================
+Function                       Spec section  Content
+=============================  ============  ====================================
+``pn_bits``, ``chip_signs``    2.2           Fibonacci generator, c(k) = 1 - 2 b(k)
+``correlate``                  2.2, 3.2      C(L) at the 2,048 lags, I and Q
+``strongest_lag``              3.3           M(L), pass order, tie to lower lag
+``cordic_vector``              3.3           flip flag and 14 directions, 23 bits
+``cordic_rotate``              3.3           rotation of every lag value
+``scale``, ``accumulate``      3.3           scaling, sat24 update, ``sat_event``
+``decouple``                   3.4           image decoupling, L = 0 to 1,023
+``cancel``                     3.4           search, stop term, record, template
+``mer_sums``                   3.5           rebuild and the four sums
+``header_word`` and others     interface 5   result word packing
+``Registers``                  interface 4   storage rules, reference loading
+``run``                        4             find-only frame, periods, results
+=============================  ============  ====================================
+
+``run`` takes the windows in order and a ``Registers`` object that has been
+given the ring writes. Every window counts as an accepted PN945 marker from
+``ENABLE`` on, so window 0 is the find-only frame. It returns the result words
+of every completed period, a record per frame (reference lag, first group,
+strongest lag, saturation events) and a record per period (banks before and
+after decoupling, candidates, path list, stop reason, MER sums). With
+``revision="B"`` the 1/128 stop of revision B is joined to the stop term.
+
+The strongest lag is tracked in the correlator's delivery order, starting at
+the group of the reference lag, and the result is compared in every frame with
+the lowest-lag maximum. A mismatch raises an error, which shows that the pass
+order cannot change any result. Bank updates are per lag and are independent
+of the order for the same reason.
+
+The model does not cover cycle timing, the ring protocol, result stream
+backpressure, skipped markers, resets, ``SKIPPED``, ``STATUS`` and the
+refusal of ring writes while the cancellation engine or the MER unit runs. MER
+raises an error if it reads a reference sample that was never loaded, because
+the reference SRAMs are undefined after a core reset.
+
+2 Self-test
+===========
+
+``python3 model/test_model.py`` runs the checks below and prints one line per
+check. It exits with status 1 if any check fails.
+
+==============================  ==============================================
+Check                           Content
+==============================  ==============================================
+``test_pn_maximal``             taps 0x011 and 0x021 visit all 511 states
+``test_header_peak``            clean header gives 511 x amplitude at 434 + d
+                                and -amplitude at every even offset to 434
+``test_tie_across_wrap``        equal lags 5 and 2,040 give 5 from group 63
+``test_decoupling``             image of one path at least 20 dB lower, path
+                                itself within 1%
+``test_cordic_by_hand``         (-3,000, 4,000) gives (8,237, 0) and the
+                                directions worked on paper
+``test_accumulate_saturation``  clipping and event count, no event on write
+``test_result_words``           header, path and MER word packing
+``test_register_storage``       PERIOD and MAX_PATHS clamps, REF_DATA wrap
+==============================  ==============================================
+
+The clean header of the second check holds every chip for two samples, so lags
+p and p + 1 tie exactly. The reference lag is set to p + 1, which makes the
+correlator see p + 1 first, and the check requires p.
+
+3 Case generation
+=================
+
+``python3 tests/cases/generate.py`` writes the cases of the testbench into
+``tests/cases/<case>/`` in about 2 s. An ``--output`` folder and a list of
+case names can be given. The seeds are fixed, so two runs give identical
+files. The testbench reads ``case.hex``, ``setup.hex``, ``window.hex`` and
+``expect.hex``, and ``model_notes.txt`` holds the paths, magnitudes, margins
+and per-frame facts for the reader.
+
+The signal is built as a DTMB PN945 frame at two samples a chip. The table
+below gives its parameters.
+
+=============================  =============================================
+Item                           Value
+=============================  =============================================
+Header                         last 217 chips, 511-chip period, first 217
+Header chips                   same sign on I and Q
+Frame body                     3,780 random 16-QAM symbols on each side,
+                               half the header power
+Pulse                          raised cosine, roll-off 0.05, +-128 chips
+Channel                        delayed and scaled copies, lag = delay + 434
+Phase drift                    common, fixed step a frame
+Noise                          complex Gaussian, SNR over the window
+Samples                        rounded and saturated to 12 bits
+Reference r(m)                 shaped period, cyclic, peak below 2^13
+=============================  =============================================
+
+The setup writes ``REF_ADDR``, the 1,022 reference samples, every
+configuration register including the 37 template taps at their reset values,
+and finally ``CTRL`` = 0x0003. Every case loads the reference, because every
+case records paths and so runs the MER unit.
+
+Each case is checked by assertions on the model's own facts before its files
+are kept, so a change of the generator that loses the property stops it. The
+written files are then read back, run through the model once more and compared
+with ``expect.hex``, which catches packing errors.
+
+4 Cases
+=======
+
+The table below summarizes the cases. Lags are in half-chips and magnitudes
+are search magnitudes after decoupling.
+
+==========  ===  ======  =====  =========  ===========  ======================
+Case        P    Frames  MAX    THRESHOLD  Taps, seed   Recorded, stop
+==========  ===  ======  =====  =========  ===========  ======================
+workload    4    17      16     0          0x011 0x1FF  16 paths, MAX_PATHS
+image       4    17      16     215,000    0x011 0x1FF  700, 760, threshold
+edges       4    17      16     800,000    0x011 0x1FF  2047, 0, 1025,
+                                                        threshold
+saturate    4    33      16     3,000,000  0x011 0x1FF  900 in both periods,
+                                                        threshold
+long        5    33      12     175,000    0x021 0x0A5  6 paths, threshold
+==========  ===  ======  =====  =========  ===========  ======================
+
+**workload.** Sixteen paths from 0 to -14 dB lie between lags 150 and 1,900,
+with moderate noise (15 dB SNR). All 16 are recorded. The weakest is 5.3 dB
+above the largest residual left after 16 paths. Paths 480 and 501 are 21
+half-chips apart, so tap 21 of the template shows in the path word of 501.
+Clearing taps 17 to 36 changes that word.
+
+**image.** A strong path at lag 700 and an echo at 760 (-17 dB after
+accumulation). The image at lag 1,722 is -7.4 dB before decoupling and 35 dB
+lower after it. Without decoupling the same threshold records the image as a
+third path. ``THRESHOLD`` lies 3.0 dB below the echo and 3.0 dB above the
+largest residual.
+
+**edges.** The strongest path is at lag 2,047 in every frame, so frames 1 to 16
+start with group 63 and wrap to group 0. A path at lag 0 is recorded second. The image of
+the 2,047 path at lag 1,025 is cut by 12 dB in the last decoupling pair and
+stays below ``THRESHOLD``.
+
+**saturate.** One path drives the input to full scale on I and Q. Each period
+has 3 saturation events (its last three frames), and the bank at lag 900 is
+clipped to 0x7FFFFF. The first frame of the second period overwrites the
+clipped value. After decoupling the path word carries I = 8,066,532 in the
+first period, where the unclipped sum would have given 8,388,607.
+
+**long.** A 32-frame period with another maximal sequence. Six of the 12
+allowed paths are recorded, and the stop term ends the search. ``THRESHOLD``
+is 4.8 dB below the weakest path and 4.7 dB above the next candidate.
+
+5 Behaviour at the limits
+=========================
+
+The decoupling pairs cover lags 0 to 2,047. The lobes of a path within three
+lags of either end fall outside the lag range, and their images (lags 1,019 to
+1,021 and 1,026 to 1,028) have no partner. In the edges case the image of the
+2,047 path's lobe at lag 1,026 is the largest candidate left, at -9.5 dB.
+
+Outside the cyclic part of the header (more than 434 half-chips from a path)
+the correlation is a partial one. It is the same in every frame, so it does
+not average out over a period. In the image case the largest such value lies
+779 half-chips after the strong path, at -22.9 dB. This floor sets the lowest
+useful ``THRESHOLD`` relative to the strongest path, and is the reason the
+image case places its echo at -18 dB rather than -20 dB.
+
+A saturated bank value loses its fixed ratio to its image, so the decoupling
+pass lowers the recorded value below full scale and leaves an image residual
+of about -21 dB.
