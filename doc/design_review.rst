@@ -1,0 +1,123 @@
+=====================================
+SFN Echo Analyzer: Design Review
+=====================================
+
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and how each is covered
+.. ---------------------------------------------------------------------------
+
+1 Scope
+=======
+
+The plan was read against the requirements by independent readers, who worked
+concrete cases through it and reported only faults they could show. A second
+read added the cases D1 to D4. Every fault below was fixed in the
+specification before the RTL was written, and no requirement was eased. The
+testbench runs named in the last column are those of the test plan
+(*SFN Echo Analyzer: Verification*).
+
+2 Findings
+==========
+
+The table below lists each failing case with its fix and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 30 or 24 lanes the frame exceeds 73,400 cycles, and with 30 lanes
+       the last pass reads past the window and wraps bank addresses onto lags
+       0 to 21.
+     - serious
+     - ``LANES`` = 32, which divides 2,048, so no lane runs past lag 2,047.
+     - workload (``frame_cycles``), edges (strongest lag 2,047)
+   * - R2
+     - A 33-tap template leaves raised-cosine tails above 1/128 out to offset
+       35, which the next searches record as paths.
+     - serious
+     - 37 taps for offsets 0 to 36, subtracted over c - 36 to c + 36.
+     - image (one strong path and an echo beyond offset 36 give exactly two
+       paths)
+   * - R3
+     - A fixed 16-bit frame scale wastes the bank word on short periods and
+       saturates long ones, and the 1/128 stop of revision B can never fire.
+     - serious
+     - Scale each frame to 25 - P bits for N = 2^P, magnitude on 24 bits,
+       path list cleared at the start of cancellation.
+     - workload (P = 4), long (P = 5), saturate
+   * - R4
+     - A registered ``res_ready`` drops or repeats words on the valid/ready
+       stream.
+     - serious
+     - ``res_ready`` enables the output register directly.
+     - backpressure (random ready, word by word)
+   * - R5
+     - The frame schedule was about 300 cycles short (a 17th search, the
+       capture time and the result words).
+     - moderate
+     - The path count is tested before each search, and the schedule was
+       recomputed (specification, section 5).
+     - workload (``frame_cycles``)
+   * - R6
+     - A reset of one domain alone can change held handshake fields inside the
+       other domain's setup window, or send done while the core is in reset.
+     - serious
+     - Held fields have no reset, each reset also clears the far half of the
+       handshake, and done comes only from a performed acknowledge.
+     - resets (each reset in every cycle of a ring transfer)
+   * - R7
+     - The flag's spare flip-flop of revision B may join a gated clock leaf or
+       one that already has 8 sinks.
+     - serious
+     - Spare flip-flops near ``accum`` sit on ungated ``clk`` leaves of at most
+       7 sinks, and the revision B script checks the leaf it joins.
+     - floorplan check, revision B sign-off (not yet run)
+   * - R8
+     - The area estimate left no room for logic beside the flip-flops and made
+       the spare share too large.
+     - moderate
+     - The outline is set from the synthesized area at 52% or from the macro
+       rows, whichever is larger.
+     - floorplan check (utilization, aspect, spare share and distance)
+   * - R9
+     - The 512x16 macro's clock-to-output and the input hold were understated.
+     - moderate
+     - Figures corrected, SRAM clock pins clocked early, output registered at
+       the pins.
+     - placed and signed-off timing of the SRAM paths
+   * - D1
+     - The cyclic preamble and postamble put an image of every path 1,022 lags
+       away at 217/511 of its amplitude, which the search records as echoes.
+     - serious
+     - An image decoupling pass over the lag pairs L, L + 1,022 runs before
+       the first search (specification, section 3.4).
+     - image (the image stays below the threshold and is not recorded)
+   * - D2
+     - The scaled frame value could not reach saturation of the 24-bit sum,
+       so the revision B flag would never set.
+     - serious
+     - The scaled value keeps 25 - P bits without clipping, and the
+       saturation event comes from the 24-bit sum.
+     - saturate
+   * - D3
+     - A core reset in the middle of a reference read can corrupt the loaded
+       reference without any sign of it.
+     - moderate
+     - The reference is undefined after a core reset, ``REF_READY`` is
+       cleared, and the result header carries it.
+     - resets (``REF_READY`` and the header after a core reset)
+   * - D4
+     - Ring writes during a period could mix period lengths, and a reference
+       write during MER could displace a read or be lost.
+     - moderate
+     - Settings are copied at the start of a period, and reference and
+       template writes are refused while they are in use.
+     - ring (settings during a period, refused writes)
