@@ -1,0 +1,133 @@
+// ============================================================================
+// profile_mem.v
+// Eight profile banks with accumulate and cancel ports
+// ============================================================================
+
+module profile_mem (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         select_b,
+
+    // port a, accumulation
+    input  wire [7:0]   a_req,
+    input  wire [7:0]   a_write,
+    input  wire [63:0]  a_addr,
+    input  wire [383:0] a_wdata,
+
+    // port b, cancellation
+    input  wire [7:0]   b_req,
+    input  wire [7:0]   b_write,
+    input  wire [63:0]  b_addr,
+    input  wire [383:0] b_wdata,
+
+    output wire [383:0] rdata,
+    output wire [7:0]   rvalid
+);
+
+    // ========================================================================
+    // Port select
+    // ========================================================================
+
+    wire [7:0]   req;
+    wire [7:0]   write;
+    wire [63:0]  addr;
+    wire [383:0] wdata;
+
+    assign req   = select_b ? b_req   : a_req;
+    assign write = select_b ? b_write : a_write;
+    assign addr  = select_b ? b_addr  : a_addr;
+    assign wdata = select_b ? b_wdata : a_wdata;
+
+    // ========================================================================
+    // Banks, lag mod 8
+    // ========================================================================
+
+    sram_256x48 u_ram0 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[0]),
+        .write  (write[0]),
+        .addr   (addr[7:0]),
+        .wdata  (wdata[47:0]),
+        .rdata  (rdata[47:0]),
+        .rvalid (rvalid[0])
+    );
+
+    sram_256x48 u_ram1 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[1]),
+        .write  (write[1]),
+        .addr   (addr[15:8]),
+        .wdata  (wdata[95:48]),
+        .rdata  (rdata[95:48]),
+        .rvalid (rvalid[1])
+    );
+
+    sram_256x48 u_ram2 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[2]),
+        .write  (write[2]),
+        .addr   (addr[23:16]),
+        .wdata  (wdata[143:96]),
+        .rdata  (rdata[143:96]),
+        .rvalid (rvalid[2])
+    );
+
+    sram_256x48 u_ram3 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[3]),
+        .write  (write[3]),
+        .addr   (addr[31:24]),
+        .wdata  (wdata[191:144]),
+        .rdata  (rdata[191:144]),
+        .rvalid (rvalid[3])
+    );
+
+    sram_256x48 u_ram4 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[4]),
+        .write  (write[4]),
+        .addr   (addr[39:32]),
+        .wdata  (wdata[239:192]),
+        .rdata  (rdata[239:192]),
+        .rvalid (rvalid[4])
+    );
+
+    sram_256x48 u_ram5 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[5]),
+        .write  (write[5]),
+        .addr   (addr[47:40]),
+        .wdata  (wdata[287:240]),
+        .rdata  (rdata[287:240]),
+        .rvalid (rvalid[5])
+    );
+
+    sram_256x48 u_ram6 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[6]),
+        .write  (write[6]),
+        .addr   (addr[55:48]),
+        .wdata  (wdata[335:288]),
+        .rdata  (rdata[335:288]),
+        .rvalid (rvalid[6])
+    );
+
+    sram_256x48 u_ram7 (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .req    (req[7]),
+        .write  (write[7]),
+        .addr   (addr[63:56]),
+        .wdata  (wdata[383:336]),
+        .rdata  (rdata[383:336]),
+        .rvalid (rvalid[7])
+    );
+
+endmodule
