@@ -11,8 +11,12 @@ SFN Echo Analyzer: Interface
 =======
 
 Every input and output is registered at the port with no logic in between,
-with one exception: ``res_ready`` enables the result output register directly.
-The table below lists every port.
+with two exceptions. ``res_ready`` enables the result output register
+directly, so that a word moves in every cycle in which valid and ready are
+both high. ``ring_in_valid`` also feeds the ring node's decision to send its
+held packet, because that packet may only take two output slots whose input
+words are known to be idle (section 3.2). The 25 ns ring budget leaves 25 ns
+for that path. The table below lists every port.
 
 ==================  ===  =====  ==========  ===================================
 Port                Dir  Width  Clock       Function
@@ -123,8 +127,10 @@ Address    Name          Type  Reset   Fields
 0x51       REF_DATA      WO    -       [15:0] reference sample, reads 0
 =========  ============  ====  ======  =========================================
 
-``PERIOD`` stores values below 4 as 4 and above 10 as 10. ``MAX_PATHS`` stores
-0 as 1 and values above 16 as 16. Unused bits read 0.
+``PERIOD`` takes bits 3:0 of the written word and stores values below 4 as 4
+and above 10 as 10. ``MAX_PATHS`` takes bits 4:0 and stores 0 as 1 and values
+above 16 as 16. Other bits of a written word are ignored, and unused bits read
+0.
 
 ``REF_READY`` is set by writing 1 and cleared by writing 0, by every performed
 ``REF_DATA`` write and by a core reset. The reference SRAMs are not defined
