@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile
+# Build and check targets of sfn_echo
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+TOP     := sfn_echo
+THREADS ?= 4
+KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIGNOFF := signoff/$(TOP).toml
+
+# RTL in the order of design.json, else every source in rtl/
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+endif
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# The checkout is laid anew for every session while build/ is kept, so file
+# dates say nothing. A stage depends on a stamp that holds the sums of its
+# inputs and its settings, and the stamp is rewritten only when they change.
+# Usage: $(call content_stamp,FILES,SETTINGS) in a rule that depends on FORCE.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(strip $(2))' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+include tools/synth.mk
+-include tools/layout.mk
+
+# names that the layout rules give
+PLACE_TARGET     ?=
+PLACED_DEF       ?=
+PLACED_NETLIST   ?=
+FLOORPLAN_CHECK  ?=
+
+# ============================================================================
+# Lint
+# ============================================================================
+
+LINT_DIR    := build/lint
+LINT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: lint
+# Kit models are copied with a final newline, which one of them lacks and
+# without which the waiver below does not reach its warnings.
+lint:
+	rm -rf $(LINT_DIR) && mkdir -p $(LINT_DIR)/kit
+	for model in $(LINT_MODELS); do { cat $$model; echo; } > $(LINT_DIR)/kit/$$(basename $$model); done
+	printf '`verilator_config\nlint_off -file "*$(LINT_DIR)/kit/*"\n' > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
+	    $(LINT_DIR)/kit.vlt $(RTL_FILES) $(addprefix -v $(LINT_DIR)/kit/,$(notdir $(LINT_MODELS)))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	$(MAKE) synth
+	@test -n "$(PLACE_TARGET)" || { echo "ci: tools/layout.mk names no PLACE_TARGET"; exit 1; }
+	$(MAKE) $(PLACE_TARGET)
+	$(MAKE) eq-place
+	@test -n "$(PLACED_DEF)" || { echo "ci: tools/layout.mk names no PLACED_DEF"; exit 1; }
+	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "ci: tools/layout.mk names no FLOORPLAN_CHECK"; exit 1; }
+	$(FLOORPLAN_CHECK)
