@@ -70,7 +70,7 @@ lint:
 	for model in $(LINT_MODELS); do { cat $$model; echo; } > $(LINT_DIR)/kit/$$(basename $$model); done
 	printf '`verilator_config\nlint_off -file "*$(LINT_DIR)/kit/*"\n' > $(LINT_DIR)/kit.vlt
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
-	    $(LINT_DIR)/kit.vlt $(RTL_FILES) $(addprefix -v $(LINT_DIR)/kit/,$(notdir $(LINT_MODELS)))
+	    $(LINT_DIR)/kit.vlt rtl/lint.vlt $(RTL_FILES) $(addprefix -v $(LINT_DIR)/kit/,$(notdir $(LINT_MODELS)))
 
 # ============================================================================
 # Continuous integration
