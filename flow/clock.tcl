@@ -1,0 +1,86 @@
+# ============================================================================
+# clock.tcl
+# Clock trees, SRAM clock advance and timing repair
+# ============================================================================
+
+source flow/settings.tcl
+source flow/lib.tcl
+set ::stage_input 2_place
+source flow/setup.tcl
+
+set reports $::layout_dir/3_cts
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The SRAMs need their clock about 0.5 ns ahead of the registers around them
+# (input hold up to 1.38 ns at the slow corner). A pin latency of -0.5 ns is
+# built into the tree as skew, and the tree then drops the latency setting.
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend sram_clocks [get_pins [$inst getName]/A_CLK] }
+}
+set_clock_latency $::clock(sram_advance) $sram_clocks
+
+# Liberty limits every net to a fanout of 8, clock leaves included.
+clock_tree_synthesis \
+    -sink_clustering_size $::clock(leaf_fanout) \
+    -max_skew $::clock(max_skew) \
+    -latency_as_skew \
+    -buf_list $::clock(buffers) \
+    -root_buf [lindex $::clock(buffers) end]
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which the SDC
+# reads from the built tree.
+set ::clock_tree_built 1
+read_constraints $::sdc_file
+estimate_parasitics -placement
+
+report_clock_skew -digits 3 > $reports.skew_before_repair.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup
+repair_timing -hold -hold_margin $::clock(hold_margin)
+connect_supplies
+
+detailed_placement
+file delete $reports.check_placement.rpt
+if {[catch {check_placement -verbose -report_file_name $reports.check_placement.rpt} message]} {
+    stage_fail "illegal placement ($message), see $reports.check_placement.rpt"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 3 > $reports.skew.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} > $reports.setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $reports.hold_fast.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports.limits.rpt
+foreach pin [lrange $sram_clocks 0 1] { report_arrival -scene slow $pin }
+
+# ----------------------------------------------------------------------------
+# Checks and save
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies
+check_constraints $reports.check_setup.rpt
+save_stage 3_cts
+write_verilog $::layout_dir/3_cts.v

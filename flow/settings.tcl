@@ -1,0 +1,105 @@
+# ============================================================================
+# settings.tcl
+# Sizes and targets of the sfn_echo layout
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set ::floorplan(utilization)   0.52
+set ::floorplan(aspect)        1.5
+set ::floorplan(aspect_min)    1.35
+set ::floorplan(aspect_max)    1.65
+set ::floorplan(core_margin)   {4.8 3.78}
+set ::floorplan(corridor)      60.0
+set ::floorplan(spine)         420.0
+set ::floorplan(channel_a)     140.0
+set ::floorplan(channel_b)     170.0
+set ::floorplan(south_band)    640.0
+set ::floorplan(slot_gap)      9.6
+set ::floorplan(back_gap)      7.56
+set ::floorplan(halo)          4.8
+set ::floorplan(pin_halo)      12.0
+set ::floorplan(pin_soft)      24.0
+set ::floorplan(pin_density)   50
+
+# Rows from north to south: orientation, two west slots, east slot.
+# R0 puts the macro pins on the south edge, MX on the north edge.
+set ::floorplan(rows) {
+    {R0 {profile 0} {profile 1} {profile 2}}
+    {MX {profile 3} {profile 4} {profile 5}}
+    {R0 {capture 0} {capture 1} {profile 6}}
+    {MX {capture 2} {capture 3} {profile 7}}
+    {R0 {capture 4} {capture 5} {reference 0 reference 1}}
+}
+set ::floorplan(memories) {
+    profile   {u_profile_mem[./]u_ram%d[./]u_macro}
+    capture   {u_capture_mem[./]u_ram%d[./]u_macro}
+    reference {u_ref_mem[./]u_ram%d[./]u_macro}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set ::pins(order_file)         doc/pin_order.rst
+set ::pins(vertical_layer)     Metal2
+set ::pins(horizontal_layer)   Metal3
+set ::pins(south_pitch)        4.8
+set ::pins(side_pitch)         4.2
+
+# ----------------------------------------------------------------------------
+# Routing and grid
+# ----------------------------------------------------------------------------
+
+set ::routing(signal_layers)   Metal2-Metal5
+set ::routing(clock_layers)    Metal3-Metal5
+set ::routing(top_signal)      Metal5
+set ::routing(top_supply)      TopMetal1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set ::scan(cell)               sg13g2_sdfrbpq_1
+set ::scan(plain_cells)        {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
+set ::scan(chains)             {clk clk clk clk clk clk clk ring_clk}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+set ::spares(prefix)           spare_
+set ::spares(radius)           75.0
+set ::spares(share_min)        0.02
+set ::spares(share_max)        0.03
+set ::spares(gates)            {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor4_1 sg13g2_inv_1
+                                sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1}
+set ::spares(flop)             sg13g2_sdfrbpq_1
+set ::spares(tie)              sg13g2_tielo
+set ::spares(tie_fanout)       8
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set ::place(density)           0.60
+set ::place(seed)              1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set ::clock(leaf_fanout)       8
+set ::clock(max_skew)          0.3
+set ::clock(sram_advance)      -0.5
+set ::clock(buffers)           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock(hold_margin)       0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set ::route(fill_cells)        {sg13g2_fill_1 sg13g2_fill_2}
+set ::route(hold_margin)       0.03
