@@ -1,0 +1,77 @@
+# ============================================================================
+# layout.mk
+# Layout stage rules (laypnr)
+# ============================================================================
+
+LAYOUT_DIR     := build/layout
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_SDC     := constraints/func.sdc
+LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+LAYOUT_ENV    := NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
+LAYOUT_COMMON := flow/settings.tcl flow/lib.tcl flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl
+
+# names that the top-level Makefile reads
+PLACE_TARGET    := place
+PLACED_DEF      := $(LAYOUT_DIR)/2_place.def
+PLACED_NETLIST  := $(LAYOUT_DIR)/2_place.v
+FLOORPLAN_CHECK := $(MAKE) check_floorplan
+
+.PHONY: floorplan place_global place clock route check_floorplan layout_picture
+
+floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
+place_global: $(LAYOUT_DIR)/2_1_global_place.odb
+place:        $(LAYOUT_DIR)/2_place.odb
+clock:        $(LAYOUT_DIR)/3_cts.odb
+route:        $(LAYOUT_DIR)/5_route.odb
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# Each stamp holds the sums of the stage's scripts and of the stamp before it,
+# so a stage runs again only when something upstream of it changed.
+
+$(LAYOUT_DIR)/1_floorplan.sha256: FORCE
+	$(call content_stamp,$(LAYOUT_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl doc/pin_order.rst $(LAYOUT_NETLIST),$(LAYPNR_VERSION))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256 | $(LAYOUT_NETLIST)
+	$(LAYOUT_ENV) laypnr -exit flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/1_floorplan.log
+
+$(LAYOUT_DIR)/2_1_global_place.sha256: $(LAYOUT_DIR)/1_floorplan.sha256 FORCE
+	$(call content_stamp,$(LAYOUT_COMMON) flow/global_place.tcl flow/scan.tcl flow/spares.tcl $<,$(LAYPNR_VERSION))
+
+$(LAYOUT_DIR)/2_1_global_place.odb: $(LAYOUT_DIR)/2_1_global_place.sha256 | $(LAYOUT_DIR)/1_floorplan.odb
+	$(LAYOUT_ENV) laypnr -exit flow/global_place.tcl 2>&1 | tee $(LAYOUT_DIR)/2_1_global_place.log
+
+$(LAYOUT_DIR)/2_place.sha256: $(LAYOUT_DIR)/2_1_global_place.sha256 FORCE
+	$(call content_stamp,$(LAYOUT_COMMON) flow/place.tcl $<,$(LAYPNR_VERSION))
+
+$(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/2_place.sha256 | $(LAYOUT_DIR)/2_1_global_place.odb
+	$(LAYOUT_ENV) laypnr -exit flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/2_place.log
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/2_place.odb ;
+
+$(LAYOUT_DIR)/3_cts.sha256: $(LAYOUT_DIR)/2_place.sha256 FORCE
+	$(call content_stamp,$(LAYOUT_COMMON) flow/clock.tcl $<,$(LAYPNR_VERSION))
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.sha256 | $(LAYOUT_DIR)/2_place.odb
+	$(LAYOUT_ENV) laypnr -exit flow/clock.tcl 2>&1 | tee $(LAYOUT_DIR)/3_cts.log
+
+$(LAYOUT_DIR)/5_route.sha256: $(LAYOUT_DIR)/3_cts.sha256 FORCE
+	$(call content_stamp,$(LAYOUT_COMMON) flow/route.tcl $<,$(LAYPNR_VERSION))
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha256 | $(LAYOUT_DIR)/3_cts.odb
+	$(LAYOUT_ENV) laypnr -exit flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/5_route.log
+
+# ============================================================================
+# Checks and pictures
+# ============================================================================
+
+check_floorplan: $(LAYOUT_DIR)/2_place.odb
+	CHECK_LAYOUT=$< laypnr -exit scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/check_floorplan.log
+
+layout_picture: $(LAYOUT_DIR)/2_place.png
+
+$(LAYOUT_DIR)/2_place.png: $(PLACED_DEF) flow/picture.py
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) klayout -zz -r flow/picture.py
