@@ -1,0 +1,51 @@
+=====================
+sfn_echo: Run Table
+=====================
+
+.. ---------------------------------------------------------------------------
+.. runs.rst
+.. Every run that decided something, with its figures
+.. ---------------------------------------------------------------------------
+
+1 Runs
+======
+
+Each run is made from the commit named in its row, at the slow corner for
+setup (1.08 V, 125 C) and the fast corner for hold, with 5% derates and the
+locked uncertainty. Area is the standard-cell area without macros. The table
+below lists the runs in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 12 9 9 9 9 8 12 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - 746a0fd
+     - synthesis
+     - -1.206
+     - -484.9
+     - n/a
+     - n/a
+     - n/a
+     - 940,099
+     - `001_first_synthesis.rst`
+   * - 2
+     - 7fb25cd
+     - detailed routing
+     - +0.901
+     - 0.000
+     - +0.070
+     - none
+     - 0
+     - see record
+     - `002_first_layout.rst`
