@@ -58,15 +58,22 @@
     "files": [
       "tb/sfn_echo_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=3",
+      "+test=ring +seed=4",
+      "+test=ring +seed=9",
+      "+test=markers +seed=5",
+      "+test=image +seed=6",
+      "+test=saturate +seed=7",
+      "+test=long +seed=8"
     ]
   },
   "spec": "doc/specification.rst",
