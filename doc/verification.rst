@@ -1,0 +1,132 @@
+=====================================
+SFN Echo Analyzer: Verification
+=====================================
+
+.. ---------------------------------------------------------------------------
+.. verification.rst
+.. Testbenches and netlist checks of sfn_echo
+.. ---------------------------------------------------------------------------
+
+1 Netlist checks
+================
+
+Two checks are run on a layout netlist after scan stitching. The scan shift
+check proves that every chain shifts from ``scan_in`` to ``scan_out`` with the
+length that the layout reports. The reset check proves that the control
+outputs are known after reset when the simulation starts with every flip-flop
+and SRAM unknown. Both run in four-state simulation with the kit's cell
+models, with specify blocks switched off and the SRAM models in their
+functional form, so they check connectivity and function and no timing.
+Neither is part of the sign-off run, which traces no chains.
+
+1.1 Running
+-----------
+
+The checks are run from the project root with the make targets below. Each
+ends with its own PASS or FAIL line and a nonzero exit status on failure, and
+logs are written to ``build/sim/``.
+
+========================  ====================================================
+Target                    Function
+========================  ====================================================
+``scan_sim``              scan shift check (``scan_shift.log``)
+``xprop_sim``             reset check (``xprop.log``)
+``scan_sim_faults``       scan shift check on two faulty copies, must fail
+``xprop_sim_faults``      reset check on a faulty copy, must fail
+========================  ====================================================
+
+The variables below select the inputs.
+
+=================  ======================================  ===================
+Variable           Default                                 Use
+=================  ======================================  ===================
+``SIM_NETLIST``    ``build/layout/6_final.v``              netlist under test
+``SCAN_REPORT``    ``build/layout/2_1_global_place.log``   stitch report
+``FAULT_PORT``     ``res_valid``                           output whose flop
+                                                           loses its reset
+``SIM_SEED``       1                                       simulation seed
+``SIM_THREADS``    2                                       threads
+=================  ======================================  ===================
+
+The routed netlist is checked only when it is named, for example
+``make scan_sim SIM_NETLIST=build/layout/5_route.v``.
+
+1.2 Scan shift
+--------------
+
+``scripts/scan_chain_lengths.py`` reads each chain's length and clock from the
+stitch report of the layout and writes them to ``build/sim/scan_chains.svh``,
+which the testbench includes. It refuses a report whose total flop count or
+chain ends do not match the netlist, so the lengths always belong to the
+netlist under test. Spare flip-flops are not counted.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` holds ``test_mode`` and
+``scan_en`` at 1 and both resets released, and runs ``clk`` and ``ring_clk``
+together at the shift period of 40 ns. All eight chains shift at once, each
+with its own stream of three segments as long as the chain, followed by zeros.
+
+=======  ===================  ===============================================
+Segment  Pattern              Faults it shows
+=======  ===================  ===============================================
+1        pseudo-random        swapped, crossed and lost bits
+2        alternating 0 and 1  stuck bits, adjacent bits shorted
+3        one 1 among zeros    a bit that is dropped or doubled
+=======  ===================  ===============================================
+
+A chain passes when every bit at its ``scan_out`` from the cycle equal to its
+length onwards equals the bit that went in that many cycles earlier, with no
+unknown bit. Because the flip-flops start unknown, the first known bit must
+also arrive in exactly that cycle. A shorter chain therefore fails on its early
+arrival, and a longer one on unknown bits. The check takes four times the
+longest chain in cycles.
+
+1.3 Reset
+---------
+
+The testbench ``tests/xprop/xprop_tb.sv`` initializes nothing. Both clocks
+run at their functional periods (8.51 ns and 50 ns) from time 0, and both
+resets are held low for 8 ring cycles (400 ns) and then released together.
+``test_mode`` and ``scan_en`` are held at 0.
+
+Each output is sampled at the falling edge of its own clock, starting after
+two rising edges of that clock from the release, which is the synchronizer
+depth. The outputs below must be 0 or 1 in every sampled cycle until the run
+ends at 4,000 core cycles from the start.
+
+==================  ==========  ==============================================
+Output              Clock       Note
+==================  ==========  ==============================================
+``res_valid``       clk         ``res_ready`` low for 16 cycles, then random
+``scan_out[6:0]``   clk         chains 0 to 6
+``ring_out_valid``  ring_clk
+``ring_out_sop``    ring_clk
+``scan_out[7]``     ring_clk    chain 7
+==================  ==========  ==============================================
+
+Six ring reads of registers with known reset values are sent during the run,
+so the outputs are also checked with an access in flight. Each read must come
+back with the done bit set and the reset value (``VERSION``, ``PERIOD``,
+``MAX_PATHS``, ``PN_SEED``, ``PN_TAPS`` and ``VERSION`` again). The first read
+arrives while the end of the core reset may still be crossing into the ring
+domain, so it may also come back unchanged with done clear (interface,
+section 7).
+
+Note that a flip-flop without a reset stays unknown only while it holds its
+own value. A missing reset on a flip-flop that loads a known value while
+the clocks run in reset is not found by this check.
+
+1.4 Faults
+----------
+
+``scripts/netlist_fault.py`` writes a faulty copy of the netlist under
+``build/sim/faults/``, and the fault targets pass only when the testbench
+itself reports the fault. A crash or a compile error does not count.
+
+==============  ==========================================  ==================
+Fault           Change                                      Expected
+==============  ==========================================  ==================
+``swap-scan``   scan inputs of two stitched flops swapped   SCAN SHIFT FAIL
+``cut-scan``    scan input of one flop tied to 0            SCAN SHIFT FAIL
+``drop-reset``  reset of the flop behind ``FAULT_PORT``     that output
+                tied inactive                               reported unknown
+==============  ==========================================  ==================
