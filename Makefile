@@ -44,6 +44,7 @@ FORCE:
 
 include tools/synth.mk
 -include tools/layout.mk
+include tools/sim.mk
 
 # names that the layout rules give
 PLACE_TARGET     ?=

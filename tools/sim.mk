@@ -1,0 +1,95 @@
+# ============================================================================
+# sim.mk
+# Netlist simulation rules (Poppy)
+# ============================================================================
+
+SIM_DIR     := build/sim
+SIM_NETLIST ?= build/layout/6_final.v
+SCAN_REPORT ?= build/layout/2_1_global_place.log
+SIM_SEED    ?= 1
+SIM_THREADS ?= 2
+FAULT_PORT  ?= res_valid
+
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+SCAN_BENCH    := tests/scan/scan_shift_tb.sv
+XPROP_BENCH   := tests/xprop/xprop_tb.sv
+SCAN_CHAINS   := $(SIM_DIR)/scan_chains.svh
+FAULT_DIR     := $(SIM_DIR)/faults
+POPPY_VERSION := $(shell poppy --version 2>/dev/null)
+
+.PHONY: scan_sim xprop_sim scan_sim_faults xprop_sim_faults
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+# Four states from an unknown start, with the kit's cell models and no
+# specify blocks. The SRAM models are taken in their FUNCTIONAL form.
+# Usage: $(call poppy_run,TOP,BENCH,NETLIST,LOG)
+define poppy_run
+	@mkdir -p $(dir $(4))
+	@printf '%s\n' $(2) $(3) $(addprefix -v ,$(SIM_MODELS)) > $(4:.log=.f)
+	@echo "$(POPPY_VERSION): $(1) on $(3), log $(4)"
+	@start=$$(date +%s); status=0; \
+	poppy sim -f $(4:.log=.f) --top $(1) --seed $(SIM_SEED) -nospecify +define+FUNCTIONAL \
+	    +incdir+$(SIM_DIR) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(4) 2>&1 || status=$$?; \
+	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(4); \
+	grep -v 'names an instance and a net' $(4) | tail -n 24
+endef
+
+# A check passes on exit 0 with its PASS line, and nothing else counts.
+# Usage: $(call expect_pass,LOG,LINE)
+define expect_pass
+	@grep -qx 'exit 0 after .*' $(1) && grep -qx '$(2)' $(1) || { echo "FAIL: see $(1)"; exit 1; }
+endef
+
+# A fault must be caught by the bench itself, not by a crash or a compile error.
+# Usage: $(call expect_fail,LOG,PATTERN)
+define expect_fail
+	@! grep -qx 'exit 0 after .*' $(1) && grep -q '$(2)' $(1) || { echo "FAIL: the fault in $(1) went unseen"; exit 1; }
+	@echo "fault seen as expected: $$(grep -m1 '$(2)' $(1))"
+endef
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+# The stitch report gives each chain's length. The script refuses a report
+# whose flop count or chain ends do not match the netlist.
+$(SCAN_CHAINS): FORCE
+	@mkdir -p $(@D)
+	python3 scripts/scan_chain_lengths.py --report $(SCAN_REPORT) --netlist $(SIM_NETLIST) --out $@
+
+scan_sim: $(SCAN_CHAINS)
+	$(call poppy_run,scan_shift_tb,$(SCAN_BENCH),$(SIM_NETLIST),$(SIM_DIR)/scan_shift.log)
+	$(call expect_pass,$(SIM_DIR)/scan_shift.log,SCAN SHIFT PASS)
+
+scan_sim_faults: $(SCAN_CHAINS)
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/netlist_fault.py swap-scan --netlist $(SIM_NETLIST) --out $(FAULT_DIR)/swap_scan.v
+	$(call poppy_run,scan_shift_tb,$(SCAN_BENCH),$(FAULT_DIR)/swap_scan.v,$(FAULT_DIR)/swap_scan.log)
+	$(call expect_fail,$(FAULT_DIR)/swap_scan.log,^SCAN SHIFT FAIL)
+	python3 scripts/netlist_fault.py cut-scan --netlist $(SIM_NETLIST) --out $(FAULT_DIR)/cut_scan.v
+	$(call poppy_run,scan_shift_tb,$(SCAN_BENCH),$(FAULT_DIR)/cut_scan.v,$(FAULT_DIR)/cut_scan.log)
+	$(call expect_fail,$(FAULT_DIR)/cut_scan.log,^SCAN SHIFT FAIL)
+
+# ============================================================================
+# Unknowns after reset
+# ============================================================================
+
+xprop_sim:
+	$(call poppy_run,xprop_tb,$(XPROP_BENCH),$(SIM_NETLIST),$(SIM_DIR)/xprop.log)
+	$(call expect_pass,$(SIM_DIR)/xprop.log,XPROP PASS)
+
+# The flop behind FAULT_PORT loses its reset, and that output must be the
+# one reported unknown.
+xprop_sim_faults:
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/netlist_fault.py drop-reset --port $(FAULT_PORT) --netlist $(SIM_NETLIST) --out $(FAULT_DIR)/drop_reset.v
+	$(call poppy_run,xprop_tb,$(XPROP_BENCH),$(FAULT_DIR)/drop_reset.v,$(FAULT_DIR)/drop_reset.log)
+	$(call expect_fail,$(FAULT_DIR)/drop_reset.log,^xprop: $(FAULT_PORT) unknown in)
