@@ -5,7 +5,7 @@
 
 SIM_DIR     := build/sim
 SIM_NETLIST ?= build/layout/6_final.v
-SCAN_REPORT ?= build/layout/2_1_global_place.log
+SCAN_REPORT ?= $(dir $(SIM_NETLIST))2_1_global_place.log
 SIM_SEED    ?= 1
 SIM_THREADS ?= 2
 FAULT_PORT  ?= res_valid
