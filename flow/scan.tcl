@@ -118,6 +118,15 @@ proc port_net {block name} {
     return $net
 }
 
+proc has_live_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+    set source [net_source [$iterm getNet]]
+    if {$source eq "port"} { return 1 }
+    if {$source eq ""} { return 0 }
+    return [expr {![string match "*tie*" [[$source getMaster] getName]]}]
+}
+
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
@@ -180,10 +189,11 @@ proc scan_stitch_chains {} {
             set to   [expr {$part * $total / $count - 1}]
             set order [order_stripe [lrange $flops $from $to]]
 
-            # The scan output must not come from a first stage.
+            # The scan output must come from a flop that is no first stage and
+            # that the reset clears, so scan_out is known after reset.
             set last [expr {[llength $order] - 1}]
-            for {set k $last} {$k >= 0 && [[lindex $order $k] getName] in $first_stages} {incr k -1} {}
-            if {$k < 0} { stage_fail "chain $chain holds only synchronizer first stages" }
+            for {set k $last} {$k >= 0 && ([[lindex $order $k] getName] in $first_stages || ![has_live_reset [lindex $order $k]])} {incr k -1} {}
+            if {$k < 0} { stage_fail "chain $chain has no flop with a reset that may end it" }
             set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
 
             set input_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
