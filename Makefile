@@ -77,8 +77,16 @@ lint:
 # Continuous integration
 # ============================================================================
 
+.PHONY: model-check
+# The committed cases must be exactly what the generator writes.
+model-check:
+	python3 model/test_model.py
+	rm -rf build/cases && mkdir -p build/cases
+	OMP_NUM_THREADS=1 python3 tests/cases/generate.py --output build/cases
+	diff -r -q tests/cases build/cases -x generate.py -x '__pycache__' -x README.rst
+
 .PHONY: ci
-ci:
+ci: model-check
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
 	$(MAKE) synth
 	@test -n "$(PLACE_TARGET)" || { echo "ci: tools/layout.mk names no PLACE_TARGET"; exit 1; }
