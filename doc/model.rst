@@ -29,7 +29,7 @@ Function                       Spec section  Content
 ``cordic_vector``              3.3           flip flag and 14 directions, 23 bits
 ``cordic_rotate``              3.3           rotation of every lag value
 ``scale``, ``accumulate``      3.3           scaling, sat24 update, ``sat_event``
-``decouple``                   3.4           image decoupling, L = 0 to 1,023
+``decouple``                   3.4           image decoupling, L = 0 to 1,025
 ``cancel``                     3.4           search, stop term, record, template
 ``mer_sums``                   3.5           rebuild and the four sums
 ``header_word`` and others     interface 5   result word packing
@@ -104,20 +104,29 @@ Header chips                   same sign on I and Q
 Frame body                     3,780 random 16-QAM symbols on each side,
                                half the header power
 Pulse                          raised cosine, roll-off 0.05, +-128 chips
+                               (root raised cosine in the long case)
 Channel                        delayed and scaled copies, lag = delay + 434
 Phase drift                    common, fixed step a frame
 Noise                          complex Gaussian, SNR over the window
 Samples                        rounded and saturated to 12 bits
-Reference r(m)                 shaped period, cyclic, peak below 2^13
+Reference r(m)                 shaped period, cyclic, 3,600 a chip (14,500
+                               in the saturate case), peak below 2^15
 =============================  =============================================
 
 The setup writes ``REF_ADDR``, the 1,022 reference samples, every
-configuration register including the 37 template taps at their reset values,
-and finally ``CTRL`` = 0x0003. Every case loads the reference, because every
-case records paths and so runs the MER unit.
+configuration register including the 37 template taps, and finally ``CTRL`` =
+0x0003. The taps are the case's pulse at half-chip offsets, scaled to 2,047 at
+the peak, which for the raised cosine gives exactly their reset values. Every
+case loads the reference, because every case records paths in at least one
+period and so runs the MER unit.
 
 Each case is checked by assertions on the model's own facts before its files
-are kept, so a change of the generator that loses the property stops it. The
+are kept, so a change of the generator that loses the property stops it.
+After the cases are written, the generator reads every ``expect.hex`` back
+and requires the recorded lags of all cases together to cover the 32
+correlator lanes (lag mod 32), so a fault in any lane's shadow register
+changes a path word. Cases that are not rebuilt are read from the output
+folder, and a missing one stops the generator. The
 written files are then read back, run through the model once more and compared
 with ``expect.hex``, which catches packing errors.
 
@@ -131,40 +140,67 @@ are search magnitudes after decoupling.
 Case        P    Frames  MAX    THRESHOLD  Taps, seed   Recorded, stop
 ==========  ===  ======  =====  =========  ===========  ======================
 workload    4    17      16     0          0x011 0x1FF  16 paths, MAX_PATHS
-image       4    17      16     215,000    0x011 0x1FF  700, 760, threshold
-edges       4    17      16     800,000    0x011 0x1FF  2047, 0, 1025,
-                                                        threshold
-saturate    4    33      16     3,000,000  0x011 0x1FF  900 in both periods,
-                                                        threshold
-long        5    33      12     175,000    0x021 0x0A5  6 paths, threshold
+image       4    17      16     215,000    0x011 0x1FF  695, 755, threshold
+edges       4    17      16     2,400,000  0x011 0x1FF  2047, 0, threshold
+saturate    4    33      16     3,300,000  0x011 0x1FF  900, 1499, threshold;
+                                                        none, threshold
+long        5    33      12     175,000    0x021 0x0A5  10 paths, threshold
 ==========  ===  ======  =====  =========  ===========  ======================
 
-**workload.** Sixteen paths from 0 to -14 dB lie between lags 150 and 1,900,
-with moderate noise (15 dB SNR). All 16 are recorded. The weakest is 5.3 dB
-above the largest residual left after 16 paths. Paths 480 and 501 are 21
-half-chips apart, so tap 21 of the template shows in the path word of 501.
-Clearing taps 17 to 36 changes that word.
+The recorded lags fall on the lanes below.
 
-**image.** A strong path at lag 700 and an echo at 760 (-17 dB after
-accumulation). The image at lag 1,722 is -7.4 dB before decoupling and 35 dB
-lower after it. Without decoupling the same threshold records the image as a
-third path. ``THRESHOLD`` lies 3.0 dB below the echo and 3.0 dB above the
-largest residual.
+==========  ==============================================================
+Case        Lanes (lag mod 32)
+==========  ==============================================================
+workload    1, 3, 6, 8, 9, 10, 11, 12, 14, 16, 17, 22, 24, 25, 26, 29
+image       19, 23
+edges       0, 31
+saturate    4, 27
+long        2, 5, 7, 13, 15, 18, 20, 21, 28, 30
+==========  ==============================================================
 
-**edges.** The strongest path is at lag 2,047 in every frame, so frames 1 to 16
-start with group 63 and wrap to group 0. A path at lag 0 is recorded second. The image of
-the 2,047 path at lag 1,025 is cut by 12 dB in the last decoupling pair and
-stays below ``THRESHOLD``.
+**workload.** Sixteen paths from 0 to -14 dB lie between lags 153 and 1,905,
+with moderate noise (15 dB SNR). All 16 are recorded, each on a lane of its
+own. The weakest is 4.9 dB above the largest residual left after 16 paths.
+Paths 481 and 502 are 21 half-chips apart, so tap 21 of the template shows in
+the path word of 502. Clearing taps 17 to 36 changes that word.
 
-**saturate.** One path drives the input to full scale on I and Q. Each period
-has 3 saturation events (its last three frames), and the bank at lag 900 is
-clipped to 0x7FFFFF. The first frame of the second period overwrites the
-clipped value. After decoupling the path word carries I = 8,066,532 in the
-first period, where the unclipped sum would have given 8,388,607.
+**image.** A strong path at lag 695 and an echo at 755 (-17 dB after
+accumulation). The strong path is on lane 23, so its value also sets the
+rotation of every lag. The image at lag 1,717 is -7.4 dB before decoupling and
+34.5 dB lower after it. Without decoupling the same threshold records the
+image as a third path. ``THRESHOLD`` lies 3.0 dB below the echo and 3.1 dB
+above the largest residual.
 
-**long.** A 32-frame period with another maximal sequence. Six of the 12
-allowed paths are recorded, and the stop term ends the search. ``THRESHOLD``
-is 4.8 dB below the weakest path and 4.7 dB above the next candidate.
+**edges.** The strongest path is at lag 2,047 in every frame, so frames 1 to
+16 start with group 63 and wrap to group 0. A path at lag 0 (-3 dB) is
+recorded second. The image of the 2,047 path at lag 1,025 is cut by 12 dB in
+the last decoupling pair and stays below ``THRESHOLD``. The chip level of
+1,100 puts the frame magnitude of the strongest lag between 2^19 and 2^20,
+with other lags within 2^19 of it, so bit 19 of the magnitude decides the
+strongest lag in every frame. This holds in 7 frames for a lag whose larger
+part is I and in 10 for one whose larger part is Q.
+
+**saturate.** The first period drives the input to full scale with a path at
+lag 900 and a second at 1,499 (-6 dB, opposite phase). The second path sits
+on the odd samples, where the clipped strong path leaves room, and clipping
+adds a third copy of the sequence at lag 1,455, which ``THRESHOLD`` keeps out
+by 2.9 dB. The period has 2 saturation events (its last two frames), and the
+bank at lag 900 is clipped to 0x7FFFFF. After decoupling the path word
+carries I = 8,196,142, where the unclipped sum would have given 8,388,607.
+The reference is loaded at 14,500 a chip, so 4 rebuilt MER samples of the two
+paths saturate at 16 bits. The second period is 38 dB weaker. Its first frame
+overwrites the clipped bank, no candidate reaches ``THRESHOLD``, and the
+period ends with K = 0, ``first_mag`` 0 and MER sums of 0.
+
+**long.** A 32-frame period with another maximal sequence. The header is
+shaped by the transmitter's root raised cosine alone, as a receiver without
+the matched filter would see it, and the template written for it has nonzero
+even taps (-28, 27, -27 and so on). Ten of the 12 allowed paths are recorded,
+and the stop term ends the search. Path 613 is recorded after path 621, 8
+lags below it, so the even tap group's held operand reaches its word, and
+clearing the even taps from 2 on would change it. ``THRESHOLD`` is 4.2 dB
+below the weakest path and 3.6 dB above the next candidate.
 
 5 Behaviour at the limits
 =========================
@@ -172,15 +208,21 @@ is 4.8 dB below the weakest path and 4.7 dB above the next candidate.
 The decoupling pairs cover lags 0 to 2,047. The lobes of a path within three
 lags of either end fall outside the lag range, and their images (lags 1,019 to
 1,021 and 1,026 to 1,028) have no partner. In the edges case the image of the
-2,047 path's lobe at lag 1,026 is the largest candidate left, at -9.5 dB.
+2,047 path's lobe at lag 1,026 is the largest candidate left, at -10.3 dB.
 
 Outside the cyclic part of the header (more than 434 half-chips from a path)
 the correlation is a partial one. It is the same in every frame, so it does
 not average out over a period. In the image case the largest such value lies
-779 half-chips after the strong path, at -22.9 dB. This floor sets the lowest
+779 half-chips after the strong path, at -23.0 dB. This floor sets the lowest
 useful ``THRESHOLD`` relative to the strongest path, and is the reason the
 image case places its echo at -18 dB rather than -20 dB.
 
 A saturated bank value loses its fixed ratio to its image, so the decoupling
 pass lowers the recorded value below full scale and leaves an image residual
-of about -21 dB.
+of about -25 dB in the saturate case.
+
+The clip of the decoupling result needs a decoupled value beyond full scale,
+that is, a second path of nearly full scale besides the strongest one, on
+samples that the strongest path leaves free. A band-limited input does not
+deliver that, so no case reaches the clip. The same holds for saturation of a
+bank's Q part, which needs such a path at right angles to the strongest one.

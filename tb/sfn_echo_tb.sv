@@ -399,6 +399,8 @@ module sfn_echo_tb;
         foreach (in_edge[i])
             in_edge[i] = -1;
 
+    longint      ring_edge_ps [64];
+
     int          held_id = -1;
     int          emit_state = 0;
     logic [15:0] emit_w0;
@@ -416,6 +418,7 @@ module sfn_echo_tb;
     always @(posedge ring_clk) begin
         int slot;
         ring_edge = ring_edge + 1;
+        ring_edge_ps[int'(ring_edge % 64)] = now_ps();
         ring_high = ring_rst_n ? (ring_high < 1000000 ? ring_high + 1 : ring_high) : 0;
         if (!ring_rst_n) begin
             while (outstanding.size() > 0) begin
@@ -681,6 +684,7 @@ module sfn_echo_tb;
     int          windows_done = 0;
     int          pn945_filler = 0;
     int          pn945_forced = 0;
+    longint      single_marker_at = -1;
     int unsigned real_phase;
     int          real_count;
     bit          half_toggle = 0;
@@ -761,6 +765,10 @@ module sfn_echo_tb;
         end
 
         // filler between windows
+        if (cycle + 1 == single_marker_at) begin
+            drive_sample(1, iq, 1, 2);
+            return;
+        end
         case (filler_markers)
             1: begin
                 r = next_random(rng_sample) % 64;
@@ -1220,6 +1228,52 @@ module sfn_echo_tb;
 
     task automatic check_skipped(input int skipped);
         reg_check(SKIPPED, skipped > 65535 ? 16'hFFFF : 16'(skipped), "(skipped markers)");
+    endtask
+
+    // Reads of SKIPPED, each with one skipped marker placed a step later
+    // relative to the packet. The acknowledge crosses two ring flops before
+    // the node can send, so a marker taken at or after the ring edge two
+    // before the packet leaves is never in the value it carries back.
+    task automatic skipped_read_sweep(inout int skipped);
+        int          id, state, round_trip, steps, late;
+        logic [15:0] r0, r1;
+        longint      target, marker_ps, answer_ps;
+
+        @(posedge ring_clk);
+        id = ring_queue(header(0, VERSION), 16'h0000);
+        ring_wait(id, state, r0, r1);
+        round_trip = int'(pkt_edge[id] - pkt_in_edge[id]);
+        ring_forget(id);
+        steps = int'((round_trip + 2) * RING_NS * 1000.0 / clk_ps);
+        late = 0;
+
+        for (int d = 0; d <= steps; d++) begin
+            @(posedge ring_clk);
+            target = now_ps() + longint'(RING_NS * 1000.0) + d * clk_ps;
+            single_marker_at = (target - clk_ps / 2 + clk_ps - 1) / clk_ps + 1;
+            marker_ps = (single_marker_at - 1) * clk_ps + clk_ps / 2;
+            id = ring_queue(header(0, SKIPPED), 16'h0000);
+            ring_wait(id, state, r0, r1);
+            answer_ps = ring_edge_ps[int'((pkt_edge[id] - 2) % 64)];
+            wait_cycle(single_marker_at + 1);
+            single_marker_at = -1;
+            if (state != EMITTED || !r0[14])
+                fail($sformatf("SKIPPED read at step %0d came back as %h (state %0d)", d, r0, state));
+            else if (r1 != 16'(skipped) && r1 != 16'(skipped + 1))
+                fail($sformatf("SKIPPED reads %0d around a marker, expected %0d or %0d", r1, skipped, skipped + 1));
+            else if (r1 == 16'(skipped + 1) && marker_ps >= answer_ps)
+                fail($sformatf("SKIPPED read counts a marker taken %0d ps after the latest time its access can have been performed",
+                               marker_ps - answer_ps));
+            else if (r1 == 16'(skipped) && marker_ps >= answer_ps)
+                late++;
+            ring_forget(id);
+            skipped++;
+        end
+        $display("SKIPPED sweep: %0d reads, round trip %0d ring cycles, %0d markers too late for their read",
+                 steps + 1, round_trip, late);
+        if (late == 0)
+            fail("bench error: no marker of the SKIPPED sweep fell after the access");
+        check_skipped(skipped);
     endtask
 
     // ========================================================================
@@ -1974,6 +2028,7 @@ module sfn_echo_tb;
         window_other_at = 2000;
         send_frame(0);
         skipped++;
+        skipped_read_sweep(skipped);
         skip_burst(skipped);
         wait_idle(idle);
         check_skipped(skipped);
@@ -2038,10 +2093,31 @@ module sfn_echo_tb;
     // image, saturate
     // ========================================================================
 
+    // Working-copy registers and values that the image case does not use
+    localparam logic [7:0]  DETOUR_ADDR [6] = '{PERIOD, MAX_PATHS, THRESH_LO, THRESH_HI, PN_TAPS, PN_SEED};
+    localparam logic [15:0] DETOUR_DATA [6] = '{16'd10, 16'd1, 16'hFFFF, 16'h00FF, 16'h0108, 16'h0033};
+
+    // The last frame of the period runs with other settings, which go back
+    // after the result stream, so a working copy that follows its register
+    // changes the words.
     task automatic test_image();
+        longint      idle;
+        logic [15:0] saved [6];
         start_case("image", RATE_HALF);
-        run_frames(0, case_last_frame);
+        run_frames(0, case_last_frame - 1);
+        send_frame(case_last_frame);
+        foreach (DETOUR_ADDR[i]) begin
+            saved[i] = reg_model[DETOUR_ADDR[i]];
+            if (saved[i] == stored_value(DETOUR_ADDR[i], DETOUR_DATA[i]))
+                fail($sformatf("bench error: register %02h already holds its detour value", DETOUR_ADDR[i]));
+            reg_write(DETOUR_ADDR[i], DETOUR_DATA[i]);
+        end
+        wait_idle(idle);
         wait_words(case_words);
+        foreach (DETOUR_ADDR[i]) begin
+            reg_check(DETOUR_ADDR[i], reg_model[DETOUR_ADDR[i]], "(detour value)");
+            reg_write(DETOUR_ADDR[i], saved[i]);
+        end
         if (captured[0][47:40] != 2)
             fail($sformatf("image case recorded %0d paths, expected exactly 2", captured[0][47:40]));
         finish_case();

@@ -9,6 +9,7 @@ import sys
 import time
 from dataclasses import dataclass
 from pathlib import Path
+from types import SimpleNamespace
 
 import numpy as np
 
@@ -51,41 +52,53 @@ class Case:
     snr_db: float
     drift: float
     paths: tuple
+    pulse: str = "rc"
+    reference_scale: float = REFERENCE_SCALE
+    fade_db: float = 0.0
 
     @property
     def frames(self):
         return 1 + self.periods * (1 << self.log2_frames)
 
+    def frame_level(self, frame):
+        if frame <= 1 << self.log2_frames:
+            return self.level
+        return self.level * 10 ** (-self.fade_db / 20)
+
 
 # Paths are (lag, gain in dB, phase in degrees). Level is the chip amplitude
-# of the 0 dB path on each of I and Q, in LSB.
+# of the 0 dB path on each of I and Q, in LSB. The recorded lags of all cases
+# together fall on every correlator lane (lag mod 32), so each lane's shadow
+# register reaches a path word.
 CASES = [
     Case("workload", seed=101, log2_frames=4, periods=1, max_paths=16,
          threshold=0, pn_taps=0x011, pn_seed=0x1FF, level=200.0, snr_db=15.0,
          drift=0.25,
-         paths=((480, 0.0, 0), (501, -6.0, 70), (485, -10.0, 200),
-                (300, -4.0, 120), (150, -9.0, 30), (620, -3.0, 300),
+         paths=((481, 0.0, 0), (502, -6.0, 70), (486, -10.0, 200),
+                (300, -4.0, 120), (153, -9.0, 30), (622, -3.0, 300),
                 (720, -7.0, 45), (810, -5.0, 160), (905, -11.0, 250),
-                (1000, -8.0, 10), (1130, -12.0, 90), (1270, -9.0, 330),
-                (1400, -13.0, 180), (1560, -10.0, 270), (1760, -14.0, 60),
-                (1900, -12.0, 140))),
+                (1000, -8.0, 10), (1131, -12.0, 90), (1272, -9.0, 330),
+                (1402, -13.0, 180), (1565, -10.0, 270), (1763, -14.0, 60),
+                (1905, -12.0, 140))),
     Case("image", seed=202, log2_frames=4, periods=1, max_paths=16,
          threshold=215000, pn_taps=0x011, pn_seed=0x1FF, level=450.0,
          snr_db=25.0, drift=0.25,
-         paths=((700, 0.0, 0), (760, -18.0, 110))),
+         paths=((695, 0.0, 0), (755, -18.0, 110))),
     Case("edges", seed=303, log2_frames=4, periods=1, max_paths=16,
-         threshold=1000000, pn_taps=0x011, pn_seed=0x1FF, level=450.0,
+         threshold=2400000, pn_taps=0x011, pn_seed=0x1FF, level=1100.0,
          snr_db=25.0, drift=0.25,
          paths=((2047, 0.0, 0), (0, -3.0, 235))),
     Case("saturate", seed=404, log2_frames=4, periods=2, max_paths=16,
-         threshold=3000000, pn_taps=0x011, pn_seed=0x1FF, level=8000.0,
-         snr_db=30.0, drift=0.02,
-         paths=((900, 0.0, 0),)),
+         threshold=3300000, pn_taps=0x011, pn_seed=0x1FF, level=8000.0,
+         snr_db=30.0, drift=0.02, reference_scale=14500.0, fade_db=38.0,
+         paths=((900, 0.0, 0), (1499, -6.0, 180))),
     Case("long", seed=505, log2_frames=5, periods=1, max_paths=12,
          threshold=175000, pn_taps=0x021, pn_seed=0x0A5, level=250.0,
-         snr_db=15.0, drift=0.15,
-         paths=((634, 0.0, 0), (560, -5.0, 80), (700, -8.0, 200),
-                (1100, -11.0, 300), (1500, -6.0, 20), (300, -14.0, 150))),
+         snr_db=15.0, drift=0.15, pulse="srrc",
+         paths=((621, 0.0, 0), (613, -8.0, 200), (562, -5.0, 80),
+                (706, -8.0, 160), (1095, -11.0, 300), (1487, -6.0, 20),
+                (308, -14.0, 150), (1301, -9.0, 250), (1758, -10.0, 100),
+                (1852, -12.0, 330))),
 ]
 
 
@@ -101,13 +114,41 @@ def raised_cosine(t):
     return np.where(singular, np.pi / 4 * np.sinc(1 / (2 * ROLLOFF)), regular)
 
 
-PULSE = raised_cosine(np.arange(-2 * PULSE_CHIPS, 2 * PULSE_CHIPS + 1) / 2)
+def root_raised_cosine(t):
+    t = np.asarray(t, dtype=float)
+    edge = 1.0 / (4.0 * ROLLOFF)
+    singular = np.abs(np.abs(t) - edge) < 1e-9
+    safe = np.where((t == 0) | singular, 0.5, t)
+    regular = (np.sin(np.pi * safe * (1 - ROLLOFF))
+               + 4 * ROLLOFF * safe * np.cos(np.pi * safe * (1 + ROLLOFF))) \
+        / (np.pi * safe * (1 - (4 * ROLLOFF * safe) ** 2))
+    at_edge = ROLLOFF / np.sqrt(2) * ((1 + 2 / np.pi) * np.sin(np.pi / (4 * ROLLOFF))
+                                      + (1 - 2 / np.pi) * np.cos(np.pi / (4 * ROLLOFF)))
+    peak = 1 - ROLLOFF + 4 * ROLLOFF / np.pi
+    return np.where(t == 0, peak, np.where(singular, at_edge, regular)) / peak
 
 
-def shape(symbols):
+# A receiver without the matched filter sees the transmitter's root raised
+# cosine alone. Its samples at whole chips are not zero, so the even template
+# taps of such a case are not zero either.
+PULSES = {
+    kind: function(np.arange(-2 * PULSE_CHIPS, 2 * PULSE_CHIPS + 1) / 2)
+    for kind, function in (("rc", raised_cosine), ("srrc", root_raised_cosine))
+}
+
+
+def template_taps(kind):
+    taps = np.round(2047 * PULSES[kind][2 * PULSE_CHIPS:][:model.TEMPLATE_TAPS]).astype(int)
+    return tuple(int(tap) for tap in taps)
+
+
+assert template_taps("rc") == model.TEMPLATE_RESET
+
+
+def shape(symbols, pulse):
     upsampled = np.zeros(2 * len(symbols), dtype=complex)
     upsampled[::2] = symbols
-    return np.convolve(upsampled, PULSE, mode="same")
+    return np.convolve(upsampled, PULSES[pulse], mode="same")
 
 
 def header_chips(taps, seed):
@@ -115,14 +156,14 @@ def header_chips(taps, seed):
     return np.concatenate([signs[-model.GUARD_CHIPS:], signs, signs[:model.GUARD_CHIPS]])
 
 
-def reference_samples(taps, seed):
-    signs = model.chip_signs(taps, seed)
+def reference_samples(case):
+    signs = model.chip_signs(case.pn_taps, case.pn_seed)
     upsampled = np.zeros(3 * model.PERIOD_SAMPLES)
     upsampled[::2] = np.tile(signs, 3)
-    shaped = np.convolve(upsampled, PULSE, mode="same")
+    shaped = np.convolve(upsampled, PULSES[case.pulse], mode="same")
     middle = shaped[model.PERIOD_SAMPLES:2 * model.PERIOD_SAMPLES]
-    reference = np.round(REFERENCE_SCALE * middle).astype(np.int64)
-    assert np.max(np.abs(reference)) < 1 << 13
+    reference = np.round(case.reference_scale * middle).astype(np.int64)
+    assert np.max(np.abs(reference)) < 1 << 15
     return reference
 
 
@@ -140,7 +181,7 @@ def received_window(rng, case, chips, frame):
     # of the 16-QAM body.
     symbols = np.concatenate([body_symbols(rng, BODY_SYMBOLS), (1 + 1j) * chips,
                               body_symbols(rng, BODY_SYMBOLS)])
-    stream = shape(symbols)
+    stream = shape(symbols, case.pulse)
 
     samples = np.arange(model.WINDOW)
     window = np.zeros(model.WINDOW, dtype=complex)
@@ -148,7 +189,7 @@ def received_window(rng, case, chips, frame):
         delay = lag - PERIOD_OFFSET
         gain = 10 ** (gain_db / 20) * np.exp(1j * (np.radians(degrees) + frame * case.drift))
         window += gain * stream[HEADER_START + samples - delay]
-    window *= case.level
+    window *= case.frame_level(frame)
 
     sigma = np.sqrt(np.mean(np.abs(window) ** 2) / 2 / 10 ** (case.snr_db / 10))
     window += sigma * (rng.standard_normal(model.WINDOW) + 1j * rng.standard_normal(model.WINDOW))
@@ -174,7 +215,7 @@ def setup_writes(case, reference):
         (model.ADDR_PN_SEED,   case.pn_seed),
     ]
     writes += [(model.ADDR_TEMPLATE + k, tap & 0xFFF)
-               for k, tap in enumerate(model.TEMPLATE_RESET)]
+               for k, tap in enumerate(template_taps(case.pulse))]
     writes.append((model.ADDR_CTRL, 0x0003))
     return writes
 
@@ -211,11 +252,52 @@ def bank_magnitude(period, lag, stage):
     return int(model.magnitude(period[f"{stage}_i"][lag], period[f"{stage}_q"][lag]))
 
 
+def strongest_without_bit(case, windows, bit):
+    # Frames whose strongest lag moves when one magnitude bit is lost, for
+    # lags where I is the larger part and for lags where Q is.
+    signs = model.chip_signs(case.pn_taps, case.pn_seed)
+    moved = {"I": 0, "Q": 0}
+    for window_i, window_q in windows:
+        corr_i = model.correlate(window_i, signs)
+        corr_q = model.correlate(window_q, signs)
+        magnitudes = model.magnitude(corr_i, corr_q)
+        strongest = int(np.argmax(magnitudes))
+        i_major = np.abs(corr_i) >= np.abs(corr_q)
+        for part, major in (("I", i_major), ("Q", ~i_major)):
+            cut = np.where(major, magnitudes & ~(1 << bit), magnitudes)
+            if int(np.argmax(cut)) != strongest:
+                moved[part] += 1
+    return moved
+
+
+def rebuild_clips(paths, reference):
+    start = paths[0].lag & ~1
+    samples = np.arange(start, start + model.PERIOD_SAMPLES)
+    reference = np.array(reference, dtype=np.int64)
+    clips = 0
+    for part in ("i", "q"):
+        total = np.zeros(model.PERIOD_SAMPLES, dtype=np.int64)
+        for path in paths:
+            total += (getattr(path, part) >> 8) * reference[(samples - path.lag) % model.PERIOD_SAMPLES]
+        clips += int(np.count_nonzero(model.saturate(total >> 15, 16) != total >> 15))
+    return clips
+
+
+def recorded_lags(words):
+    lags = []
+    position = 0
+    while position < len(words):
+        count = (words[position] >> 40) & 0xFF
+        lags += [(word >> 48) & 0x7FF for word in words[position + 1:position + 1 + count]]
+        position += 5 + count
+    return lags
+
+
 # ----------------------------------------------------------------------------
 # Per-case checks
 # ----------------------------------------------------------------------------
 
-def check_workload(case, frames, periods, lines):
+def check_workload(case, signal, frames, periods, lines):
     period = periods[-1]
     paths = period["paths"]
     assert len(paths) == 16 and period["stop"] == "max_paths"
@@ -246,7 +328,7 @@ def check_workload(case, frames, periods, lines):
     lines.append(f"With taps 17 to 36 cleared, {changed} of the 16 path words would differ.")
 
 
-def check_image(case, frames, periods, lines):
+def check_image(case, signal, frames, periods, lines):
     period = periods[-1]
     strong, echo = case.paths[0][0], case.paths[1][0]
     image = strong + model.IMAGE_OFFSET
@@ -287,7 +369,7 @@ def check_image(case, frames, periods, lines):
                  f"is the one that checks taps 17 to 36.")
 
 
-def check_edges(case, frames, periods, lines):
+def check_edges(case, signal, frames, periods, lines):
     period = periods[-1]
     paths = period["paths"]
     top = model.LAGS - 1
@@ -303,6 +385,9 @@ def check_edges(case, frames, periods, lines):
     after = bank_magnitude(period, image, "decoupled")
     assert before > threshold and after * 3 < before
 
+    moved = strongest_without_bit(case, signal.windows, 19)
+    assert moved["I"] >= 3 and moved["Q"] >= 3, "bit 19 of the frame magnitudes decides too few frames"
+
     first = paths[0].magnitude
     lines.append("The strongest lag is 2047 in every frame, so frames 1 to 16 run group 63 "
                  "first and wrap to group 0.")
@@ -316,34 +401,61 @@ def check_edges(case, frames, periods, lines):
                  f"the second path and {db(threshold / residual):.1f} dB above the next "
                  f"candidate ({residual} at lag {residual_lag}, "
                  f"{db(residual / first):.1f} dB re the 2047 path).")
+    lines.append(f"The 2047 path's frame magnitude lies between 2^19 and 2^20. Without bit 19 "
+                 f"the strongest lag would move in {moved['I']} frames through lags where I is "
+                 f"the larger part and in {moved['Q']} through lags where Q is.")
 
 
-def check_saturate(case, frames, periods, lines):
+def check_saturate(case, signal, frames, periods, lines):
     strong = case.paths[0][0]
-    for period in periods:
-        first, last = period["first_frame"], period["last_frame"]
-        assert period["sat_events"] > 0, "no saturation event"
-        assert int(period["bank_i"][strong]) == BANK_MAX
-        assert frames[first]["sat_events"] == 0
-        assert lags_of(period["paths"]) == [strong] and period["stop"] == "threshold"
+    period = periods[0]
+    first, last = period["first_frame"], period["last_frame"]
+    assert period["sat_events"] > 0, "no saturation event"
+    assert int(period["bank_i"][strong]) == BANK_MAX
+    assert frames[first]["sat_events"] == 0
+    assert lags_of(period["paths"]) == [lag for lag, _, _ in case.paths]
+    assert period["stop"] == "threshold"
+    residual_lag, residual = period["candidates"][-1]
+    threshold = period["working"]["threshold"]
+    assert period["paths"][-1].magnitude > 1.25 * threshold and threshold > 1.25 * residual
 
-        unclipped_i = sum(frame["scaled_i"] for frame in frames[first:last + 1])
-        unclipped_q = sum(frame["scaled_q"] for frame in frames[first:last + 1])
-        assert int(unclipped_i[strong]) > BANK_MAX
-        would_be = int(model.decouple(unclipped_i, unclipped_q)[0][strong])
-        assert would_be != period["paths"][0].i
+    unclipped_i = sum(frame["scaled_i"] for frame in frames[first:last + 1])
+    unclipped_q = sum(frame["scaled_q"] for frame in frames[first:last + 1])
+    assert int(unclipped_i[strong]) > BANK_MAX
+    would_be = int(model.decouple(unclipped_i, unclipped_q)[0][strong])
+    assert would_be != period["paths"][0].i
+    clips = rebuild_clips(period["paths"], signal.registers.reference)
+    assert clips > 0, "no rebuilt MER sample saturates"
 
-        per_frame = [frame["sat_events"] for frame in frames[first:last + 1]]
-        lines.append(f"Period {period['number']}: {period['sat_events']} saturation events, by "
-                     f"frame {per_frame}. Bank I at lag {strong} is clipped to {BANK_MAX} "
-                     f"(0x7FFFFF), and the unclipped sum would be {int(unclipped_i[strong])}.")
-        lines.append(f"  The path word carries I = {period['paths'][0].i} after decoupling. "
-                     f"From the unclipped sum it would have been {would_be}, clipped by the "
-                     f"decoupling pass instead.")
-    lines.append("The first frame of period 1 writes over the clipped bank and raises no event.")
+    per_frame = [frame["sat_events"] for frame in frames[first:last + 1]]
+    echo = period["paths"][1]
+    lines.append(f"Period 0: {period['sat_events']} saturation events, by frame {per_frame}. "
+                 f"Bank I at lag {strong} is clipped to {BANK_MAX} (0x7FFFFF), and the "
+                 f"unclipped sum would be {int(unclipped_i[strong])}.")
+    lines.append(f"  The path word carries I = {period['paths'][0].i} after decoupling. From the "
+                 f"unclipped sum it would have been {would_be}, clipped by the decoupling pass "
+                 f"instead.")
+    lines.append(f"  The second path (lag {echo.lag}, I = {echo.i}) takes the odd samples, where "
+                 f"the clipped strong path leaves room. Clipping adds a third copy of the "
+                 f"sequence at lag {residual_lag} ({residual}), which THRESHOLD {threshold} "
+                 f"keeps out by {db(threshold / residual):.1f} dB.")
+    lines.append(f"  With the reference at {case.reference_scale:g} per chip, {clips} rebuilt "
+                 f"samples of the two paths saturate at 16 bits.")
+
+    for period in periods[1:]:
+        first = period["first_frame"]
+        assert period["sat_events"] == 0 and frames[first]["sat_events"] == 0
+        assert not period["paths"] and period["stop"] == "threshold"
+        assert period["first_mag"] == 0 and period["sums"] == (0, 0, 0, 0)
+        lag, candidate = period["candidates"][0]
+        assert candidate * 1.25 < threshold
+        lines.append(f"Period {period['number']}: the input is {case.fade_db:g} dB lower. The "
+                     f"first frame writes over the clipped bank and raises no event, the best "
+                     f"candidate ({candidate} at lag {lag}) is below THRESHOLD, so K = 0 with "
+                     f"first_mag 0 and MER sums 0.")
 
 
-def check_long(case, frames, periods, lines):
+def check_long(case, signal, frames, periods, lines):
     period = periods[-1]
     paths = period["paths"]
     threshold = period["working"]["threshold"]
@@ -355,8 +467,28 @@ def check_long(case, frames, periods, lines):
     weakest = min(path.magnitude for path in paths)
     residual_lag, residual = period["candidates"][-1]
     assert weakest > 1.25 * threshold and threshold > 1.25 * residual, "threshold margin below 2 dB"
+
+    # A later path 4 to 36 lags below an earlier one is written through the
+    # held operand of the even tap group.
+    template = signal.registers.template
+    assert all(template[k] != 0 for k in range(0, model.TEMPLATE_TAPS, 2))
+    pairs = [(a, b) for n, a in enumerate(paths) for b in paths[n + 1:]
+             if 0 < a.lag - b.lag <= 36 and (a.lag - b.lag) % 4 == 0]
+    assert pairs, "no later path a multiple of 4 lags below an earlier one"
+    odd_only = [tap if k % 2 or k == 0 else 0 for k, tap in enumerate(template)]
+    without = model.cancel(period["decoupled_i"], period["decoupled_q"], case.max_paths,
+                           threshold, odd_only)["paths"]
+    changed = [b.lag for a, b in pairs if all((b.lag, b.i, b.q) != (c.lag, c.i, c.q) for c in without)]
+    assert changed, "the even template taps leave no trace in the path words"
+
     lines.append(f"PN_TAPS 0x{case.pn_taps:03X} with PN_SEED 0x{case.pn_seed:03X} gives a "
                  f"maximal 511-chip sequence, used for the header and the reference.")
+    lines.append(f"The header is shaped by a root raised cosine alone, and the template written "
+                 f"for it has nonzero even taps ({', '.join(str(t) for t in template[:7])}, ...).")
+    for a, b in pairs:
+        lines.append(f"Path {b.lag} is recorded after path {a.lag}, {a.lag - b.lag} lags above "
+                     f"it, so tap {a.lag - b.lag} reaches its word through the held operand.")
+    lines.append(f"With the even taps from 2 on cleared, the words of paths {changed} would differ.")
     lines.append(f"{len(paths)} of MAX_PATHS {case.max_paths} are recorded, and the stop term "
                  f"ends the search. The weakest path ({weakest}) is "
                  f"{db(weakest / threshold):.1f} dB above THRESHOLD {threshold}, and the next "
@@ -391,14 +523,18 @@ def period_text(period):
     text.append(f"Period {period['number']} (frames {period['first_frame']} to "
                 f"{period['last_frame']}): {count} path{'' if count == 1 else 's'}, stop by "
                 f"{period['stop']}, first_mag {period['first_mag']}.")
-    text.append("    p    lag          I          Q   magnitude   dB re first")
+    if count:
+        text.append("    p    lag          I          Q   magnitude   dB re first")
     for index, path in enumerate(period["paths"]):
         text.append(f"  {index:3d}  {path.lag:5d}  {path.i:9d}  {path.q:9d}  {path.magnitude:10d}  "
                     f"{db(path.magnitude / first):12.1f}")
-    if period["stop"] == "threshold":
+    if period["stop"] == "threshold" and count:
         lag, cand = period["candidates"][-1]
         text.append(f"  Last candidate: lag {lag}, magnitude {cand} ({db(cand / first):.1f} dB), "
                     f"below THRESHOLD.")
+    elif period["stop"] == "threshold":
+        lag, cand = period["candidates"][-1]
+        text.append(f"  First candidate: lag {lag}, magnitude {cand}, below THRESHOLD.")
     pxx, pss, cre, cim = period["sums"]
     text.append(f"  MER sums: Pxx {pxx}, Pss {pss}, Cre {cre}, Cim {cim}.")
     value = model.mer_db(pxx, pss, cre, cim)
@@ -438,6 +574,12 @@ def notes_text(case, frames, periods, lines):
                 f"PN_TAPS 0x{case.pn_taps:03X}, PN_SEED 0x{case.pn_seed:03X}.")
     text.append(f"Chip level {case.level:g} LSB on I and Q for the 0 dB path, SNR {case.snr_db:g} dB, "
                 f"phase drift {case.drift:g} rad a frame.")
+    if case.fade_db:
+        text.append(f"The level is {case.fade_db:g} dB lower from the second period on.")
+    pulse = "root raised cosine" if case.pulse == "srrc" else "raised cosine"
+    taps = "their reset values" if template_taps(case.pulse) == model.TEMPLATE_RESET else "the pulse's own samples"
+    text.append(f"Pulse {pulse}, roll-off {ROLLOFF:g}. The template taps are written with {taps}, "
+                f"and the reference with {case.reference_scale:g} per chip.")
     text.append("")
     text.append("Channel (lag = delay from the marker + 434):")
     text.append("    lag   delay   gain dB   phase deg")
@@ -464,7 +606,7 @@ def notes_text(case, frames, periods, lines):
 def build(case, output):
     rng = np.random.default_rng(case.seed)
     chips = header_chips(case.pn_taps, case.pn_seed)
-    reference = reference_samples(case.pn_taps, case.pn_seed)
+    reference = reference_samples(case)
     windows = [received_window(rng, case, chips, frame) for frame in range(case.frames)]
 
     writes = setup_writes(case, reference)
@@ -476,7 +618,8 @@ def build(case, output):
     assert len(periods) == case.periods
     assert len(words) == sum(5 + len(period["paths"]) for period in periods)
     lines = []
-    CHECKS[case.name](case, frames, periods, lines)
+    signal = SimpleNamespace(windows=windows, registers=registers)
+    CHECKS[case.name](case, signal, frames, periods, lines)
 
     revision_b = model.run(windows, registers, revision="B")[2][-1]
     count = len(revision_b["paths"])
@@ -514,6 +657,15 @@ def main():
         period = build(case, arguments.output)
         print(f"{case.name:9s} K {len(period['paths']):2d}  stop {period['stop']:9s}  "
               f"lags {lags_of(period['paths'])}  {time.time() - start:.1f} s")
+
+    # Cases not rebuilt are read from the output folder.
+    lanes = set()
+    for case in CASES:
+        words = read_hex(arguments.output / case.name / "expect.hex")
+        lanes |= {lag % model.LANES for lag in recorded_lags(words)}
+    missing = sorted(set(range(model.LANES)) - lanes)
+    assert not missing, f"no recorded path on lanes {missing}"
+    print(f"recorded paths cover all {model.LANES} lanes")
 
 
 if __name__ == "__main__":
