@@ -121,3 +121,51 @@ covers it.
      - Settings are copied at the start of a period, and reference and
        template writes are refused while they are in use.
      - ring (settings during a period, refused writes)
+
+3 Known weaknesses
+==================
+
+The weaknesses below were found in the unit tests, the netlist checks and by
+reasoning after the review. The table gives each with its status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Id
+     - Weakness
+     - Status
+   * - W1
+     - Both halves of the ring handshake are cleared by an asynchronous
+       assertion. A ring reset asserted within the setup window of the core
+       clock edge at which a register write is performed can leave that
+       register metastable. A zero-delay simulation cannot show this.
+     - open; the integration notes ask that a ring reset is not asserted
+       while a ring access to this node is in flight
+   * - W2
+     - The pulse lobes of a path within three lags of either end of the lag
+       range fall outside it, and their images (lags 1,019 to 1,021 and 1,026
+       to 1,028) have no partner in the image decoupling.
+     - open, by design; the edges case shows the largest at -9.5 dB
+   * - W3
+     - More than 434 half-chips from a path the correlation is a partial one
+       that is the same in every frame, so it does not average out. It peaks
+       at -22.9 dB and sets the lowest useful threshold.
+     - open, by design; stated in the model description
+   * - W4
+     - With ``THRESHOLD`` at 0 the stop term never fires, so an empty
+       profile records ``MAX_PATHS`` paths of magnitude 0, and one lag can
+       be recorded more than once.
+     - open, as specified
+   * - W5
+     - Four mutants survive: the clip in the image decoupling (redundant
+       behind the bank's own clip), the cancellation clock gate's test pin
+       and the lane clock enable (power only), and the first stage of the
+       core reset's synchronizer into the ring domain (the specification
+       allows either outcome for that packet).
+     - open; listed in the test plan
+   * - W6
+     - Six scan chains ended on flops without reset, so ``scan_out[5:0]``
+       was unknown after reset in functional mode.
+     - fixed; the chains now end on flops that the reset clears, and the
+       reset X check passes

@@ -435,3 +435,70 @@ Revision A keeps by name the nets that these changes connect to:
 ``u_cancel/stop_term``, ``u_cancel/cand_mag``, ``u_cancel/first_mag``,
 ``u_accum/sat_event``, ``u_frame_ctrl/period_start`` and
 ``u_regs/status_spare``.
+
+Both changes are made from spare cells alone (section 10). No cell is added or
+moved, and only the metal connections differ from revision A.
+
+For change a, the shifted threshold has only five live bits, first_mag[23:19].
+The test therefore holds exactly when cand_mag[23:17] is 0 and
+cand_mag[16:12] < first_mag[23:19]. The 5-bit compare is a chain from bit 0
+up. Bit 0 gives cand_mag[12] | ~first_mag[19], and each higher bit passes the
+result below it on where the two bits agree and takes its own cand_mag bit
+where they differ, which yields cand_mag[16:12] >= first_mag[23:19]. The joined
+stop replaces ``stop_term`` at every load that it has in revision A (the phase
+control, the candidate read and ``cancel_done``). The cells of change a are
+listed below.
+
+=========  =====  ====================================================
+Cell       Count  Function
+=========  =====  ====================================================
+INV        2      cand_mag[12] inverted, joined stop to the loads
+NAND2      1      bit 0 of the compare
+XOR2       4      bits 1 to 4 differ
+MUX2       4      compare chain, bits 1 to 4
+NOR4       2      cand_mag[23:20] is 0, cand_mag[19:17] is 0 and below
+A21OI      1      ratio test joined to ``stop_term``, inverted
+Total      14     of at most 30
+=========  =====  ====================================================
+
+The flag of change b loads ~period_start & (flag | sat_event) at every ``clk``
+edge, so a period start clears it even if ``sat_event`` is raised in the same
+cycle. It is cleared by the core reset, is clocked from the ungated ``clk``
+leaf nearest to it and is inserted into a ``clk`` scan chain. The tie of
+``status_spare`` is disconnected and left in place. The cells of change b are
+listed below.
+
+===============  =====  ===================================================
+Cell             Count  Function
+===============  =====  ===================================================
+Scan flip-flop   1      the flag, driving ``status_spare``
+NOR2             1      flag or ``sat_event``, inverted
+NOR4             1      next state, two inputs left on their tie
+Total            3      of at most 30
+===============  =====  ===================================================
+
+12 Size and RTL freeze
+======================
+
+The RTL was frozen at commit 746a0fd with ``LANES`` = 32. The first
+synthesis at that commit gave the figures below (*sfn_echo: Run Table*,
+run 1). The count is about twice the planned 31,000 cells, so the planned size
+is corrected to the measured one, and 32 lanes stay because they are the
+fewest that meet the frame budget. The largest departures from the plan are
+the cancellation engine (about 20,800 cells), the MER unit (10,300) and the
+lane array (17,900).
+
+==================================  ==================================
+Figure                              Value
+==================================  ==================================
+Cells                               63,458 (60,536 without buffers)
+Flip-flops                          8,669
+Standard-cell area                  940,099 um2
+Macro area                          1,082,517 um2
+Die at 52% starting utilization     2,512.8 x 1,678.3 um
+Core                                2,503.7 x 1,670.8 um
+==================================  ==================================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in the run table.
+
