@@ -45,6 +45,7 @@ FORCE:
 include tools/synth.mk
 -include tools/layout.mk
 include tools/sim.mk
+-include tools/revb.mk
 
 # names that the layout rules give
 PLACE_TARGET     ?=
@@ -87,12 +88,12 @@ model-check:
 
 .PHONY: ci
 ci: model-check
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
 	$(MAKE) synth
 	@test -n "$(PLACE_TARGET)" || { echo "ci: tools/layout.mk names no PLACE_TARGET"; exit 1; }
 	$(MAKE) $(PLACE_TARGET)
 	$(MAKE) eq-place
 	@test -n "$(PLACED_DEF)" || { echo "ci: tools/layout.mk names no PLACED_DEF"; exit 1; }
-	signoff run $(SIGNOFF) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/ci_early
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "ci: tools/layout.mk names no FLOORPLAN_CHECK"; exit 1; }
 	$(FLOORPLAN_CHECK)
