@@ -1,6 +1,6 @@
-====================================
+======================================
 SFN Echo Analyzer: Block Specification
-====================================
+======================================
 
 .. ---------------------------------------------------------------------------
 .. specification.rst
@@ -97,8 +97,8 @@ MER cross sums Cre, Cim               39
 
 ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
 ``sat24(v)`` clips v to -2^23 .. 2^23 - 1, and ``sat16(v)`` to
--2^15 .. 2^15 - 1. ``|v|`` of a 24-bit value is a 24-bit unsigned number
-(|-2^23| = 2^23).
+-2^15 .. 2^15 - 1. The magnitude ``abs(v)`` of a 24-bit value is a 24-bit
+unsigned number, so ``abs(-2^23)`` = 2^23.
 
 3 Function
 ==========
@@ -145,7 +145,7 @@ order, lanes in increasing lag within a pass.
 ----------------
 
 **Strongest lag.** For every lag of every frame the magnitude
-M(L) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) of C(L) is formed. The lag with the
+M(L) = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1) of C(L) is formed. The lag with the
 largest M becomes the reference lag of the next frame, and a tie goes to the
 lower lag. It is also readable as ``LAST_LAG``.
 
@@ -204,7 +204,7 @@ follows.
 1. If the path count equals the working ``MAX_PATHS`` the engine stops, so no
    search runs once the list is full.
 2. The search reads address 0 to 255 of all eight banks and forms the magnitude
-   m(L) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1) as 24 bits unsigned. The
+   m(L) = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1) as 24 bits unsigned. The
    candidate is the lag with the largest m, and a tie goes to the lower lag.
    Its magnitude is ``cand_mag``.
 3. The stop term ``stop_term`` is raised when ``cand_mag`` is below the working
@@ -213,7 +213,7 @@ follows.
 4. Otherwise the candidate's lag c and value (I_c, Q_c) are appended to the path
    list. The first path's magnitude is kept as ``first_mag``.
 5. The template is subtracted. With A_I = I_c >>> 8 and A_Q = Q_c >>> 8, every
-   lag L with k = |L - c| <= 36 and 0 <= L <= 2,047 is updated to
+   lag L with k = abs(L - c) <= 36 and 0 <= L <= 2,047 is updated to
 
        I(L) = sat24(I(L) - ((T(k) * A_I) >>> 3))
        Q(L) = sat24(Q(L) - ((T(k) * A_Q) >>> 3))
