@@ -23,13 +23,51 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_clock_latency $::clock(sram_advance) $sram_clocks
 
-# Liberty limits every net to a fanout of 8, clock leaves included.
+# Liberty limits every net to a fanout of 8, clock leaves included. Leaves
+# take one sink less, so that a metal-only change can hang a spare flop on
+# the leaf beside it.
 clock_tree_synthesis \
-    -sink_clustering_size $::clock(leaf_fanout) \
+    -sink_clustering_size $::clock(leaf_sinks) \
     -max_skew $::clock(max_skew) \
     -latency_as_skew \
     -buf_list $::clock(buffers) \
     -root_buf [lindex $::clock(buffers) end]
+
+# ----------------------------------------------------------------------------
+# Spare flop leaves
+# ----------------------------------------------------------------------------
+
+# Spare flops near accum must sit on ungated clk leaves with room for one more
+# sink, so that a metal-only change can hang a flop there within the fanout
+# limit. A flop on a full leaf moves to the nearest leaf with room.
+set leaves [ungated_leaves clk]
+set moved 0
+foreach flop [spare_flops_near $::spares(leaf_module)] {
+    set pin [$flop findITerm CLK]
+    set net [$pin getNet]
+    if {[dict exists $leaves $net] && [dict get $leaves $net] <= $::clock(leaf_sinks)} continue
+    lassign [$flop getLocation] x y
+    set best ""
+    dict for {leaf loads} $leaves {
+        if {$loads >= $::clock(leaf_sinks)} continue
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] dx dy
+            set distance [expr {hypot($x - $dx, $y - $dy)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { stage_fail "no clk leaf with room for [$flop getName]" }
+    $pin disconnect
+    $pin connect $best
+    if {[dict exists $leaves $net]} { dict incr leaves $net -1 }
+    dict incr leaves $best
+    incr moved
+}
+puts "spares: $moved flops near $::spares(leaf_module) moved to clk leaves with room"
 
 # ----------------------------------------------------------------------------
 # Constraints behind the tree

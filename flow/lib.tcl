@@ -105,6 +105,79 @@ proc check_supplies {args} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock leaves of spare flops
+# ----------------------------------------------------------------------------
+
+proc load_pins {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+# Leaf nets of a clock port that no clock gate lies on, and that drive only
+# flip-flops: {net loads}. Nets into clock gates or macros are no leaves.
+proc ungated_leaves {port} {
+    set leaves {}
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set leaf 1
+        foreach iterm [load_pins $net] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                set leaf 0
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } elseif {[$master isBlock] || [regexp {gcp_} [$master getName]]} {
+                set leaf 0
+            }
+        }
+        if {$leaf} { dict set leaves $net [llength [load_pins $net]] }
+    }
+    return $leaves
+}
+
+# Spare flops within the spare radius of a register of the module
+proc spare_flops_near {module} {
+    set block [ord::get_db_block]
+    set reach [expr {$::spares(radius) * [$block getDbUnitsPerMicron]}]
+    set anchors [lmap inst [$block getInsts] {
+        if {[string match $module.* [$inst getName]]} { $inst getLocation } else continue
+    }]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match "$::spares(prefix)*_flop" [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach anchor $anchors {
+            if {hypot($x - [lindex $anchor 0], $y - [lindex $anchor 1]) <= $reach} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The router's own check, read from its report, which stays empty when clean
+proc check_route_violations {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    set text ""
+    if {[file exists $report]} {
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+    }
+    set violations [regexp -all -line {^\s*violation type} $text]
+    puts "router violations: $violations"
+    if {$violations || [string trim $text] ne ""} { stage_fail "routing violations, see $report" }
+}
+
+# ----------------------------------------------------------------------------
 # Databases
 # ----------------------------------------------------------------------------
 

@@ -10,6 +10,8 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
 def_file = os.environ["PICTURE_DEF"]
 png_file = os.environ["PICTURE_PNG"]
+width, height = (int(size) for size in os.environ.get("PICTURE_SIZE", "1800x1300").split("x"))
+routed = os.environ.get("PICTURE_ROUTED", "0") == "1"
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -36,9 +38,12 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
-# Cell outlines, pins and the upper supply layers carry the picture. The
-# Metal1 rails would cover every row.
-shown = ("OUTLINE", "Metal5", "TopMetal1", "Metal2.PIN", "Metal3.PIN")
+# Cell outlines, pins and the upper supply layers carry the placed picture,
+# and the signal wires the routed one. The Metal1 rails would cover every row.
+if routed:
+    shown = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+else:
+    shown = ("OUTLINE", "Metal5", "TopMetal1", "Metal2.PIN", "Metal3.PIN")
 for layer in view.each_layer():
     name = layer.source
     layer.visible = any(name.startswith(prefix) for prefix in shown)
@@ -49,5 +54,5 @@ for layer in view.each_layer():
     elif name.startswith("TopMetal1"):
         layer.dither_pattern = 1
         layer.transparent = True
-view.save_image(png_file, 1800, 1300)
+view.save_image(png_file, width, height)
 print("wrote", png_file)

@@ -14,9 +14,24 @@ set reports $::layout_dir/2_place
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# Fanout, slew and load, which also builds the scan_en buffer tree
+# Every port that switches gets a buffer of its own between the pin and its
+# register. Timing repair removes buffers and can join a port to logic again,
+# so the port buffers are kept.
+buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $::pins(clock_ports) || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
+# Fanout, slew and load, which also builds the scan_en buffer tree. Sign-off
+# extracts 12% more capacitance at the slow corner than the flow, so slew and
+# load keep a margin.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::place(slew_margin) -cap_margin $::place(cap_margin)
 connect_supplies
 
 detailed_placement

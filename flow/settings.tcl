@@ -48,6 +48,7 @@ set ::pins(vertical_layer)     Metal2
 set ::pins(horizontal_layer)   Metal3
 set ::pins(south_pitch)        4.8
 set ::pins(side_pitch)         4.2
+set ::pins(clock_ports)        {clk ring_clk}
 
 # ----------------------------------------------------------------------------
 # Routing and grid
@@ -79,6 +80,7 @@ set ::spares(gates)            {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor4_1 sg13g
 set ::spares(flop)             sg13g2_sdfrbpq_1
 set ::spares(tie)              sg13g2_tielo
 set ::spares(tie_fanout)       8
+set ::spares(leaf_module)      u_accum
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -86,16 +88,23 @@ set ::spares(tie_fanout)       8
 
 set ::place(density)           0.60
 set ::place(seed)              1
+set ::place(slew_margin)       20
+set ::place(cap_margin)        20
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 set ::clock(leaf_fanout)       8
+set ::clock(leaf_sinks)        7
 set ::clock(max_skew)          0.3
 set ::clock(sram_advance)      -0.5
 set ::clock(buffers)           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock(hold_margin)       0.1
+set ::clock(max_pin_slew)      0.150
+set ::clock(port_window)       0.03
+set ::clock(port_window_min)   0.5
+set ::clock(unbudgeted_ports)  {clk ring_clk rst_n ring_rst_n scan_en test_mode}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -103,3 +112,5 @@ set ::clock(hold_margin)       0.1
 
 set ::route(fill_cells)        {sg13g2_fill_1 sg13g2_fill_2}
 set ::route(hold_margin)       0.03
+set ::route(slew_margin)       15
+set ::route(cap_margin)        15

@@ -295,7 +295,8 @@ foreach box $clusters {
     for {set tie 0} {[llength $inputs]} {incr tie} {
         set inst [add_spare ${prefix}tie$tie $::spares(tie) $x $y2 $upper_orient]
         lappend kept $inst
-        set net [odb::dbNet_create $block ${prefix}tie$tie]
+        # Netlist readers refuse a net named as an instance.
+        set net [odb::dbNet_create $block ${prefix}tie${tie}_low]
         [$inst findITerm L_LO] connect $net
         foreach iterm [lrange $inputs 0 [expr {$::spares(tie_fanout) - 1}]] { $iterm connect $net }
         set inputs [lrange $inputs $::spares(tie_fanout) end]

@@ -1,0 +1,70 @@
+# ============================================================================
+# handoff.tcl
+# Timing view, parasitics and abstract of one corner
+# ============================================================================
+
+set_thread_count 4
+
+set corner     $::env(HANDOFF_CORNER)
+set handoff    $::env(HANDOFF_DIR)
+set layout_dir $::env(LAYOUT_DIR)
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams      {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+# Liberty corners, and the capacitance of each against the nominal rules
+# (maximum RC at the slow corner, minimum at the fast one)
+set corners {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C 1.12}
+    typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C   1.00}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C 0.88}
+}
+lassign [dict get $corners $corner] cell_lib sram_lib capacitance
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# One corner a session: with several loaded, every view takes the slow
+# corner's clock-to-output and hides hold misses at the top.
+read_liberty $platform/lib/$cell_lib.lib
+foreach sram $srams { read_liberty $sram_dir/lib/${sram}_$sram_lib.lib }
+read_db $layout_dir/6_final.odb
+
+# The views are timed without the ports' driving cell, whose delay would
+# otherwise be counted into every arc.
+set ::clock_tree_built 1
+read_sdc $handoff/work/views.sdc
+source $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics
+write_spef $handoff/work/$corner.spef
+
+set channel [open $handoff/work/$corner.spef]
+set text [read $channel]
+close $channel
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance PF" text]} {
+    puts "ERROR: no capacitance unit in the written SPEF"
+    exit 1
+}
+set channel [open $handoff/sfn_echo_$corner.spef w]
+puts -nonewline $channel $text
+close $channel
+file delete $handoff/work/$corner.spef
+read_spef $handoff/sfn_echo_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+report_clock_latency -digits 3
+write_timing_model -library_name sfn_echo_$corner $handoff/sfn_echo_$corner.lib
+
+if {$corner eq "typ"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/sfn_echo.lef
+}
