@@ -97,3 +97,19 @@ ci: model-check
 	signoff run $(SIGNOFF) --early $(PLACED_DEF) -j $(THREADS) --out build/signoff/ci_early
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "ci: tools/layout.mk names no FLOORPLAN_CHECK"; exit 1; }
 	$(FLOORPLAN_CHECK)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level from the committed files to GDS, revision B included, then the
+# sign-off command and the project's own checks. Outside CI.
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) final gds handoff
+	$(MAKE) check_floorplan
+	$(MAKE) scan_sim xprop_sim
+	signoff run $(SIGNOFF) -j $(THREADS)
+	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan
+	signoff run signoff/$(TOP)_revb.toml -j $(THREADS)

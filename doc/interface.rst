@@ -143,7 +143,9 @@ is below 1,022, and then sets ``REF_ADDR`` to the next index, or to 0 after
 1,021 or above.
 
 ``STATUS`` bit 0 is high while a frame is in progress. Bit 2 is reserved and
-reads 0.
+reads 0 in revision A. In revision B it is the saturation flag, which is set
+by every accumulation that saturates a bank value and cleared when the marker
+of a period's first frame is accepted (specification, section 11).
 
 The template taps reset to the values below (k = 0 to 36).
 
