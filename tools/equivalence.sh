@@ -71,7 +71,7 @@ control_rule: off
 $constants
 $hints
 threads: ${EQ_THREADS:-4}
-budget_wall_s: 3600
+budget_wall_s: ${EQ_BUDGET_S:-3600}
 report_json: 'report.json'
 JOB
 
