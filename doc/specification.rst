@@ -480,9 +480,9 @@ Total            3      of at most 30
 12 Size and RTL freeze
 ======================
 
-The RTL was frozen at commit 746a0fd with ``LANES`` = 32. The first
-synthesis at that commit gave the figures below (*sfn_echo: Run Table*,
-run 1). The count is about twice the planned 31,000 cells, so the planned size
+The RTL was frozen at commit 746a0fd with ``LANES`` = 32. The table below
+gives the first synthesis at that commit and the outline of its layout
+(*sfn_echo: Run Table*, runs 1 and 3). The count is about twice the planned 31,000 cells, so the planned size
 is corrected to the measured one, and 32 lanes stay because they are the
 fewest that meet the frame budget. The largest departures from the plan are
 the cancellation engine (about 20,800 cells), the MER unit (10,300) and the
@@ -495,8 +495,8 @@ Cells                               63,458 (60,536 without buffers)
 Flip-flops                          8,669
 Standard-cell area                  940,099 um2
 Macro area                          1,082,517 um2
-Die at 52% starting utilization     2,512.8 x 1,678.3 um
-Core                                2,503.7 x 1,670.8 um
+Die at 52% starting utilization     2,499.36 x 1,670.76 um
+Core                                2,489.76 x 1,663.20 um
 ==================================  ==================================
 
 A later RTL change needs a reason from a report, a review or a failing test,

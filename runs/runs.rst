@@ -49,3 +49,13 @@ below lists the runs in order.
      - 0
      - see record
      - `002_first_layout.rst`
+   * - 3
+     - ff0b51d
+     - sign-off (all checks)
+     - +0.840
+     - 0.000
+     - +0.053
+     - none
+     - 0
+     - 1,204,836
+     - `003_first_signoff.rst`
