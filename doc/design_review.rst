@@ -113,7 +113,7 @@ covers it.
      - moderate
      - The reference is undefined after a core reset, ``REF_READY`` is
        cleared, and the result header carries it.
-     - resets (``REF_READY`` and the header after a core reset)
+     - resets (``REF_READY`` reads 0 after every core reset)
    * - D4
      - Ring writes during a period could mix period lengths, and a reference
        write during MER could displace a read or be lost.

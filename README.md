@@ -68,6 +68,20 @@ Open:
   during a ring access) is open.
 - Nothing stands in signoff/pending.
 
+## Next steps
+
+- Sign off revision B in full, with the bench mode that checks its two
+  changes, and hand off its views and the map of the spares it used.
+- Run the kit's n-well and latch-up extra rules to their end on a machine
+  slot of their own, and check metal density after fill.
+- Mend W1 by clearing the far half of the ring handshake with a reset whose
+  assertion is synchronized too, and prove that no access is replayed.
+- The worst setup path (+0.840 ns) runs from a chip-sign copy of
+  ``u_corr_ctrl`` through its lane group into a lane accumulator, and the
+  fullest routing tile (132% of its easy capacity in trial routing) lies at
+  the mouth of the spine beside the channel of banks 6 and 7. Both leave
+  margin, so nothing is planned for them.
+
 ## Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run` on a clean
