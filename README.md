@@ -78,8 +78,9 @@ Open:
   assertion is synchronized too, and prove that no access is replayed.
 - The worst setup path (+0.840 ns) runs from a chip-sign copy of
   ``u_corr_ctrl`` through its lane group into a lane accumulator, and the
-  fullest routing tile (132% of its easy capacity in trial routing) lies at
-  the mouth of the spine beside the channel of banks 6 and 7. Both leave
+  fullest routing tile (132% of its easy capacity in the trial routing of
+  run 2) lies near (662, 950) um, in channel B where the gap between the two
+  west macro columns meets it. Both leave
   margin, so nothing is planned for them.
 
 ## Building and testing
