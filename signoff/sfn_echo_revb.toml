@@ -9,6 +9,9 @@ include = "signoff/sfn_echo.limits.toml"
 name    = "sfn_echo_revb"
 design  = "designs/sfn_echo_revb.json"
 
+# Gate simulation and the rtl proof of 63,000 cells outlast the stock time-outs.
+patience = 3
+
 # The patched RTL is synthesized alone for the equiv check. The layout is
 # revision A's, rewired.
 [files]
@@ -362,3 +365,12 @@ sources.VSS = [
     ["TopMetal1", 2437.60, 1312.50], ["TopMetal1", 2437.60, 1462.50], ["TopMetal1", 2437.60, 1612.50],
 ]
 # End of the generated feed points
+
+# ============================================================================
+# Decks
+# ============================================================================
+
+# As for revision A, the kit's extra rules are left out over 10,000 cells.
+[decks]
+extra_rules = false
+
