@@ -73,7 +73,8 @@
       "+test=markers +seed=5",
       "+test=image +seed=6",
       "+test=saturate +seed=7",
-      "+test=long +seed=8"
+      "+test=long +seed=8",
+      "+test=ratio +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,15 +65,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=2",
-      "+test=resets +seed=3",
-      "+test=ring +seed=4",
-      "+test=ring +seed=9",
-      "+test=markers +seed=5",
-      "+test=image +seed=6",
-      "+test=saturate +seed=7",
-      "+test=long +seed=8"
+      "+test=workload +revision=B",
+      "+test=backpressure +seed=2 +revision=B",
+      "+test=resets +seed=3 +revision=B",
+      "+test=ring +seed=4 +revision=B",
+      "+test=ring +seed=9 +revision=B",
+      "+test=markers +seed=5 +revision=B",
+      "+test=image +seed=6 +revision=B",
+      "+test=saturate +seed=7 +revision=B",
+      "+test=long +seed=8 +revision=B",
+      "+test=ratio +seed=10 +revision=B"
     ]
   },
   "spec": "doc/specification.rst",

@@ -43,7 +43,8 @@ given the ring writes. Every window counts as an accepted PN945 marker from
 of every completed period, a record per frame (reference lag, first group,
 strongest lag, saturation events) and a record per period (banks before and
 after decoupling, candidates, path list, stop reason, MER sums). With
-``revision="B"`` the 1/128 stop of revision B is joined to the stop term.
+``revision="B"`` the 1/128 stop of revision B is joined to the stop term, and
+a search that it ends has the stop reason ``ratio``.
 
 The strongest lag is tracked in the correlator's delivery order, starting at
 the group of the reference lag, and the result is compared in every frame with
@@ -53,7 +54,9 @@ of the order for the same reason.
 
 The model does not cover cycle timing, the ring protocol, result stream
 backpressure, skipped markers, resets, ``SKIPPED``, ``STATUS`` and the
-refusal of ring writes while the cancellation engine or the MER unit runs. MER
+refusal of ring writes while the cancellation engine or the MER unit runs.
+The saturation flag of revision B is not modelled, but the saturation events
+of each frame tell the case generator where the flag must be set. MER
 raises an error if it reads a reference sample that was never loaded, because
 the reference SRAMs are undefined after a core reset.
 
@@ -75,6 +78,9 @@ Check                           Content
 ``test_cordic_by_hand``         (-3,000, 4,000) gives (8,237, 0) and the
                                 directions worked on paper
 ``test_accumulate_saturation``  clipping and event count, no event on write
+``test_ratio_stop``             revision B keeps a candidate of 4 << 12 and
+                                stops at one below it when ``first_mag`` bits
+                                23:19 are 4, revision A records both
 ``test_result_words``           header, path and MER word packing
 ``test_register_storage``       PERIOD and MAX_PATHS clamps, REF_DATA wrap
 ==============================  ==============================================
@@ -87,11 +93,14 @@ correlator see p + 1 first, and the check requires p.
 =================
 
 ``python3 tests/cases/generate.py`` writes the cases of the testbench into
-``tests/cases/<case>/`` in about 2 s. An ``--output`` folder and a list of
+``tests/cases/<case>/`` in about 4 s. An ``--output`` folder and a list of
 case names can be given. The seeds are fixed, so two runs give identical
-files. The testbench reads ``case.hex``, ``setup.hex``, ``window.hex`` and
-``expect.hex``, and ``model_notes.txt`` holds the paths, magnitudes, margins
-and per-frame facts for the reader.
+files. The testbench reads ``case.hex``, ``setup.hex``, ``window.hex``,
+``expect.hex`` and ``expect_b.hex``, and ``model_notes.txt`` holds the paths,
+magnitudes, margins and per-frame facts for the reader. ``expect_b.hex`` holds
+the result words of revision B. Words 5 to 7 of ``case.hex`` give their number
+and a mask of the frames whose accumulation saturates (bit f for frame f, word
+6 for frames 0 to 31 and word 7 above).
 
 The signal is built as a DTMB PN945 frame at two samples a chip. The table
 below gives its parameters.
@@ -100,11 +109,14 @@ below gives its parameters.
 Item                           Value
 =============================  =============================================
 Header                         last 217 chips, 511-chip period, first 217
+                               (the ratio case sends the period without a
+                               break)
 Header chips                   same sign on I and Q
 Frame body                     3,780 random 16-QAM symbols on each side,
                                half the header power
 Pulse                          raised cosine, roll-off 0.05, +-128 chips
-                               (root raised cosine in the long case)
+                               (root raised cosine in the long case,
+                               roll-off 0.25 in the ratio case)
 Channel                        delayed and scaled copies, lag = delay + 434
 Phase drift                    common, fixed step a frame
 Noise                          complex Gaussian, SNR over the window
@@ -121,7 +133,9 @@ case loads the reference, because every case records paths in at least one
 period and so runs the MER unit.
 
 Each case is checked by assertions on the model's own facts before its files
-are kept, so a change of the generator that loses the property stops it.
+are kept, so a change of the generator that loses the property stops it. The
+words of revision B are computed for every case, and only the ratio case may
+differ from revision A.
 After the cases are written, the generator reads every ``expect.hex`` back
 and requires the recorded lags of all cases together to cover the 32
 correlator lanes (lag mod 32), so a fault in any lane's shadow register
@@ -145,6 +159,8 @@ edges       4    17      16     2,400,000  0x011 0x1FF  2047, 0, threshold
 saturate    4    33      16     3,300,000  0x011 0x1FF  900, 1499, threshold;
                                                         none, threshold
 long        5    33      12     175,000    0x021 0x0A5  10 paths, threshold
+ratio       4    17      12     9,000      0x011 0x1FF  10 paths, threshold;
+                                                        revision B 6, ratio
 ==========  ===  ======  =====  =========  ===========  ======================
 
 The recorded lags fall on the lanes below.
@@ -157,6 +173,7 @@ image       19, 23
 edges       0, 31
 saturate    4, 27
 long        2, 5, 7, 13, 15, 18, 20, 21, 28, 30
+ratio       7, 9, 18, 20, 26, 28, 30
 ==========  ==============================================================
 
 **workload.** Sixteen paths from 0 to -14 dB lie between lags 153 and 1,905,
@@ -185,8 +202,9 @@ part is I and in 10 for one whose larger part is Q.
 lag 900 and a second at 1,499 (-6 dB, opposite phase). The second path sits
 on the odd samples, where the clipped strong path leaves room, and clipping
 adds a third copy of the sequence at lag 1,455, which ``THRESHOLD`` keeps out
-by 2.9 dB. The period has 2 saturation events (its last two frames), and the
-bank at lag 900 is clipped to 0x7FFFFF. After decoupling the path word
+by 2.9 dB. The period has 2 saturation events (frames 15 and 16, which
+``case.hex`` marks), and the bank at lag 900 is clipped to 0x7FFFFF. After
+decoupling the path word
 carries I = 8,196,142, where the unclipped sum would have given 8,388,607.
 The reference is loaded at 14,500 a chip, so 4 rebuilt MER samples of the two
 paths saturate at 16 bits. The second period is 38 dB weaker. Its first frame
@@ -201,6 +219,17 @@ and the stop term ends the search. Path 613 is recorded after path 621, 8
 lags below it, so the even tap group's held operand reaches its word, and
 clearing the even taps from 2 on would change it. ``THRESHOLD`` is 4.2 dB
 below the weakest path and 3.6 dB above the next candidate.
+
+**ratio.** The transmitters send the m-sequence without a break, as a channel
+sounder does, so every lag sees the periodic correlation and every path is also
+recorded 1,022 lags away. Five paths at lags 540, 233, 905, 820 and 1,340 reach
+0, -29, -38, -45 and -45 dB after decoupling. A roll-off of 0.25 keeps the
+pulse tails beyond the 37 taps below -75 dB. Revision A records the five paths
+and their copies and stops by ``THRESHOLD``, which is 2.3 dB below the weakest
+and 2.3 dB above the next candidate. With ``first_mag`` at 2,121,886 (bits
+23:19 = 4) revision B stops below 16,384, which is -42.2 dB re the first path.
+It keeps the 6 paths down to -38.8 dB and ends at the -44.7 dB path of lag 820,
+2.8 dB above ``THRESHOLD``.
 
 5 Behaviour at the limits
 =========================

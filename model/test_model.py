@@ -121,6 +121,24 @@ def test_accumulate_saturation():
     assert model.accumulate(bank_i, bank_q, new_i, new_q, first=True)[2] == 0
 
 
+def test_ratio_stop():
+    # first_mag bits 23:19 are 4, so revision B keeps 4 << 12 and stops just
+    # below it. A single template tap keeps the residuals small.
+    bank_i = np.zeros(model.LAGS, dtype=np.int64)
+    bank_q = np.zeros(model.LAGS, dtype=np.int64)
+    bank_i[100] = (4 << 19) + 1000
+    bank_i[600] = 4 << 12
+    bank_q[1200] = -((4 << 12) - 1)
+    template = [2047] + [0] * (model.TEMPLATE_TAPS - 1)
+
+    outcome = {revision: model.cancel(bank_i, bank_q, 16, 2000, template, revision)
+               for revision in "AB"}
+    assert [path.lag for path in outcome["A"]["paths"]] == [100, 600, 1200]
+    assert outcome["A"]["stop"] == "threshold"
+    assert [path.lag for path in outcome["B"]["paths"]] == [100, 600]
+    assert outcome["B"]["stop"] == "ratio" and outcome["B"]["candidates"][-1] == (1200, (4 << 12) - 1)
+
+
 def test_result_words():
     assert model.header_word(3, 2, True, 4, 0x123456) == 0x0003020104123456
     path = model.Path(lag=2047, i=-1, q=0x7FFFFF, magnitude=0)

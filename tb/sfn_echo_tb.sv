@@ -121,6 +121,8 @@ module sfn_echo_tb;
     // ========================================================================
 
     string       test_name;
+    string       revision;
+    bit          revision_b = 0;
     int unsigned seed;
     real         clk_period = 8.51;
     longint      clk_ps;
@@ -167,6 +169,12 @@ module sfn_echo_tb;
             seed = 1;
         if (!$value$plusargs("period_ns=%f", clk_period))
             clk_period = 8.51;
+        if (!$value$plusargs("revision=%s", revision))
+            revision = "A";
+        if (revision == "B")
+            revision_b = 1;
+        else if (revision != "A")
+            fatal({"unknown revision ", revision});
         clk_ps = longint'(clk_period * 1000.0);
         rng_main   = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20);
         rng_sample = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
@@ -248,6 +256,7 @@ module sfn_echo_tb;
     int     case_periods;
     int     case_last_frame;
     int     setup_count;
+    logic [63:0] sat_frames;
 
     function automatic bit file_exists(input string path);
         int fd;
@@ -262,7 +271,7 @@ module sfn_echo_tb;
         string dir;
         string files [4];
         dir = {"tests/cases/", name, "/"};
-        files = '{"case.hex", "setup.hex", "window.hex", "expect.hex"};
+        files = '{"case.hex", "setup.hex", "window.hex", revision_b ? "expect_b.hex" : "expect.hex"};
         foreach (files[i])
             if (!file_exists({dir, files[i]}))
                 fatal({"case file missing: ", dir, files[i]});
@@ -273,13 +282,14 @@ module sfn_echo_tb;
         $readmemh({dir, "case.hex"}, case_mem);
         $readmemh({dir, "setup.hex"}, setup_mem);
         $readmemh({dir, "window.hex"}, window_mem);
-        $readmemh({dir, "expect.hex"}, expect_mem);
+        $readmemh({dir, files[3]}, expect_mem);
         case_name       = name;
         case_frames     = case_mem[0];
-        case_words      = case_mem[1];
+        case_words      = revision_b ? case_mem[5] : case_mem[1];
         case_p          = case_mem[2];
         case_periods    = case_mem[3];
         case_last_frame = (case_mem[4] != 0) ? case_mem[4] : case_frames - 1;
+        sat_frames      = {case_mem[7], case_mem[6]};
         if (case_frames < 2 || case_frames > MAX_FRAMES || case_words < 5 || case_words > MAX_WORDS
                 || case_p < 4 || case_p > 10 || case_last_frame >= case_frames)
             fatal($sformatf("case %s: bad case.hex (%0d frames, %0d words, P %0d, stop %0d)",
@@ -290,8 +300,8 @@ module sfn_echo_tb;
         if (setup_count == 0 || setup_count == MAX_SETUP
                 || setup_mem[setup_count-1][23:16] != CTRL || !setup_mem[setup_count-1][0])
             fatal($sformatf("case %s: setup.hex must end with a CTRL write that sets ENABLE", name));
-        $display("case %s: %0d frames, %0d result words, P %0d, %0d setup writes",
-                 name, case_frames, case_words, case_p, setup_count);
+        $display("case %s: %0d frames, %0d result words of revision %s, P %0d, %0d setup writes",
+                 name, case_frames, case_words, revision, case_p, setup_count);
     endtask
 
     // ========================================================================
@@ -343,9 +353,18 @@ module sfn_echo_tb;
         endcase
     endfunction
 
+    // The saturation flag of revision B (STATUS bit 2) goes into the model
+    // when BUSY falls after a frame that the case marks as saturating.
+    bit flag_pending = 0;
+
     function automatic void model_reset();
         for (int a = 0; a < 256; a++)
             reg_model[a] = reset_value(8'(a));
+        flag_pending = 0;
+    endfunction
+
+    function automatic bit period_first(input int frame);
+        return frame >= 1 && (frame - 1) % (1 << case_p) == 0;
     endfunction
 
     // Performed write, as the interface description defines it
@@ -1025,6 +1044,9 @@ module sfn_echo_tb;
         frame_queue.push_back(frame);
         while (windows_done <= started)
             poll_delay();
+        if (period_first(frame))
+            reg_model[STATUS][2] = 1'b0;
+        flag_pending = revision_b && sat_frames[frame];
     endtask
 
     longint busy_read_cycle;
@@ -1046,6 +1068,9 @@ module sfn_echo_tb;
                 fatal($sformatf("frame still in progress %0d cycles after its window", cycle - window_end_cycle[$]));
         end
         idle_cycle = cycle;
+        if (flag_pending)
+            reg_model[STATUS][2] = 1'b1;
+        flag_pending = 0;
     endtask
 
     task automatic wait_words(input int count, input longint limit = 400000);
@@ -1207,13 +1232,28 @@ module sfn_echo_tb;
         endcase
     endfunction
 
+    function automatic void judge_flag(input logic [15:0] value, input string what);
+        if (value[2] === reg_model[STATUS][2])
+            return;
+        if (revision_b)
+            fail($sformatf("STATUS bit 2 (saturation flag) reads %b %s, expected %b", value[2], what, reg_model[STATUS][2]));
+        else
+            fail({"reserved STATUS bit 2 set ", what});
+    endfunction
+
     task automatic expect_idle_status(input string what);
         logic [15:0] value;
         reg_read(STATUS, value);
         if (value[0])
             fail({"STATUS.BUSY set ", what});
-        if (value[2])
-            fail({"reserved STATUS bit 2 set ", what});
+        judge_flag(value, what);
+    endtask
+
+    // Any time, BUSY aside
+    task automatic check_flag(input string what);
+        logic [15:0] value;
+        reg_read(STATUS, value);
+        judge_flag(value, what);
     endtask
 
     // Skipped PN945 markers on every filler sample while correlation runs
@@ -2123,12 +2163,50 @@ module sfn_echo_tb;
         finish_case();
     endtask
 
+    // STATUS is read after every frame and once while the first frame of
+    // the weak period runs, so the flag is seen set by the clipped frames,
+    // held through the result stream and cleared by the next period start.
     task automatic test_saturate();
+        longint idle;
+        int     set_reads, cleared_reads;
         start_case("saturate", RATE_RANDOM);
         ready_mode = READY_RANDOM;
-        run_frames(0, case_last_frame);
+        if (sat_frames == 0 || (sat_frames >> (1 + (1 << case_p))) != 0 || case_periods < 2)
+            fatal("bench error: the saturate case must clip in its first period only");
+        set_reads = 0;
+        cleared_reads = 0;
+        for (int f = 0; f <= case_last_frame; f++) begin
+            send_frame(f);
+            if (f > 1 && period_first(f)) begin
+                check_flag($sformatf("after the marker of frame %0d, a period's first", f));
+                cleared_reads++;
+            end
+            wait_idle(idle);
+            check_flag($sformatf("after frame %0d", f));
+            if (reg_model[STATUS][2])
+                set_reads++;
+        end
         wait_words(case_words);
         finish_case();
+        expect_idle_status("after the weak period");
+        if (revision_b && (set_reads == 0 || cleared_reads == 0))
+            fail("bench error: the saturation flag was never expected set and then cleared");
+    endtask
+
+    // ========================================================================
+    // ratio
+    // ========================================================================
+
+    // Revision B ends the search below 1/128 of the first path, revision A
+    // goes on to THRESHOLD. Each revision has its own expected words.
+    task automatic test_ratio();
+        start_case("ratio", RATE_FULL);
+        run_frames(0, case_last_frame);
+        wait_words(case_words);
+        if (expect_mem[0][47:40] >= reg_model[MAX_PATHS])
+            fail("bench error: the ratio case fills MAX_PATHS");
+        finish_case();
+        expect_idle_status("after the ratio period");
     endtask
 
     // ========================================================================
@@ -2219,6 +2297,7 @@ module sfn_echo_tb;
             "image":        budget = 1_400_000;
             "saturate":     budget = 1_400_000;
             "long":         budget = 3_600_000;
+            "ratio":        budget = 1_000_000;
             default:        budget = 1000;
         endcase
         fork
@@ -2227,7 +2306,8 @@ module sfn_echo_tb;
                 fatal($sformatf("watchdog: run %s still going after %0d cycles", test_name, budget));
             end
         join_none
-        $display("run %s, seed %0d, clk %0.3f ns, ring phase %0d ps", test_name, seed, clk_period, ring_phase_ps);
+        $display("run %s, revision %s, seed %0d, clk %0.3f ns, ring phase %0d ps",
+                 test_name, revision, seed, clk_period, ring_phase_ps);
         case (test_name)
             "workload":     test_workload();
             "backpressure": test_backpressure();
@@ -2237,6 +2317,7 @@ module sfn_echo_tb;
             "image":        test_image();
             "saturate":     test_saturate();
             "long":         test_long();
+            "ratio":        test_ratio();
             default:        fatal({"unknown test ", test_name});
         endcase
         finish_run();

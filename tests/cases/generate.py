@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import functools
 import sys
 import time
 from dataclasses import dataclass
@@ -29,6 +30,8 @@ PULSE_CHIPS     = 128
 BODY_SYMBOLS    = 3780
 HEADER_START    = 2 * BODY_SYMBOLS
 PERIOD_OFFSET   = 2 * model.GUARD_CHIPS
+SEQUENCE_START  = 3 * model.PERIOD_SAMPLES - PERIOD_OFFSET
+SEQUENCE_REPEAT = 8
 REFERENCE_SCALE = 3600
 SAMPLE_MAX      = 2047
 BANK_MAX        = (1 << 23) - 1
@@ -55,6 +58,8 @@ class Case:
     pulse: str = "rc"
     reference_scale: float = REFERENCE_SCALE
     fade_db: float = 0.0
+    rolloff: float = ROLLOFF
+    signal: str = "frame"
 
     @property
     def frames(self):
@@ -99,6 +104,11 @@ CASES = [
                 (706, -8.0, 160), (1095, -11.0, 300), (1487, -6.0, 20),
                 (308, -14.0, 150), (1301, -9.0, 250), (1758, -10.0, 100),
                 (1852, -12.0, 330))),
+    Case("ratio", seed=606, log2_frames=4, periods=1, max_paths=12,
+         threshold=9000, pn_taps=0x011, pn_seed=0x1FF, level=635.0,
+         snr_db=35.0, drift=0.25, rolloff=0.25, signal="sequence",
+         paths=((540, 0.0, 0), (233, -30.0, 130), (905, -39.0, 300),
+                (820, -48.0, 250), (1340, -49.0, 200))),
 ]
 
 
@@ -106,49 +116,53 @@ CASES = [
 # Pulse, header and reference
 # ----------------------------------------------------------------------------
 
-def raised_cosine(t):
+def raised_cosine(t, rolloff):
     t = np.asarray(t, dtype=float)
-    denominator = 1.0 - (2.0 * ROLLOFF * t) ** 2
+    denominator = 1.0 - (2.0 * rolloff * t) ** 2
     singular = np.abs(denominator) < 1e-9
-    regular = np.sinc(t) * np.cos(np.pi * ROLLOFF * t) / np.where(singular, 1.0, denominator)
-    return np.where(singular, np.pi / 4 * np.sinc(1 / (2 * ROLLOFF)), regular)
+    regular = np.sinc(t) * np.cos(np.pi * rolloff * t) / np.where(singular, 1.0, denominator)
+    return np.where(singular, np.pi / 4 * np.sinc(1 / (2 * rolloff)), regular)
 
 
-def root_raised_cosine(t):
+def root_raised_cosine(t, rolloff):
     t = np.asarray(t, dtype=float)
-    edge = 1.0 / (4.0 * ROLLOFF)
+    edge = 1.0 / (4.0 * rolloff)
     singular = np.abs(np.abs(t) - edge) < 1e-9
     safe = np.where((t == 0) | singular, 0.5, t)
-    regular = (np.sin(np.pi * safe * (1 - ROLLOFF))
-               + 4 * ROLLOFF * safe * np.cos(np.pi * safe * (1 + ROLLOFF))) \
-        / (np.pi * safe * (1 - (4 * ROLLOFF * safe) ** 2))
-    at_edge = ROLLOFF / np.sqrt(2) * ((1 + 2 / np.pi) * np.sin(np.pi / (4 * ROLLOFF))
-                                      + (1 - 2 / np.pi) * np.cos(np.pi / (4 * ROLLOFF)))
-    peak = 1 - ROLLOFF + 4 * ROLLOFF / np.pi
+    regular = (np.sin(np.pi * safe * (1 - rolloff))
+               + 4 * rolloff * safe * np.cos(np.pi * safe * (1 + rolloff))) \
+        / (np.pi * safe * (1 - (4 * rolloff * safe) ** 2))
+    at_edge = rolloff / np.sqrt(2) * ((1 + 2 / np.pi) * np.sin(np.pi / (4 * rolloff))
+                                      + (1 - 2 / np.pi) * np.cos(np.pi / (4 * rolloff)))
+    peak = 1 - rolloff + 4 * rolloff / np.pi
     return np.where(t == 0, peak, np.where(singular, at_edge, regular)) / peak
 
 
 # A receiver without the matched filter sees the transmitter's root raised
 # cosine alone. Its samples at whole chips are not zero, so the even template
 # taps of such a case are not zero either.
-PULSES = {
-    kind: function(np.arange(-2 * PULSE_CHIPS, 2 * PULSE_CHIPS + 1) / 2)
-    for kind, function in (("rc", raised_cosine), ("srrc", root_raised_cosine))
-}
+PULSE_SHAPES = {"rc": raised_cosine, "srrc": root_raised_cosine}
 
 
-def template_taps(kind):
-    taps = np.round(2047 * PULSES[kind][2 * PULSE_CHIPS:][:model.TEMPLATE_TAPS]).astype(int)
+@functools.lru_cache
+def pulse(kind, rolloff=ROLLOFF):
+    samples = PULSE_SHAPES[kind](np.arange(-2 * PULSE_CHIPS, 2 * PULSE_CHIPS + 1) / 2, rolloff)
+    samples.flags.writeable = False
+    return samples
+
+
+def template_taps(kind, rolloff=ROLLOFF):
+    taps = np.round(2047 * pulse(kind, rolloff)[2 * PULSE_CHIPS:][:model.TEMPLATE_TAPS]).astype(int)
     return tuple(int(tap) for tap in taps)
 
 
 assert template_taps("rc") == model.TEMPLATE_RESET
 
 
-def shape(symbols, pulse):
+def shape(symbols, case):
     upsampled = np.zeros(2 * len(symbols), dtype=complex)
     upsampled[::2] = symbols
-    return np.convolve(upsampled, PULSES[pulse], mode="same")
+    return np.convolve(upsampled, pulse(case.pulse, case.rolloff), mode="same")
 
 
 def header_chips(taps, seed):
@@ -160,7 +174,7 @@ def reference_samples(case):
     signs = model.chip_signs(case.pn_taps, case.pn_seed)
     upsampled = np.zeros(3 * model.PERIOD_SAMPLES)
     upsampled[::2] = np.tile(signs, 3)
-    shaped = np.convolve(upsampled, PULSES[case.pulse], mode="same")
+    shaped = np.convolve(upsampled, pulse(case.pulse, case.rolloff), mode="same")
     middle = shaped[model.PERIOD_SAMPLES:2 * model.PERIOD_SAMPLES]
     reference = np.round(case.reference_scale * middle).astype(np.int64)
     assert np.max(np.abs(reference)) < 1 << 15
@@ -178,17 +192,24 @@ def body_symbols(rng, count):
 
 def received_window(rng, case, chips, frame):
     # Header chips go out on I and Q with the same sign, at twice the power
-    # of the 16-QAM body.
-    symbols = np.concatenate([body_symbols(rng, BODY_SYMBOLS), (1 + 1j) * chips,
-                              body_symbols(rng, BODY_SYMBOLS)])
-    stream = shape(symbols, case.pulse)
+    # of the 16-QAM body. A sounder sends the bare m-sequence without a
+    # break, placed so that a period starts where a header's would.
+    if case.signal == "sequence":
+        period = chips[model.GUARD_CHIPS:model.GUARD_CHIPS + model.CHIPS]
+        stream = shape((1 + 1j) * np.tile(period, SEQUENCE_REPEAT), case)
+        start = SEQUENCE_START
+    else:
+        symbols = np.concatenate([body_symbols(rng, BODY_SYMBOLS), (1 + 1j) * chips,
+                                  body_symbols(rng, BODY_SYMBOLS)])
+        stream = shape(symbols, case)
+        start = HEADER_START
 
     samples = np.arange(model.WINDOW)
     window = np.zeros(model.WINDOW, dtype=complex)
     for lag, gain_db, degrees in case.paths:
         delay = lag - PERIOD_OFFSET
         gain = 10 ** (gain_db / 20) * np.exp(1j * (np.radians(degrees) + frame * case.drift))
-        window += gain * stream[HEADER_START + samples - delay]
+        window += gain * stream[start + samples - delay]
     window *= case.frame_level(frame)
 
     sigma = np.sqrt(np.mean(np.abs(window) ** 2) / 2 / 10 ** (case.snr_db / 10))
@@ -215,7 +236,7 @@ def setup_writes(case, reference):
         (model.ADDR_PN_SEED,   case.pn_seed),
     ]
     writes += [(model.ADDR_TEMPLATE + k, tap & 0xFFF)
-               for k, tap in enumerate(template_taps(case.pulse))]
+               for k, tap in enumerate(template_taps(case.pulse, case.rolloff))]
     writes.append((model.ADDR_CTRL, 0x0003))
     return writes
 
@@ -496,12 +517,59 @@ def check_long(case, signal, frames, periods, lines):
                  f"{db(threshold / residual):.1f} dB below it.")
 
 
+def ratio_limit(first_mag):
+    # Revision B stops at a candidate below this magnitude.
+    return ((first_mag >> 12) >> 7) << 12
+
+
+def check_ratio(case, signal, frames, periods, lines):
+    period = periods[-1]
+    paths = period["paths"]
+    threshold = period["working"]["threshold"]
+    revision_b = signal.periods_b[-1]
+    kept = revision_b["paths"]
+    first = revision_b["first_mag"]
+    limit = ratio_limit(first)
+    assert all(frame["sat_events"] == 0 for frame in frames)
+
+    # Revision A ends by THRESHOLD, revision B earlier by the ratio.
+    assert period["stop"] == "threshold" and len(paths) < case.max_paths
+    assert revision_b["stop"] == "ratio" and len(kept) < len(paths)
+    assert [(p.lag, p.i, p.q) for p in kept] == [(p.lag, p.i, p.q) for p in paths[:len(kept)]]
+    stop_lag, stop_mag = revision_b["candidates"][-1]
+    assert kept[-1].magnitude > 1.25 * limit and stop_mag * 1.25 < limit
+    assert stop_mag > 1.25 * threshold, "THRESHOLD alone would end revision B's search"
+    residual_lag, residual = period["candidates"][-1]
+    weakest = min(path.magnitude for path in paths)
+    assert weakest > 1.25 * threshold and threshold > 1.25 * residual, "threshold margin below 2 dB"
+    assert all(any(abs(abs(path.lag - other.lag) - model.IMAGE_OFFSET) <= 1 for other in paths)
+               for path in paths), "a recorded path has no periodic copy"
+
+    tails = pulse(case.pulse, case.rolloff)[2 * PULSE_CHIPS + model.TEMPLATE_TAPS:]
+    tail_db = db(float(np.max(np.abs(tails))))
+    assert tail_db < db(1 / 128) - 12, "pulse tails beyond the template reach the ratio limit"
+    lines.append(f"The sequence repeats every {model.PERIOD_SAMPLES} lags, so each path is "
+                 f"recorded twice, at its lag and {model.IMAGE_OFFSET} lags away. The pulse "
+                 f"tails beyond the {model.TEMPLATE_TAPS} taps stay below {tail_db:.1f} dB.")
+    lines.append(f"Revision A records {len(paths)} paths and ends by THRESHOLD {threshold}. The "
+                 f"weakest ({weakest}, {db(weakest / first):.1f} dB) is "
+                 f"{db(weakest / threshold):.1f} dB above it, and the next candidate ({residual} at "
+                 f"lag {residual_lag}) is {db(threshold / residual):.1f} dB below it.")
+    lines.append(f"Revision B stops below {limit} (first_mag {first}, bits 23:19 = "
+                 f"{first >> 19}), {db(limit / first):.1f} dB re the first path. It keeps "
+                 f"{len(kept)} paths, the last {db(kept[-1].magnitude / limit):.1f} dB above that "
+                 f"limit, and ends at lag {stop_lag} ({stop_mag}), "
+                 f"{db(limit / stop_mag):.1f} dB below it and {db(stop_mag / threshold):.1f} dB "
+                 f"above THRESHOLD.")
+
+
 CHECKS = {
     "workload": check_workload,
     "image":    check_image,
     "edges":    check_edges,
     "saturate": check_saturate,
     "long":     check_long,
+    "ratio":    check_ratio,
 }
 
 
@@ -549,7 +617,7 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
 
 
-def replay(folder):
+def replay(folder, revision):
     # Rebuild the expected words from the written files alone, the way the
     # testbench sees them, to catch packing mistakes.
     registers = model.Registers()
@@ -564,7 +632,7 @@ def replay(folder):
         block = samples[start:start + model.WINDOW]
         windows.append(([model.to_signed(word >> 12, 12) for word in block],
                         [model.to_signed(word & 0xFFF, 12) for word in block]))
-    return model.run(windows, registers)[0]
+    return model.run(windows, registers, revision)[0]
 
 
 def notes_text(case, frames, periods, lines):
@@ -576,10 +644,14 @@ def notes_text(case, frames, periods, lines):
                 f"phase drift {case.drift:g} rad a frame.")
     if case.fade_db:
         text.append(f"The level is {case.fade_db:g} dB lower from the second period on.")
-    pulse = "root raised cosine" if case.pulse == "srrc" else "raised cosine"
-    taps = "their reset values" if template_taps(case.pulse) == model.TEMPLATE_RESET else "the pulse's own samples"
-    text.append(f"Pulse {pulse}, roll-off {ROLLOFF:g}. The template taps are written with {taps}, "
-                f"and the reference with {case.reference_scale:g} per chip.")
+    shape_name = "root raised cosine" if case.pulse == "srrc" else "raised cosine"
+    taps = template_taps(case.pulse, case.rolloff)
+    taps = "their reset values" if taps == model.TEMPLATE_RESET else "the pulse's own samples"
+    text.append(f"Pulse {shape_name}, roll-off {case.rolloff:g}. The template taps are written with "
+                f"{taps}, and the reference with {case.reference_scale:g} per chip.")
+    if case.signal == "sequence":
+        text.append("The transmitters send the m-sequence without a break, as a channel sounder "
+                    "does, so every lag sees the periodic correlation.")
     text.append("")
     text.append("Channel (lag = delay from the marker + 434):")
     text.append("    lag   delay   gain dB   phase deg")
@@ -617,30 +689,38 @@ def build(case, output):
     words, frames, periods = model.run(windows, registers)
     assert len(periods) == case.periods
     assert len(words) == sum(5 + len(period["paths"]) for period in periods)
+    words_b, _, periods_b = model.run(windows, registers, revision="B")
+    assert (words_b != words) == (case.name == "ratio"), "revision B changes another case"
     lines = []
-    signal = SimpleNamespace(windows=windows, registers=registers)
+    signal = SimpleNamespace(windows=windows, registers=registers, periods_b=periods_b)
     CHECKS[case.name](case, signal, frames, periods, lines)
 
-    revision_b = model.run(windows, registers, revision="B")[2][-1]
-    count = len(revision_b["paths"])
-    lines.append(f"Revision B would record {count} path{'' if count == 1 else 's'} "
-                 f"(stop by {revision_b['stop']}).")
+    count = len(periods_b[-1]["paths"])
+    lines.append(f"Revision B records {count} path{'' if count == 1 else 's'} "
+                 f"(stop by {periods_b[-1]['stop']}).")
+
+    # Frames whose accumulation saturates set the flag of revision B.
+    saturated = sum(1 << frame["index"] for frame in frames if frame["sat_events"])
+    assert len(frames) <= 64
 
     folder = output / case.name
     folder.mkdir(parents=True, exist_ok=True)
     last_frame = case.frames - 1
     write_hex(folder / "case.hex",
-              [case.frames, len(words), case.log2_frames, case.periods, last_frame, 0, 0, 0], 8)
+              [case.frames, len(words), case.log2_frames, case.periods, last_frame,
+               len(words_b), saturated & 0xFFFFFFFF, saturated >> 32], 8)
     write_hex(folder / "setup.hex", [(a << 16) | d for a, d in writes] + [0xFFFFFF], 6)
     write_hex(folder / "window.hex",
               [((int(i) & 0xFFF) << 12) | (int(q) & 0xFFF)
                for window_i, window_q in windows for i, q in zip(window_i, window_q)], 6)
     write_hex(folder / "expect.hex", words, 16)
+    write_hex(folder / "expect_b.hex", words_b, 16)
     (folder / "model_notes.txt").write_text(notes_text(case, frames, periods, lines))
 
     header = read_hex(folder / "case.hex")
-    assert header[:2] == [len(windows), len(words)]
-    assert replay(folder) == read_hex(folder / "expect.hex") == words
+    assert header[:2] == [len(windows), len(words)] and header[5] == len(words_b)
+    assert replay(folder, "A") == read_hex(folder / "expect.hex") == words
+    assert replay(folder, "B") == read_hex(folder / "expect_b.hex") == words_b
     return periods[-1]
 
 
