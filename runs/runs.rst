@@ -59,3 +59,13 @@ below lists the runs in order.
      - 0
      - 1,204,836
      - `003_first_signoff.rst`
+   * - 4
+     - 3b583ed
+     - revision B sign-off
+     - +0.840
+     - 0.000
+     - +0.053
+     - none
+     - 0
+     - 1,204,836
+     - `004_revision_b.rst`
