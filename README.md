@@ -15,7 +15,7 @@ a metal-only revision B.
 ## Targets and results
 
 Revision A signs off: `signoff run signoff/sfn_echo.toml` gave SIGNOFF PASS at
-commit COMMIT_RECORD (run 3 of [runs/runs.rst](runs/runs.rst), excerpt in
+commit ff0b51d (run 3 of [runs/runs.rst](runs/runs.rst), excerpt in
 [runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)). The RTL is frozen at
 commit 746a0fd with 32 lanes. The figures below come from that run unless the
 row names another source.
@@ -45,33 +45,41 @@ row names another source.
 
 Closed:
 - Revision A: RTL, testbench, reference model, constraints, layout to GDS,
-  hand-off views (`make handoff`) and SIGNOFF PASS in both modes.
+  hand-off views (`make handoff`) and SIGNOFF PASS in both modes (run 3).
+- Revision B (spare-cell ECO, [eco/](eco/), run 4): SIGNOFF PASS with
+  revision A's limits
+  ([runs/signoff_excerpt_revb.txt](runs/signoff_excerpt_revb.txt)). 16 spare
+  gates and one spare flop are rewired, 54 nets rerouted, no cell added or
+  moved, the frozen check is clean and the XOR of the two GDS files below
+  Metal1 is clean. That run's bench had no revision B mode yet. The mode was
+  added at commit 2a50f5d, and the design, bench, gate simulation, coverage and
+  mutant checks then passed again for both revisions (`--only` runs of
+  build/signoff/func_a and func_b).
 - The project's own checks: floorplan and scan targets
-  (`scripts/check_floorplan.tcl`), scan shift through all eight chains and
-  the reset X check of the final netlist (`make scan_sim xprop_sim`), each
-  seen to fail on a bad input. Flat timing across a hierarchy does not apply,
-  since the block is flat.
+  (`scripts/check_floorplan.tcl`), scan shift through all eight chains of
+  both revisions and the reset X check of the final netlist
+  (`make scan_sim xprop_sim`), each seen to fail on a bad input. Flat timing
+  across a hierarchy does not apply, since the block is flat.
+- CI (`make ci`) passes on a clean checkout with an empty HOME in 12.5
+  minutes on 4 threads.
 
 Open:
-- Revision B (spare-cell ECO, [eco/](eco/)) is built: 16 spare gates and one
-  spare flop rewired, 54 nets rerouted, no cell moved, the XOR below Metal1 is
-  clean, the frozen check passes and the sign-off equivalence with the
-  resynthesized patched RTL passes. Its whole sign-off run has not been made,
-  and its bench mode that checks the two changes is not in yet.
 - DRC ran without the kit's extra rules, as a release over 10,000 cells does.
   In a separate run two of their six groups (n-well and latch-up) had not
   ended after 93 minutes. Metal density was not checked.
 - The rtl check rests 472 of 29,323 compare points (multiplier logic) on
   random simulation, as its note says.
+- Revision B's views are not yet in `make handoff`. Its GDS, netlist and
+  spare map are built by `make revb_layout revb_gds`.
 - Known weaknesses W1 to W6 are listed in
-  [doc/design_review.rst](doc/design_review.rst); W1 (ring reset asserted
+  [doc/design_review.rst](doc/design_review.rst). W1 (ring reset asserted
   during a ring access) is open.
 - Nothing stands in signoff/pending.
 
 ## Next steps
 
-- Sign off revision B in full, with the bench mode that checks its two
-  changes, and hand off its views and the map of the spares it used.
+- Run revision B's whole sign-off again with the bench's revision B mode,
+  and add its views and the map of the spares it used to `make handoff`.
 - Run the kit's n-well and latch-up extra rules to their end on a machine
   slot of their own, and check metal density after fill.
 - Mend W1 by clearing the far half of the ring handshake with a reset whose
