@@ -83,3 +83,8 @@ load_ff   = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max    = 73400
+
+# Outline frozen at RTL freeze: 52% starting utilization, 2,499.36 x 1,670.76 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4176000
