@@ -9,7 +9,7 @@ LAYOUT_SDC     := constraints/func.sdc
 LAYPNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
 LAYOUT_ENV    := NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR)
-LAYOUT_COMMON := flow/settings.tcl flow/lib.tcl flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/lib.tcl flow/setup.tcl tools/layout_commands.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl
 
 # names that the top-level Makefile reads
 PLACE_TARGET    := place
