@@ -27,10 +27,24 @@ L1      netlist ``build/synth/sfn_echo.v`` (sha256 06137714088c),     ``build/la
 2 Outline
 =========
 
-The core is the larger of the area that 52% utilization needs and the area
-that the macro rows need. Flip-flops are counted at the size of the scan cell
-(``sg13g2_sdfrbpq_1``) that replaces them at the floorplan. The derivation is
-given below (L1, ``1_floorplan.log``).
+The outline was frozen at RTL freeze. The die is 2499.36 x 1670.76 um
+(4.176 mm2), and it is set once, as ``::floorplan(die)`` in
+``flow/settings.tcl``. The core lies inside the die by the core margins of
+4.80 um east and west and 3.78 um north and south, which gives
+2489.76 x 1663.20 um (5,187 sites x 440 rows). The sign-off goal for the die
+area is at most 4,176,000 um2.
+
+The floorplan stops with an error if the die less its margins is not a whole
+number of sites and rows, or if the macro rows and channels do not fit the
+core. It logs the starting utilization, which is the standard cell area, with
+flip-flops counted at the size of the scan cell (``sg13g2_sdfrbpq_1``) that
+replaces them at the floorplan, plus the macro area, over the core area. Every
+run record must give this figure.
+
+The numbers of the outline come from the derivation below, which the
+floorplan made before the freeze (L1, ``1_floorplan.log``). The core was the
+larger of the area that 52% utilization needs and the area that the macro rows
+need, snapped up onto the site grid.
 
 =================================  ==============================================
 Quantity                           Value
@@ -44,6 +58,7 @@ Core, on the site grid             2489.76 x 1663.20 um (5,187 sites x 440 rows)
 Core margin                        4.80 um east and west, 3.78 um north and south
 Die                                2499.36 x 1670.76 um, 4.176 mm2
 Aspect ratio (core)                1.497
+Starting utilization               (1,066,072 + 1,082,517) / 4,140,969 = 51.9%
 =================================  ==============================================
 
 The area sets the outline. The rows need 60 um of corridor, two west slots of
@@ -51,6 +66,9 @@ The area sets the outline. The rows need 60 um of corridor, two west slots of
 4 x 118.78 + 191.34 um of macros, 140 + 7.56 + 170 + 7.56 um of gaps, a
 640 um south band and one row pitch (3.78 um) of snapping for each row down the
 block. The site is 0.48 x 3.78 um.
+
+With the frozen outline, the floorplan and placement of the L1 netlist are
+the same as in L1, and their DEF files are identical.
 
 3 Macro Rows
 ============
@@ -93,7 +111,8 @@ South band (below the reference)       640 um    661.5 um
 Spine (between columns 2 and 3)        420 um    630.4 um
 =====================================  ========  ========
 
-The spine is wider than planned because the area at 52% sets the core width.
+The spine is wider than planned because the outline was sized by area at 52%,
+which sets the core width.
 It holds accum, the cancellation core and the path list.
 
 5 Halos and Keep-outs
@@ -192,7 +211,7 @@ utilization of cells and macros over the core at each stage is given below
 ==================  ============
 Stage               Utilization
 ==================  ============
-Floorplan           52.0%
+Floorplan           51.9%
 Placement           54.6%
 Clock tree          55.7%
 Routing and final   55.7%

@@ -546,8 +546,8 @@ foreach record $used { puts "  [join $record {  }]" }
 # Reports
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing
+read_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_timing_parasitics
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -26,10 +26,8 @@ set_clock_latency $::clock(sram_advance) $sram_clocks
 # Liberty limits every net to a fanout of 8, clock leaves included. Leaves
 # take one sink less, so that a metal-only change can hang a spare flop on
 # the leaf beside it.
-clock_tree_synthesis \
+build_clock_tree $::clock(max_skew) \
     -sink_clustering_size $::clock(leaf_sinks) \
-    -max_skew $::clock(max_skew) \
-    -latency_as_skew \
     -buf_list $::clock(buffers) \
     -root_buf [lindex $::clock(buffers) end]
 

@@ -147,8 +147,8 @@ write_verilog -remove_cells $::route(fill_cells) $::layout_dir/6_final.v
 # Clock arrival and slew
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -for_timing
+read_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_timing_parasitics
 check_constraints $reports.check_setup.rpt
 
 # Only the slow and fast corners are loaded. Clock pin slew is held to the

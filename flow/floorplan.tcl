@@ -97,20 +97,31 @@ set site       [$scan_master getSite]
 set site_width [expr {[$site getWidth]  / double($dbu)}]
 set row_pitch  [expr {[$site getHeight] / double($dbu)}]
 
-set core_target   [expr {($cell_area + $macro_area) / $::floorplan(utilization)}]
-set width_target  [expr {sqrt($core_target * $::floorplan(aspect))}]
-set height_target [expr {$width_target / $::floorplan(aspect)}]
+lassign $::floorplan(die) die_width die_height
+lassign $::floorplan(core_margin) margin_x margin_y
+set core_width  [snap [expr {$die_width  - 2 * $margin_x}] $site_width]
+set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_pitch]
+if {abs($core_width + 2 * $margin_x - $die_width) > 0.001 || abs($core_height + 2 * $margin_y - $die_height) > 0.001} {
+    stage_fail [format "die %.2f x %.2f um less its margins is no whole number of %.2f x %.2f um sites" \
+        $die_width $die_height $site_width $row_pitch]
+}
 
 # Each row is snapped down onto the row grid below, which can cost up to a
 # row pitch per row.
 set stack_height [expr {$stack_height + [llength $::floorplan(rows)] * $row_pitch}]
-set core_width   [snap [expr {max($width_target,  $row_width)}]    $site_width ceil]
-set core_height  [snap [expr {max($height_target, $stack_height)}] $row_pitch  ceil]
-lassign $::floorplan(core_margin) margin_x margin_y
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um, macro rows need %.1f x %.1f um" \
+    $die_width $die_height $core_width $core_height $row_width $stack_height]
+if {$row_width > $core_width || $stack_height > $core_height} {
+    stage_fail [format "the macro rows and channels need %.1f x %.1f um and do not fit the %.2f x %.2f um core" \
+        $row_width $stack_height $core_width $core_height]
+}
 
-puts [format "core by area %.1f x %.1f um, rows need %.1f x %.1f um, core %.2f x %.2f um" \
-    $width_target $height_target $row_width $stack_height $core_width $core_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "starting utilization %.1f %% (%.0f um2 of cells and macros over %.0f um2 of core)" \
+    [expr {100 * $utilization}] [expr {$cell_area + $macro_area}] [expr {$core_width * $core_height}]]
 
+# The die is rebuilt from the snapped core, so that its edges and the core's
+# fall on the same database units as the margins.
 initialize_floorplan \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
@@ -120,7 +131,7 @@ foreach {layer pitch} $::track_pitch {
     lassign $pitch x_pitch y_pitch x_offset y_offset
     make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch -x_offset $x_offset -y_offset $y_offset
 }
-align_tracks
+align_routing_tracks
 set_block_routing
 
 # ----------------------------------------------------------------------------

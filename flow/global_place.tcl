@@ -14,7 +14,7 @@ source flow/scan.tcl
 # ----------------------------------------------------------------------------
 
 # Chains are stitched by location, so a quick placement comes first.
-global_placement -density $::place(density) -random_seed $::place(seed)
+global_placement_seeded $::place(seed) -density $::place(density)
 scan_stitch_chains
 connect_supplies
 
@@ -28,8 +28,7 @@ source flow/spares.tcl
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -skip_initial_place \
-    -density $::place(density) -random_seed $::place(seed)
+global_placement_seeded $::place(seed) -timing_driven -skip_initial_place -density $::place(density)
 
 # ----------------------------------------------------------------------------
 # Checks and save

@@ -165,7 +165,7 @@ proc spare_flops_near {module} {
 # The router's own check, read from its report, which stays empty when clean
 proc check_route_violations {report} {
     file delete $report
-    detailed_route -check_only -output_drc $report
+    report_route_violations $report
     set text ""
     if {[file exists $report]} {
         set channel [open $report]

@@ -58,7 +58,7 @@ set enable_fanout [llength [[[ord::get_db_block] findNet scan_en] getITerms]]
 puts "scan_en: the port drives $enable_fanout pins"
 if {$enable_fanout > 8} { stage_fail "scan_en is not buffered ($enable_fanout pins on the port net)" }
 
-set routable [check_routability -allow_congestion -report_file $reports.congestion.rpt]
+set routable [estimate_routability $reports.congestion.rpt]
 puts "routability estimate: [expr {$routable ? {clean} : {overflow, see the congestion report}}]"
 
 # ----------------------------------------------------------------------------

@@ -39,9 +39,8 @@ check_route_violations $reports.drc.rpt
 # routed again. Slew and load keep a margin for sign-off's slow-corner
 # capacitance, which is 12% above the flow's.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set_extraction_rules_file $rules
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $::route(hold_margin) \
-    -design_args [list -slew_margin $::route(slew_margin) -cap_margin $::route(cap_margin)]
+read_extraction_rules $rules
+repair_routed_paths $rules $::route(hold_margin) -slew_margin $::route(slew_margin) -cap_margin $::route(cap_margin)
 connect_supplies
 check_route_violations $reports.drc_after_repair.rpt
 
@@ -63,7 +62,7 @@ write_verilog $::layout_dir/5_route.v
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing
+extract_timing_parasitics
 check_constraints $reports.check_setup.rpt
 report_design_area
 report_worst_slack -max -digits 3

@@ -7,11 +7,13 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline was frozen at RTL freeze. The core lies inside the die by the
+# margins (x, y) and was sized for 52% utilization at the floorplan.
+set ::floorplan(die)           {2499.36 1670.76}
+set ::floorplan(core_margin)   {4.8 3.78}
 set ::floorplan(utilization)   0.52
-set ::floorplan(aspect)        1.5
 set ::floorplan(aspect_min)    1.35
 set ::floorplan(aspect_max)    1.65
-set ::floorplan(core_margin)   {4.8 3.78}
 set ::floorplan(corridor)      60.0
 set ::floorplan(spine)         420.0
 set ::floorplan(channel_a)     140.0

@@ -4,6 +4,7 @@
 # ============================================================================
 
 set_thread_count 4
+source tools/layout_commands.tcl
 
 proc env_or {name fallback} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }

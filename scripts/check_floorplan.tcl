@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source tools/layout_commands.tcl
 
 set layout $::env(CHECK_LAYOUT)
 set misses 0
@@ -58,10 +59,32 @@ if {[llength $macros] != 16 || [llength $cells] == 0} { result layout 0 "[llengt
 # Outline
 # ----------------------------------------------------------------------------
 
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+# Die and core exactly as frozen, to the database unit
+set die [$block getDieArea]
+lassign $::floorplan(die) die_width die_height
+lassign $::floorplan(core_margin) margin_x margin_y
+set frozen [lmap value [list 0 0 $die_width $die_height $margin_x $margin_y \
+                            [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] {
+    expr {round($value * $dbu)}
+}]
+set found [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+result outline [expr {$found eq $frozen}] \
+    [format "die %.2f x %.2f um, core %.2f x %.2f um (frozen die %.2f x %.2f um)" \
+        [um [$die xMax]] [um [$die yMax]] $core_width $core_height $die_width $die_height]
+
 set aspect [expr {$core_width / $core_height}]
 result aspect [expr {$aspect >= $::floorplan(aspect_min) && $aspect <= $::floorplan(aspect_max)}] \
     [format "%.3f (%.1f x %.1f um core, long edge south)" $aspect $core_width $core_height]
+
+# The start at 52% grows by spares, scan buffers and repair.
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set ok [expr {$utilization >= $::floorplan(utilization) - 0.02 && $utilization <= $::floorplan(utilization) + 0.08}]
+result utilization $ok [format "%.1f %% of the core (outline sized for %.0f %%)" \
+    [expr {100 * $utilization}] [expr {100 * $::floorplan(utilization)}]]
+
+# ----------------------------------------------------------------------------
+# Macro rows, corridor, spine and channels
+# ----------------------------------------------------------------------------
 
 # Rows by the north edge of their macros (within a row height), north first
 set rows {}
@@ -85,24 +108,6 @@ foreach top $row_tops {
     }
     lappend row_boxes [list $x1 $y1 $x2 $top]
 }
-
-# The outline that the macro rows need, as the floorplan derives it
-set row_pitch [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set stack_need [expr {$::floorplan(channel_a) + $::floorplan(channel_b) + 2 * $::floorplan(back_gap) + $::floorplan(south_band)}]
-foreach box $row_boxes { set stack_need [expr {$stack_need + [lindex $box 3] - [lindex $box 1] + $row_pitch}] }
-set row_need [expr {$::floorplan(corridor) + $::floorplan(spine) + $::floorplan(slot_gap)}]
-foreach inst [dict get $rows [lindex $row_tops 0]] { set row_need [expr {$row_need + [um [[$inst getMaster] getWidth]]}] }
-set rows_set_outline [expr {$core_height <= $stack_need + $row_pitch || $core_width <= $row_need + 0.48}]
-
-# The start at 52% grows by spares, scan buffers and repair, unless the
-# macro rows set the outline.
-set ok [expr {$utilization <= $::floorplan(utilization) + 0.08 && ($utilization >= $::floorplan(utilization) - 0.02 || $rows_set_outline)}]
-result utilization $ok [format "%.1f %% of the core (start %.0f %%, outline set by %s)" \
-    [expr {100 * $utilization}] [expr {100 * $::floorplan(utilization)}] [expr {$rows_set_outline ? "the macro rows" : "area"}]]
-
-# ----------------------------------------------------------------------------
-# Macro rows, corridor, spine and channels
-# ----------------------------------------------------------------------------
 
 set expected_rows [llength $::floorplan(rows)]
 result macro_rows [expr {[llength $row_tops] == $expected_rows}] "[llength $row_tops] rows of macros (expected $expected_rows)"
@@ -179,7 +184,6 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-set die [$block getDieArea]
 set placed {}
 set wrong_side {}
 set high_pins {}
@@ -219,17 +223,11 @@ result clock_pin [expr {$clock_offset <= 0.05 * [um [$die xMax]]}] [format "clk 
 # ----------------------------------------------------------------------------
 
 set signal_layers {}
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getTopLayer] getName] : [[$shape getTechLayer] getName]}]
-        dict set signal_layers $layer 1
-    }
+    foreach layer [wire_layers $wire] { dict set signal_layers $layer 1 }
 }
 set supply_layers {}
 foreach net [$block getNets] {
