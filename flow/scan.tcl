@@ -73,14 +73,36 @@ proc net_source {net} {
     return ""
 }
 
+# Port that drives a net, looking back through buffers and inverters, or
+# nothing.
+proc net_port {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set source [net_source $net]
+        if {$source in {"" port}} { return "" }
+        set inputs [lmap iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} { set iterm } else continue
+        }]
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
 # A first stage samples a flop of the other clock, or is a reset
-# synchronizer's, with D tied and the reset straight from a port.
+# synchronizer's: D tied and the reset straight from a port, or D straight
+# from a reset port where the reset is synchronized for assertion too.
 proc synchronizer_first_stages {domain_of} {
     set first {}
     dict for {name domain} $domain_of {
         set inst [[ord::get_db_block] findInst $name]
-        set source [net_source [[$inst findITerm D] getNet]]
-        if {$source in {"" port}} continue
+        set data_net [[$inst findITerm D] getNet]
+        set source [net_source $data_net]
+        if {$source eq "port"} {
+            if {[net_port $data_net] in $::scan(reset_ports)} { lappend first $name }
+            continue
+        }
+        if {$source eq ""} continue
         set source_name [$source getName]
         if {[string match "sg13g2_tie*" [[$source getMaster] getName]]} {
             if {[net_source [[$inst findITerm RESET_B] getNet]] eq "port"} { lappend first $name }

@@ -68,6 +68,7 @@ set ::routing(top_supply)      TopMetal1
 set ::scan(cell)               sg13g2_sdfrbpq_1
 set ::scan(plain_cells)        {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 set ::scan(chains)             {clk clk clk clk clk clk clk ring_clk}
+set ::scan(reset_ports)        {rst_n ring_rst_n}
 
 # ----------------------------------------------------------------------------
 # Spares
