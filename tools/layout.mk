@@ -17,7 +17,7 @@ PLACED_DEF      := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST  := $(LAYOUT_DIR)/2_place.v
 FLOORPLAN_CHECK := $(MAKE) check_floorplan
 
-.PHONY: floorplan place_global place clock route final gds handoff check_floorplan layout_picture
+.PHONY: floorplan place_global place clock route final gds check_floorplan layout_picture
 
 floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
 place_global: $(LAYOUT_DIR)/2_1_global_place.odb
@@ -85,27 +85,6 @@ $(LAYOUT_DIR)/6_final.gds.sha256: $(LAYOUT_DIR)/6_final.sha256 FORCE
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.gds.sha256 | $(LAYOUT_DIR)/6_final.odb
 	STREAM_DEF=$(LAYOUT_DIR)/6_final.def STREAM_GDS=$@ $(PYTHON_EXE) flow/stream_gds.py 2>&1 | tee $(LAYOUT_DIR)/6_final.gds.log
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-HANDOFF_DIR     := build/handoff
-HANDOFF_CORNERS := slow typ fast
-
-# Each corner's timing view is written by a session of its own.
-handoff: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.gds
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work
-	grep -v '^set_driving_cell' $(LAYOUT_SDC) > $(HANDOFF_DIR)/work/views.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
-	        laypnr -exit flow/handoff.tcl > $(HANDOFF_DIR)/work/$$corner.log 2>&1 \
-	        || { tail -20 $(HANDOFF_DIR)/work/$$corner.log; exit 1; }; \
-	done
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	ls -l $(HANDOFF_DIR)
 
 # ============================================================================
 # Checks and pictures
