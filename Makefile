@@ -46,6 +46,7 @@ include tools/synth.mk
 -include tools/layout.mk
 include tools/sim.mk
 -include tools/revb.mk
+-include tools/handoff.mk
 
 # names that the layout rules give
 PLACE_TARGET     ?=
@@ -107,9 +108,10 @@ ci: model-check
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
-	$(MAKE) final gds handoff
+	$(MAKE) final gds handoff_reva
 	$(MAKE) check_floorplan
 	$(MAKE) scan_sim xprop_sim
 	signoff run $(SIGNOFF) -j $(THREADS)
 	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan
+	$(MAKE) handoff_revb
 	signoff run signoff/$(TOP)_revb.toml -j $(THREADS)

@@ -16,23 +16,151 @@ the chip's straps. The block abuts the demodulator on its south edge. The
 south-edge pin order follows the demodulator's output order and is given in
 *SFN Echo Analyzer: Pin Order*.
 
+Two revisions exist. Revision B is a metal-only change of revision A on its
+spare cells, so both have the same outline, pins, cells and placement, and
+either can be placed by the chip.
+
 2 Hand-off views
 ================
 
-The table below lists the views that ``make handoff`` builds into
-``build/handoff``.
+``make handoff`` builds the views of each revision from its final database
+and GDS, revision A into ``build/handoff/reva`` and revision B into
+``build/handoff/revb``. The abstract and the slow and fast timing views are
+also committed under ``views/reva`` and ``views/revb``. Each of these files
+starts with a comment line that names its revision, and sign-off checks that
+it equals a fresh build.
 
-==================  ========================================================
-View                Content
-==================  ========================================================
-GDS                 revision A and revision B layouts
-LEF                 abstract with pins, obstructions up to TopMetal1
-Liberty             timing views at the slow, typical and fast corners
-Verilog netlist     final netlist of each revision
-SPEF                extracted parasitics at each corner
-SDC                 constraints of the func and shift modes
-Spare map           spare cells that revision B consumed
-==================  ========================================================
+2.1 Layout
+----------
+
+The GDS holds the whole layout of the block, with its cells and macros, and
+no metal fill (section 7.4). Its files are listed below.
+
+======  ===================================  ===================================
+View    Revision A                           Revision B
+======  ===================================  ===================================
+GDS     ``build/handoff/reva/sfn_echo.gds``  ``build/handoff/revb/sfn_echo.gds``
+======  ===================================  ===================================
+
+2.2 Abstract
+------------
+
+The abstract has every signal pin on the layer and at the place that the pin
+order gives, and the supply pins ``VDD`` (power) and ``VSS`` (ground) as the
+TopMetal1 stripes of section 5. Metal1 to Metal5 are obstructed over the
+whole block. TopMetal1 holds only the supply stripes and is not obstructed, so
+the chip may route TopMetal1 in the gaps between them. The abstract of
+revision B equals that of revision A except for its first line. The files are
+listed below.
+
+=========  ===================================  ===================================
+View       Revision A                           Revision B
+=========  ===================================  ===================================
+Built      ``build/handoff/reva/sfn_echo.lef``  ``build/handoff/revb/sfn_echo.lef``
+Committed  ``views/reva/sfn_echo.lef``          ``views/revb/sfn_echo.lef``
+=========  ===================================  ===================================
+
+2.3 Timing views
+----------------
+
+Each Liberty view describes the block as one cell at one corner, with the
+arcs below. The arcs count from the clock ports and include the block's own
+clock tree, whose latency the clock pins give as their clock tree paths. The
+port budgets of section 4 count from the mean of that latency.
+
+================================  ==========================================
+Pins                              Arcs
+================================  ==========================================
+``clk``, ``ring_clk``             minimum and maximum clock tree path,
+                                  minimum pulse width, minimum period
+Inputs with a budget              setup and hold against their clock
+Outputs                           clock-to-output from their clock
+``rst_n``, ``ring_rst_n``         setup of the rising edge against both
+                                  clocks, no hold
+``scan_en``, ``test_mode``        none, since both are held low in
+                                  functional operation
+================================  ==========================================
+
+Every pin has its capacitance. The views are timed with the functional
+constraints without their driving cells, so no driver delay is counted into
+the arcs. Each corner is written by a session of its own, because with
+several corners loaded a fast view can take the slow corner's clock-to-output.
+The corners and files are listed below.
+
+======  ===============  ===========================================  ===========================================
+Corner  Cells            Revision A                                   Revision B
+======  ===============  ===========================================  ===========================================
+slow    1.08 V, 125 C    ``build/handoff/reva/sfn_echo_slow.lib``     ``build/handoff/revb/sfn_echo_slow.lib``
+                         ``views/reva/sfn_echo_slow.lib``             ``views/revb/sfn_echo_slow.lib``
+typ     1.20 V, 25 C     ``build/handoff/reva/sfn_echo_typ.lib``      ``build/handoff/revb/sfn_echo_typ.lib``
+fast    1.32 V, -40 C    ``build/handoff/reva/sfn_echo_fast.lib``     ``build/handoff/revb/sfn_echo_fast.lib``
+                         ``views/reva/sfn_echo_fast.lib``             ``views/revb/sfn_echo_fast.lib``
+======  ===============  ===========================================  ===========================================
+
+The SRAM macros are timed with their own views of the same corner, at -55 C
+for the fast one.
+
+2.4 Netlists
+------------
+
+Two routed netlists are written for each revision. The physical netlist holds
+every instance with its supply connections, for LVS. The logical netlist
+leaves out the filler cells (``sg13g2_fill_1``, ``sg13g2_fill_2``), which are
+the only physical cells of the block, since it has no tap or decap cells. The
+spare cells, their ties and the antenna diodes stay in it, because they are
+connected to nets of the design. The files are listed below.
+
+========  ============================================  ============================================
+Netlist   Revision A                                    Revision B
+========  ============================================  ============================================
+Logical   ``build/handoff/reva/sfn_echo.v``             ``build/handoff/revb/sfn_echo.v``
+Physical  ``build/handoff/reva/sfn_echo_physical.v``    ``build/handoff/revb/sfn_echo_physical.v``
+========  ============================================  ============================================
+
+2.5 Parasitics
+--------------
+
+The parasitics of each corner are extracted from the final layout with the
+kit's nominal rules. The capacitance of each corner is set by the SPEF unit,
+as 1.12 times the nominal value at the slow corner, 1.00 at the typical and
+0.88 at the fast. Resistance is nominal at every corner. The files are listed
+below.
+
+======  ============================================  ============================================
+Corner  Revision A                                    Revision B
+======  ============================================  ============================================
+slow    ``build/handoff/reva/sfn_echo_slow.spef``     ``build/handoff/revb/sfn_echo_slow.spef``
+typ     ``build/handoff/reva/sfn_echo_typ.spef``      ``build/handoff/revb/sfn_echo_typ.spef``
+fast    ``build/handoff/reva/sfn_echo_fast.spef``     ``build/handoff/revb/sfn_echo_fast.spef``
+======  ============================================  ============================================
+
+2.6 Constraints and pin order
+-----------------------------
+
+The chip reads the block's constraints of the functional and scan shift
+modes. The pin list is written from the abstract and gives each signal pin's
+edge, direction, layer and centre in block coordinates, in the order of
+*SFN Echo Analyzer: Pin Order*. The files are listed below.
+
+=========  ==========================================  ==========================================
+View       Revision A                                  Revision B
+=========  ==========================================  ==========================================
+func SDC   ``build/handoff/reva/func.sdc``             ``build/handoff/revb/func.sdc``
+shift SDC  ``build/handoff/reva/shift.sdc``            ``build/handoff/revb/shift.sdc``
+Pin list   ``build/handoff/reva/sfn_echo_pins.txt``    ``build/handoff/revb/sfn_echo_pins.txt``
+=========  ==========================================  ==========================================
+
+2.7 Spare map
+-------------
+
+Revision B lists the spare cells that it consumed, with their cluster, the
+change that uses them and their function, in the file below.
+
+=========  ========================================
+View       Revision B
+=========  ========================================
+Spare map  ``build/handoff/revb/spares_used.tsv``
+=========  ========================================
 
 3 Clocks and resets
 ===================
@@ -40,17 +168,17 @@ Spare map           spare cells that revision B consumed
 ``clk`` (117.5 MHz) enters at the centre of the south edge and ``ring_clk``
 (20 MHz) on the west edge. The two are asynchronous. Both resets are
 asynchronous, active low, and must be held for at least 8 ring cycles (400 ns)
-with both clocks running. In scan shift both clocks run at 25 MHz with
-``scan_en`` high, and ``test_mode`` makes the resets follow their ports.
-The ring reset must not be asserted while a ring access to this node is in
-flight, because its asynchronous assertion can meet a core register write at
-a clock edge.
+with both clocks running. Either may be asserted at any time, also during a
+ring access: each half of the ring handshake is cleared by a reset that a
+synchronizer brings into its own clock domain for assertion and release, so
+an access in flight is performed once or not at all, and is reported done only
+if it was performed.
 
 4 Port timing
 =============
 
 The port budgets are counted from the mean clock arrival at the port
-registers. The table below gives them.
+registers. The table below gives them for functional operation.
 
 ==================================  ==========  ===========  ===============
 Ports                               Input (ns)  Output (ns)  Driver, load
@@ -66,12 +194,13 @@ Ports                               Input (ns)  Output (ns)  Driver, load
 
 The supply pins are TopMetal1 stripes, 2.2 um wide, that run north to south
 over the whole block. Each net has a stripe every 75.6 um, VSS from
-x = 18.4 um and VDD from x = 56.2 um (block coordinates).
+x = 18.4 um and VDD from x = 56.2 um (block coordinates), which gives 33
+stripes of each net.
 
-The block assumes the chip grid below. The chip straps run east to west on
-TopMetal2 and feed each stripe of their own net through a TopVia2 array where
-they cross it. Sign-off feeds the block at these crossings, 363 points for each
-net, and the static drop limit of 3% per rail applies from there.
+Sign-off feeds the block where a chip strap on TopMetal2 crosses a stripe of
+its own net, and the static drop limit of 3% per rail applies from there. Each
+net has 11 straps over the block, so it is fed at 33 x 11 = 363 points. The
+straps run east to west as the table below gives.
 
 =========  ===========  ==========  ===============================
 Net        Strap width  Pitch       Strap centres (block y)
@@ -81,12 +210,81 @@ Net        Strap width  Pitch       Strap centres (block y)
 =========  ===========  ==========  ===============================
 
 The drop in the chip grid above TopMetal1 adds to the block's, so the chip
-budget must leave room for both. A chip grid with a wider strap pitch than
-150 um must be checked again, by moving the feed points in
-``signoff/sfn_echo.toml`` with ``scripts/power_sources.py --pitch``.
+budget must leave room for both.
 
 6 Ring
 ======
 
 The block is node 5 of the register ring. It adds two ring cycles of latency
 to every word that passes, and it holds at most one packet of its own.
+
+7 Chip duties
+=============
+
+7.1 Supply straps
+-----------------
+
+The chip must place its TopMetal2 straps over the block where section 5 gives
+them, since the block's drop analysis assumed them there. Each strap is joined
+by a TopVia2 array to every TopMetal1 stripe of its own net that it crosses.
+A chip grid with a wider strap pitch than 150 um, or with straps elsewhere,
+must be checked again by moving the feed points in ``signoff/sfn_echo.toml``
+with ``scripts/power_sources.py --pitch``.
+
+7.2 Resets
+----------
+
+The chip drives ``rst_n`` and ``ring_rst_n`` as section 3 requires. Neither
+reset has to wait for the ring to be idle, and the two need no order between
+them.
+
+7.3 Test pins and scan ports
+----------------------------
+
+The block has eight scan chains of sg13g2_sdfrbpq_1 flip-flops. Chains 0 to 6
+are clocked by ``clk`` and chain 7 by ``ring_clk``. Each chain runs from
+``scan_in[n]`` through a buffer to its first flip-flop, and from its last
+flip-flop through a buffer to ``scan_out[n]``. Every chain ends on a flip-flop
+that its reset clears, so ``scan_out`` is known after reset. The test pins
+are used as the table below gives.
+
+=================  =============================  ===========================
+Port               Scan shift                     Functional operation
+=================  =============================  ===========================
+``test_mode``      1, resets follow their ports   0
+``scan_en``        1, every clock gate open       0
+``rst_n``,         held high                      as section 3
+``ring_rst_n``
+``clk``,           both 40 ns (25 MHz)            as section 3
+``ring_clk``
+``scan_in[7:0]``   chain data                     driven to a constant
+``scan_out[7:0]``  chain data                     may be left open
+=================  =============================  ===========================
+
+The chain lengths differ between the revisions only in chain 4, which holds
+the flag flip-flop of revision B. They are listed below, in flip-flops.
+
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Revision    0      1      2      3      4      5      6      7      Total
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+A           1225   1226   1225   1226   1225   1226   1226   90     8669
+B           1225   1226   1225   1226   1226   1226   1226   90     8670
+==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The scan ports have the budgets below, counted as in section 4. Each input is
+driven by a buf_4, and each output has a load of 10 fF.
+
+===================================  =======  ==========  ===========
+Ports                                Mode     Input (ns)  Output (ns)
+===================================  =======  ==========  ===========
+``scan_in[6:0]``, ``scan_out[6:0]``  func     3.4         3.8
+``scan_in[7]``, ``scan_out[7]``      func     25.0        25.0
+all scan ports                       shift    10.0        10.0
+===================================  =======  ==========  ===========
+
+7.4 Metal fill
+--------------
+
+The block has filler cells in its rows but no metal fill on any layer. The
+chip adds metal fill over the block together with the rest of the die, and
+the density rules are checked after the chip's fill.
