@@ -6,6 +6,7 @@
     "rtl/clock_gate.v",
     "rtl/sync_cell.v",
     "rtl/reset_sync.v",
+    "rtl/sync_reset.v",
     "rtl/frame_ctrl.v",
     "rtl/capture.v",
     "rtl/capture_mem.v",

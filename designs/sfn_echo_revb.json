@@ -6,6 +6,7 @@
     "build/revb/rtl/clock_gate.v",
     "build/revb/rtl/sync_cell.v",
     "build/revb/rtl/reset_sync.v",
+    "build/revb/rtl/sync_reset.v",
     "build/revb/rtl/frame_ctrl.v",
     "build/revb/rtl/capture.v",
     "build/revb/rtl/capture_mem.v",

@@ -215,10 +215,12 @@ A core reset (``rst_n``) clears every core register, ends a frame in progress,
 drops ``res_valid`` and disables the analyzer. The reference SRAM contents are
 then undefined (section 4). A ring reset (``ring_rst_n``) clears the ring node
 and the ring half of the handshake and leaves the core registers as they are.
-An access in flight when either reset is asserted never leaves a register with
-a partial value. With a core reset it is not performed and its packet is sent
-on with done clear. With a ring reset the held packet is dropped, and its
-access may or may not have been performed.
+Either reset may be asserted at any time, also during a ring access. An access
+in flight when either reset is asserted is performed completely once or not at
+all, and never leaves a register with a partial or unsettled value. With a
+core reset it is not performed and its packet is sent on with done clear. With
+a ring reset the held packet is dropped, and its access may or may not have
+been performed. The next access after either reset is performed exactly once.
 
 Both resets must be held low for at least 8 ring cycles (400 ns) with both
 clocks running. Each domain leaves reset two cycles of its own clock after its

@@ -355,21 +355,35 @@ when they are idle. The gates are integrated cells with their test enable on
 
 The ring node holds a packet addressed to this block and passes the access to
 the core over a toggle handshake, with the held address and data stable until
-the acknowledge returns. Each toggle crosses through a two-flop synchronizer.
-The acknowledge reports whether the access was performed, and the packet is
-sent on with its done bit set only from that report. The held address, write
-data and read data have no reset, so a reset never changes a value while the
-other domain samples it.
+the acknowledge returns. Each toggle crosses through a two-flop synchronizer
+and is taken one flop later, from the third stage. The acknowledge reports
+whether the access was performed, and the packet is sent on with its done bit
+set only from that report. The held address, write data and read data have no
+reset, so a reset never changes a value while the other domain samples it.
 
 7.3 Resets
 ----------
 
 Each reset clears its own domain, asserted asynchronously and released
-synchronously. Each is also synchronized into the other domain to clear that
-domain's half of the handshake, so a reset of one domain alone ends a transfer
-in flight cleanly. Both resets must be held low for at least 8 ring cycles
-(400 ns) with both clocks running. ``test_mode`` makes both resets follow
-their ports directly.
+synchronously. Each also enters the other domain through a two-flop
+synchronizer without an asynchronous clear (``sync_reset``), whose output
+clears that domain's half of the handshake. No flip-flop of ``clk`` that takes
+data or an enable from the ring half is cleared asynchronously by
+``ring_rst_n``, and no flip-flop of ``ring_clk`` that takes them from the core
+half is cleared asynchronously by ``rst_n``. A reset of one domain alone
+therefore clears the other half at a clock edge of that half, and never in the
+setup window of a register access or an answer.
+
+A reset can move the toggle of its own half at the moment it asserts. Because
+the toggle is taken from the third stage and the reset from the second, the
+reset always clears the other half at or before the edge at which that change
+could be taken. So an access in flight is performed completely once or not at
+all, and it is reported done only if it was performed. The next access after
+either reset starts from both toggles at zero and is performed exactly once.
+
+Both resets must be held low for at least 8 ring cycles (400 ns) with both
+clocks running, which is longer than either synchronizer needs to see them.
+``test_mode`` makes both resets follow their ports directly.
 
 8 Floorplan
 ===========

@@ -16,3 +16,8 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/ref_mem.v" -match "*'rvalid'*"
 
 // bits below the rebuilt sample's scale
 lint_off -rule UNUSEDSIGNAL -file "*rtl/mer_rebuild.v" -match "*'total_shifted'*"
+
+// each reset pin clears its own domain asynchronously and reaches the other
+// domain only as data through a synchronizer
+lint_off -rule SYNCASYNCNET -file "*rtl/sfn_echo.v" -match "*'rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/sfn_echo.v" -match "*'ring_rst_n'*"

@@ -36,9 +36,11 @@ module ring_bridge (
 );
 
     reg        req_toggle;
+    reg        ack_delayed;
     reg        ack_seen;
     wire       ack_synced;
 
+    reg        req_delayed;
     reg        req_seen;
     reg        ack_toggle;
     wire       req_synced;
@@ -52,17 +54,20 @@ module ring_bridge (
     // Resets
     // ========================================================================
 
+    // Each reset enters the other domain through a synchronizer for assertion
+    // as well as release, so it never cuts a register access or an answer at
+    // a clock edge of that domain.
     wire core_rst_ring_n;
     wire ring_rst_core_n;
 
-    reset_sync u_core_reset_ring (
+    sync_reset u_core_reset_ring (
         .clk       (ring_clk),
         .rst_n_in  (core_rst_n_pin),
         .test_mode (test_mode),
         .rst_n_out (core_rst_ring_n)
     );
 
-    reset_sync u_ring_reset_core (
+    sync_reset u_ring_reset_core (
         .clk       (clk),
         .rst_n_in  (ring_rst_n_pin),
         .test_mode (test_mode),
@@ -94,15 +99,20 @@ module ring_bridge (
         .q     (ack_synced)
     );
 
+    // A toggle is taken one stage after the synchronizer. A reset from the
+    // other domain, which can move the toggle at the same time, then always
+    // clears this half first.
     always @(posedge ring_clk or negedge ring_half_rst_n) begin
         if (!ring_half_rst_n) begin
-            ack_seen <= 1'b0;
+            ack_delayed <= 1'b0;
+            ack_seen    <= 1'b0;
         end else begin
-            ack_seen <= ack_synced;
+            ack_delayed <= ack_synced;
+            ack_seen    <= ack_delayed;
         end
     end
 
-    assign acc_ack = ack_synced ^ ack_seen;
+    assign acc_ack = ack_delayed ^ ack_seen;
 
     // ========================================================================
     // Core half
@@ -117,13 +127,15 @@ module ring_bridge (
 
     always @(posedge clk or negedge core_half_rst_n) begin
         if (!core_half_rst_n) begin
-            req_seen <= 1'b0;
+            req_delayed <= 1'b0;
+            req_seen    <= 1'b0;
         end else begin
-            req_seen <= req_synced;
+            req_delayed <= req_synced;
+            req_seen    <= req_delayed;
         end
     end
 
-    assign reg_req   = req_synced ^ req_seen;
+    assign reg_req   = req_delayed ^ req_seen;
     assign reg_write = acc_write;
     assign reg_addr  = acc_addr;
     assign reg_wdata = acc_wdata;
