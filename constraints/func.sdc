@@ -101,9 +101,16 @@ set_output_delay {*}$ring_clock -min 0.0  [get_ports {scan_out[7]}]
 # Resets
 # ============================================================================
 
+# Each reset also enters the other domain as data, through a synchronizer
+# without an asynchronous clear. Launched from its own clock, the port starts
+# those paths too, so the bound below reaches them.
+set_input_delay 0.0 -clock clk      [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
+
 # rst_n and ring_rst_n are asynchronous and reach only reset synchronizers
 # here. Bound the raw reset to a core period, so that both domains leave reset
-# within a known number of cycles.
+# within a known number of cycles, and so that a reset reaches the other
+# domain's synchronizer within one core cycle of its own flip-flops.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # Removal is covered by the synchronizers, so the raw reset has no hold check.

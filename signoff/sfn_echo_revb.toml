@@ -122,13 +122,13 @@ reason = "with test_mode set the resets follow their ports to every flip-flop, a
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset pin, asserted asynchronously and released through u_core_reset and its synchronizer in the ring domain"
+reason = "core reset pin, asserted asynchronously in the core through u_core_reset, and taken into the ring domain for assertion and release by the synchronizer u_ring_bridge.u_core_reset_ring"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 modes  = ["func"]
-reason = "ring reset pin, asserted asynchronously and released through u_ring_reset and its synchronizer in the core domain"
+reason = "ring reset pin, asserted asynchronously in the ring domain through u_ring_reset, and taken into the core domain for assertion and release by the synchronizer u_ring_bridge.u_ring_reset_core"
 
 # ring handshake
 [[crossing]]
