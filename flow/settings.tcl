@@ -7,11 +7,13 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline was frozen at RTL freeze. The core lies inside the die by the
+# margins (x, y) and was sized for 52% utilization at the floorplan.
+set ::floorplan(die)           {2499.36 1670.76}
+set ::floorplan(core_margin)   {4.8 3.78}
 set ::floorplan(utilization)   0.52
-set ::floorplan(aspect)        1.5
 set ::floorplan(aspect_min)    1.35
 set ::floorplan(aspect_max)    1.65
-set ::floorplan(core_margin)   {4.8 3.78}
 set ::floorplan(corridor)      60.0
 set ::floorplan(spine)         420.0
 set ::floorplan(channel_a)     140.0
@@ -66,6 +68,7 @@ set ::routing(top_supply)      TopMetal1
 set ::scan(cell)               sg13g2_sdfrbpq_1
 set ::scan(plain_cells)        {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 set ::scan(chains)             {clk clk clk clk clk clk clk ring_clk}
+set ::scan(reset_ports)        {rst_n ring_rst_n}
 
 # ----------------------------------------------------------------------------
 # Spares
