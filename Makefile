@@ -75,6 +75,23 @@ lint:
 	    $(LINT_DIR)/kit.vlt rtl/lint.vlt $(RTL_FILES) $(addprefix -v $(LINT_DIR)/kit/,$(notdir $(LINT_MODELS)))
 
 # ============================================================================
+# Reset reach
+# ============================================================================
+
+# Flops that each reset port reaches without a synchronizer, in functional
+# mode. Only the other domain's synchronizer may take a reset port as data.
+RESET_REACH_NETLIST ?= $(SYNTH_NETLIST)
+RESET_REACH_OUT     ?= build/reset_reach.txt
+
+.PHONY: reset_reach
+reset_reach:
+	python3 scripts/reset_reach.py $(RESET_REACH_NETLIST) ring_rst_n:ring_clk rst_n:clk \
+	    --case test_mode=0 --case scan_en=0 \
+	    --first-stage u_ring_bridge.u_ring_reset_core.meta \
+	    --first-stage u_ring_bridge.u_core_reset_ring.meta \
+	    -o $(RESET_REACH_OUT)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
