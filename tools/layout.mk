@@ -100,3 +100,34 @@ $(LAYOUT_DIR)/6_final.png: $(LAYOUT_DIR)/6_final.def flow/picture.py
 
 $(LAYOUT_DIR)/2_place.png: $(PLACED_DEF) flow/picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) klayout -zz -r flow/picture.py
+
+# ============================================================================
+# Figures of the final layout
+# ============================================================================
+
+# Pictures and clock figures of one run, named by RUN. The clock figures read
+# the parasitics of the sign-off run of the same database.
+FIGURES_DIR      := build/figures
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+
+.PHONY: clock_report layout_figures
+
+clock_report: $(LAYOUT_DIR)/6_final.odb
+	mkdir -p $(FIGURES_DIR)
+	for corner in slow fast; do \
+	    spef=$(SIGNOFF_PARASITICS)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    test -f $$spef || { echo "clock_report: no $$spef, run the sign-off first"; exit 1; }; \
+	    CLOCK_REPORT_DB=$< CLOCK_REPORT_OUT=$(FIGURES_DIR) CLOCK_REPORT_CORNER=$$corner \
+	    CLOCK_REPORT_SPEF=$$spef CLOCK_REPORT_THREADS=$(THREADS) \
+	        laypnr -exit scripts/clock_report.tcl 2>&1 | tee $(FIGURES_DIR)/clock_$$corner.log; \
+	done
+
+layout_figures: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/6_final.def
+	@test -n "$(RUN)" || { echo "layout_figures: name the run, e.g. RUN=5"; exit 1; }
+	mkdir -p $(FIGURES_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) CONGESTION_DIR=$(FIGURES_DIR)/congestion \
+	    laypnr -exit flow/congestion_dump.tcl 2>&1 | tee $(FIGURES_DIR)/congestion.log
+	$(PYTHON_EXE) flow/picture_units.py --def $(LAYOUT_DIR)/6_final.def --run $(RUN) --out-dir runs
+	$(PYTHON_EXE) flow/picture_congestion.py --def $(LAYOUT_DIR)/3_cts.def \
+	    --tiles $(FIGURES_DIR)/congestion/tiles.tsv --run $(RUN) --out-dir runs
+	$(PYTHON_EXE) flow/picture_clock.py --def $(LAYOUT_DIR)/6_final.def --run $(RUN) --out-dir runs
