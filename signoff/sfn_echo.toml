@@ -153,6 +153,24 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and the eight chains stitched in the layout, and the RTL ties scan_out low until then"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing views equal the ones that make handoff
+# builds from this layout (make views copies them).
+[[rebuilt]]
+committed = "views/reva/*.lef"
+built     = "build/handoff/reva/*.lef"
+
+[[rebuilt]]
+committed = "views/reva/sfn_echo_slow.lib"
+built     = "build/handoff/reva/sfn_echo_slow.lib"
+
+[[rebuilt]]
+committed = "views/reva/sfn_echo_fast.lib"
+built     = "build/handoff/reva/sfn_echo_fast.lib"
+
+# ============================================================================
 # Supply feed points
 # ============================================================================
 

@@ -171,6 +171,24 @@ keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order"
 reason = "revision B rewires spare cells in metal only, and every cell keeps its place"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing views equal the ones that make handoff
+# builds from this layout (make views copies them).
+[[rebuilt]]
+committed = "views/revb/*.lef"
+built     = "build/handoff/revb/*.lef"
+
+[[rebuilt]]
+committed = "views/revb/sfn_echo_slow.lib"
+built     = "build/handoff/revb/sfn_echo_slow.lib"
+
+[[rebuilt]]
+committed = "views/revb/sfn_echo_fast.lib"
+built     = "build/handoff/revb/sfn_echo_fast.lib"
+
+# ============================================================================
 # Supply feed points
 # ============================================================================
 
