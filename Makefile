@@ -93,6 +93,19 @@ reset_reach:
 	    -o $(RESET_REACH_OUT)
 
 # ============================================================================
+# Spare map
+# ============================================================================
+
+# Spare cells that revision B used, the nets that it rerouted and what each
+# cluster has left, from both revisions' DEF.
+SPARE_MAP ?= build/revb/spare_map.txt
+
+.PHONY: spare_map
+spare_map:
+	python3 scripts/spare_map.py --before build/revb/reva/6_final.def --after build/revb/6_final.def \
+	    --used build/revb/spares_used.tsv -o $(SPARE_MAP)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
