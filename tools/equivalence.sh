@@ -17,8 +17,21 @@ reference=ref/$(basename "$EQ_REF")
 netlist=net/$(basename "$EQ_NETLIST")
 cp "$EQ_NETLIST" "$work/$netlist"
 
-if [[ -n "${EQ_STRIP:-}" ]]; then
-    python3 - "$work/$netlist" "$EQ_TOP" $EQ_STRIP <<'PYTHON'
+# Given EQ_GOLDEN, that netlist stands in for the reference, which then only
+# lends its list of boxes.
+golden=$reference
+if [[ -n "${EQ_GOLDEN:-}" ]]; then
+    mkdir -p "$work/gold"
+    golden=gold/$(basename "$EQ_GOLDEN")
+    cp "$EQ_GOLDEN" "$work/$golden"
+fi
+
+# ============================================================================
+# Ports that only the layout drives
+# ============================================================================
+
+strip_ports() {
+    python3 - "$1" "$EQ_TOP" $EQ_STRIP <<'PYTHON'
 import re, sys
 path, top, ports = sys.argv[1], sys.argv[2], sys.argv[3:]
 text = open(path).read()
@@ -31,7 +44,16 @@ for port in ports:
         sys.exit('equivalence: output %s not declared once in %s' % (port, path))
 open(path, 'w').write(text)
 PYTHON
+}
+
+if [[ -n "${EQ_STRIP:-}" ]]; then
+    strip_ports "$work/$netlist"
+    [[ $golden == "$reference" ]] || strip_ports "$work/$golden"
 fi
+
+# ============================================================================
+# Job
+# ============================================================================
 
 hints=""
 if [[ -n "${EQ_STAGES:-}" ]]; then
@@ -39,14 +61,20 @@ if [[ -n "${EQ_STAGES:-}" ]]; then
     hints="hints: ['stages']"
 fi
 
-# An x of the RTL may take any value where the reference names one.
+# An x of the RTL may take any value where the reference names one. A
+# netlist holds no x, and its cells are read as gates.
 golden_x=free
-findings=$(dirname "$EQ_REF")/findings.txt
-[[ -f "$findings" ]] || { echo "equivalence: no findings beside $EQ_REF"; exit 1; }
-if grep -qE '^(x|z|undriven|full_case|parallel_case) ' "$findings"; then
-    golden_x=dont_care
-    echo "equivalence: the reference holds x, z or open cases, so golden_x is dont_care:"
-    grep -E '^(x|z|undriven|full_case|parallel_case) ' "$findings" | head -20
+coarse_cells="coarse_cells: true"
+if [[ $golden == "$reference" ]]; then
+    findings=$(dirname "$EQ_REF")/findings.txt
+    [[ -f "$findings" ]] || { echo "equivalence: no findings beside $EQ_REF"; exit 1; }
+    if grep -qE '^(x|z|undriven|full_case|parallel_case) ' "$findings"; then
+        golden_x=dont_care
+        echo "equivalence: the reference holds x, z or open cases, so golden_x is dont_care:"
+        grep -E '^(x|z|undriven|full_case|parallel_case) ' "$findings" | head -20
+    fi
+else
+    coarse_cells=""
 fi
 
 quote() { printf "'%s', " "$@" | sed 's/, $//'; }
@@ -58,14 +86,14 @@ fi
 
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['$reference', '$reference.boxes']
+  - ['$golden', '$reference.boxes']
   - ['$netlist', '$reference.boxes']
 verilog_design1_top: '$EQ_TOP'
 verilog_design2_top: '$EQ_TOP'
 liberty_files: [$(quote $EQ_LIBS)]
 mode: replace
 golden_x: $golden_x
-coarse_cells: true
+$coarse_cells
 clock: [$(quote $EQ_CLOCKS)]
 control_rule: off
 $constants
@@ -75,12 +103,16 @@ budget_wall_s: ${EQ_BUDGET_S:-3600}
 report_json: 'report.json'
 JOB
 
+# ============================================================================
+# Run
+# ============================================================================
+
 cd "$work"
 status=0
 eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
 grep -E 'Verdict|diagnosis' eqcheck.log | cut -c1-400 || true
 if [[ $status -ne 0 ]]; then
-    echo "equivalence: $EQ_NETLIST is not proved equal to the RTL (eqcheck exit $status), see $work/eqcheck.log"
-    exit 1
+    echo "equivalence: $EQ_NETLIST is not proved equal to ${EQ_GOLDEN:-the RTL} (eqcheck exit $status), see $work/eqcheck.log"
+    exit $status
 fi
-echo "equivalence: $EQ_NETLIST equals the RTL"
+echo "equivalence: $EQ_NETLIST equals ${EQ_GOLDEN:-the RTL}"
