@@ -47,6 +47,7 @@ include tools/synth.mk
 include tools/sim.mk
 -include tools/revb.mk
 -include tools/handoff.mk
+-include tools/eq_routed.mk
 
 # names that the layout rules give
 PLACE_TARGET     ?=
