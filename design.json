@@ -75,7 +75,8 @@
       "+test=image +seed=6",
       "+test=saturate +seed=7",
       "+test=long +seed=8",
-      "+test=ratio +seed=10"
+      "+test=ratio +seed=10",
+      "+test=ring_reset +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,7 +75,8 @@
       "+test=image +seed=6 +revision=B",
       "+test=saturate +seed=7 +revision=B",
       "+test=long +seed=8 +revision=B",
-      "+test=ratio +seed=10 +revision=B"
+      "+test=ratio +seed=10 +revision=B",
+      "+test=ring_reset +seed=11 +revision=B"
     ]
   },
   "spec": "doc/specification.rst",

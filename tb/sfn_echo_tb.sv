@@ -199,8 +199,12 @@ module sfn_echo_tb;
     // Time helpers
     // ========================================================================
 
+    // The sign-off build rounds $realtime to whole nanoseconds inside this
+    // cast, so the time is taken into a real variable first.
     function automatic longint now_ps();
-        return longint'($realtime * 1000.0);
+        real now_ns;
+        now_ns = $realtime;
+        return longint'(now_ns * 1000.0);
     endfunction
 
     // Asynchronous events go on 1 ps past a multiple of 5 ps, away from
@@ -2036,6 +2040,198 @@ module sfn_echo_tb;
     endtask
 
     // ========================================================================
+    // ring_reset
+    // ========================================================================
+
+    localparam int CUT_WRITE = 0;
+    localparam int CUT_READ  = 1;
+    localparam int CUT_REF   = 2;
+
+    localparam int OUTCOME_IGNORED = 0;
+    localparam int OUTCOME_OLD     = 1;
+    localparam int OUTCOME_NEW     = 2;
+    localparam int OUTCOME_ANSWER  = 3;
+
+    // No cut access can return one of these values, so an answer that
+    // belongs to a dropped access shows as wrong data on a witness read.
+    localparam logic [7:0]  CUT_WITNESS_ADDR [6] = '{THRESH_HI, MAX_PATHS, PN_TAPS, PN_SEED, PERIOD, TEMPLATE + 8'd7};
+    localparam logic [15:0] CUT_WITNESS_DATA [6] = '{16'h005A, 16'h0007, 16'h0121, 16'h0155, 16'h0009, 16'h0ABC};
+
+    int cut_outcomes [4];
+
+    function automatic string cut_name(input int kind);
+        case (kind)
+            CUT_WRITE: return "THRESH_LO write";
+            CUT_READ:  return "THRESH_LO read";
+            default:   return "REF_DATA write";
+        endcase
+    endfunction
+
+    // Longest round trip of undisturbed accesses, in ring cycles from the
+    // edge that samples the first word to the edge that sends the answer
+    task automatic cut_round_trip(output int longest);
+        int          id, state;
+        logic [15:0] r0, r1;
+        longest = 0;
+        for (int i = 0; i < 12; i++) begin
+            @(posedge ring_clk);
+            ring_queue_idle(int'(rand_main(3)));
+            if (i % 2 == 0)
+                id = ring_queue(header(0, VERSION), 16'h0000);
+            else
+                id = ring_queue(header(1, THRESH_LO), 16'(rand_main(65536)));
+            ring_wait(id, state, r0, r1);
+            if (state != EMITTED || !r0[14])
+                fail($sformatf("undisturbed access %h came back in state %0d with header %h", pkt_w0[id], state, r0));
+            else if (i % 2 == 1)
+                model_write(THRESH_LO, pkt_w1[id]);
+            if (pkt_edge[id] - pkt_in_edge[id] > longest)
+                longest = int'(pkt_edge[id] - pkt_in_edge[id]);
+            ring_forget(id);
+        end
+    endtask
+
+    // One access cut by a ring reset at a core cycle offset from the first
+    // core edge after its first word is driven, then the accesses after it
+    task automatic ring_cut(input int kind, input int offset, input int phase, input int index);
+        logic [15:0] old_value, new_value, fresh, value, control, r0, r1;
+        logic [7:0]  witness;
+        int          start, id, probe, state, probe_state, performed, outcome;
+        longint      t_in, t;
+        string       where;
+
+        where = $sformatf("%s cut at core cycle %0d, phase %0d/6", cut_name(kind), offset, 2 * phase + 1);
+        do
+            old_value = 16'(rand_main(65536));
+        while (old_value[15:12] == 4'h0 || old_value[15:12] == 4'hF);
+        new_value = ~old_value;
+        fresh     = old_value ^ 16'h0FF0;
+        start     = 512 + int'(rand_main(508));
+
+        // old value
+        if (kind == CUT_REF) begin
+            reg_write(CTRL, 16'h0002);
+            reg_write(REF_ADDR, 16'(start));
+        end else
+            reg_write(THRESH_LO, old_value);
+
+        // access, reset and the first access after it
+        @(posedge ring_clk);
+        case (kind)
+            CUT_WRITE: id = ring_queue(header(1, THRESH_LO), new_value);
+            CUT_READ:  id = ring_queue(header(0, THRESH_LO), new_value);
+            default:   id = ring_queue(header(1, REF_DATA), new_value);
+        endcase
+        t_in = now_ps() + longint'(RING_NS * 500.0);
+        t = core_edge_after(t_in, 1) + offset * clk_ps + (2 * phase + 1) * clk_ps / 6;
+        witness = CUT_WITNESS_ADDR[index % 6];
+        fork
+            ring_reset_at(t);
+            begin
+                last_ring_edge_before(event_time(t) + RESET_PS);
+                ring_queue_idle(2);
+                probe = ring_queue(header(0, witness), 16'hFFFF);
+            end
+        join
+        ring_wait(id, state, r0, r1);
+        if (state == PASSED || (state == EMITTED && !r0[14]) || state == SENT || state == TAKEN)
+            fail($sformatf("%s: packet for node 5 ended in state %0d with header %h", where, state, r0));
+        if (state == EMITTED && kind == CUT_READ && r1 != old_value)
+            fail($sformatf("%s: answered before the reset with %h, expected %h", where, r1, old_value));
+
+        ring_wait(probe, probe_state, r0, r1);
+        if (probe_state != EMITTED || !r0[14] || r1 != reg_model[witness])
+            fail($sformatf("%s: first access after the reset, a read of %02h, came back as %h %h (state %0d), expected %h",
+                           where, witness, r0, r1, probe_state, reg_model[witness]));
+        ring_forget(probe);
+
+        // old or new
+        if (kind == CUT_REF) begin
+            reg_read(REF_ADDR, value);
+            reg_read(CTRL, control);
+            performed = int'(value) - start;
+            if (performed != 0 && performed != 1)
+                fail($sformatf("%s: REF_ADDR moved from %0d to %0d, performed %0d times", where, start, value, performed));
+            else if (control[1] != (performed == 0))
+                fail($sformatf("%s: REF_ADDR moved by %0d but REF_READY reads %b, a partial write", where, performed, control[1]));
+            reg_model[REF_ADDR]  = value;
+            reg_model[CTRL][1]   = control[1];
+            reg_model[STATUS][1] = control[1];
+        end else begin
+            reg_read(THRESH_LO, value);
+            if (kind == CUT_READ && value != old_value)
+                fail($sformatf("%s: THRESH_LO changed from %h to %h", where, old_value, value));
+            else if (value != old_value && value != new_value)
+                fail($sformatf("%s: THRESH_LO holds %h, neither the old %h nor the new %h", where, value, old_value, new_value));
+            performed = (kind == CUT_WRITE && value == new_value) ? 1 : 0;
+            reg_model[THRESH_LO] = value;
+        end
+        if (state == EMITTED && kind != CUT_READ && performed == 0)
+            fail($sformatf("%s: answered with done set before the reset but not performed", where));
+        if (state == IGNORED && performed != 0)
+            fail($sformatf("%s: arrived during the reset and was ignored, but was performed", where));
+
+        case (state)
+            IGNORED: outcome = OUTCOME_IGNORED;
+            EMITTED: outcome = OUTCOME_ANSWER;
+            default: outcome = performed ? OUTCOME_NEW : OUTCOME_OLD;
+        endcase
+        cut_outcomes[outcome]++;
+        ring_forget(id);
+
+        // next access, once
+        if (kind == CUT_REF) begin
+            reg_write(REF_DATA, 16'(rand_main(65536)));
+            reg_check(REF_ADDR, reg_model[REF_ADDR], {"(REF_DATA write after the ", where, ")"});
+            reg_check(CTRL, reg_model[CTRL], {"(REF_READY after the ", where, ")"});
+        end else begin
+            reg_write(THRESH_LO, fresh);
+            reg_check(THRESH_LO, fresh, {"(write after the ", where, ")"});
+        end
+    endtask
+
+    // Every core cycle from two before the access's first word is driven to
+    // the edge after its answer has left, at three phases in each cycle
+    task automatic ring_cut_sweep(input int kind, input int round_trip);
+        int first, last, index;
+        first = -2;
+        last  = int'(((round_trip + 3) * RING_NS * 1000.0 + RING_NS * 500.0) / clk_ps) + 1;
+        foreach (cut_outcomes[i])
+            cut_outcomes[i] = 0;
+        index = 0;
+        for (int offset = first; offset <= last; offset++)
+            for (int phase = 0; phase < 3; phase++)
+                ring_cut(kind, offset, phase, index++);
+        $display("%s cut by %0d resets: %0d ignored, %0d dropped with the old value, %0d dropped with the new value, %0d answered",
+                 cut_name(kind), index, cut_outcomes[OUTCOME_IGNORED], cut_outcomes[OUTCOME_OLD],
+                 cut_outcomes[OUTCOME_NEW], cut_outcomes[OUTCOME_ANSWER]);
+        if (cut_outcomes[OUTCOME_IGNORED] == 0 || cut_outcomes[OUTCOME_OLD] == 0 || cut_outcomes[OUTCOME_ANSWER] == 0
+                || (kind != CUT_READ && cut_outcomes[OUTCOME_NEW] == 0))
+            fail($sformatf("bench error: the %s sweep does not span the whole access", cut_name(kind)));
+        check_all_registers({"(after the ", cut_name(kind), " sweep)"}, 0);
+    endtask
+
+    task automatic test_ring_reset();
+        int round_trip;
+        power_on_reset();
+        ring_noise = 1;
+        sample_noise = 1;
+        rate = RATE_RANDOM;
+        foreach (CUT_WITNESS_ADDR[i])
+            reg_write(CUT_WITNESS_ADDR[i], CUT_WITNESS_DATA[i]);
+        cut_round_trip(round_trip);
+        $display("ring reset sweeps: round trip up to %0d ring cycles", round_trip);
+        ring_cut_sweep(CUT_WRITE, round_trip);
+        ring_cut_sweep(CUT_READ, round_trip);
+        ring_cut_sweep(CUT_REF, round_trip);
+
+        // A late answer for a dropped access would leave with none held.
+        repeat (40)
+            @(posedge ring_clk);
+        check_all_registers("(after the ring reset sweeps)", 0);
+    endtask
+
+    // ========================================================================
     // markers (case edges)
     // ========================================================================
 
@@ -2293,6 +2489,7 @@ module sfn_echo_tb;
             "backpressure": budget = 1_600_000;
             "resets":       budget = 3_200_000;
             "ring":         budget =   600_000;
+            "ring_reset":   budget =   900_000;
             "markers":      budget = 1_800_000;
             "image":        budget = 1_400_000;
             "saturate":     budget = 1_400_000;
@@ -2313,6 +2510,7 @@ module sfn_echo_tb;
             "backpressure": test_backpressure();
             "resets":       test_resets();
             "ring":         test_ring();
+            "ring_reset":   test_ring_reset();
             "markers":      test_markers();
             "image":        test_image();
             "saturate":     test_saturate();
