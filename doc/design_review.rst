@@ -140,8 +140,13 @@ reasoning after the review. The table gives each with its status.
        assertion. A ring reset asserted within the setup window of the core
        clock edge at which a register write is performed can leave that
        register metastable. A zero-delay simulation cannot show this.
-     - open; the integration notes ask that a ring reset is not asserted
-       while a ring access to this node is in flight
+     - fixed in run 5. Each reset now enters the other domain only through
+       a synchronizer without an asynchronous clear, and each toggle is
+       taken one stage later (*SFN Echo Analyzer: Specification*, section
+       7.3). The reset reach query finds no ``clk`` flip-flop that
+       ``ring_rst_n`` clears, where run 3's netlist had six, and the ring
+       reset run of the testbench asserts the ring reset in every core cycle
+       of a register write and a register read
    * - W2
      - The pulse lobes of a path within three lags of either end of the lag
        range fall outside it, and their images (lags 1,019 to 1,021 and 1,026

@@ -22,6 +22,9 @@ Run     Input and flow                                                Stage logs
 L1      netlist ``build/synth/sfn_echo.v`` (sha256 06137714088c),     ``build/layout/*.log``,
         flow scripts of the commit that adds this document            ``check_floorplan.log``
         (parent dfb9276), ``make final``
+L2      netlist ``build/synth/sfn_echo.v`` (sha256 f732fb373b13)      ``build/layout/*.log``,
+        after the reset change, flow of commit 9fe0e20, ``make        ``check_floorplan.log``,
+        final``; the layout of run 5                                  ``build/figures``
 ======  ============================================================  =========================
 
 2 Outline
@@ -185,8 +188,8 @@ placement.
 9 Scan
 ======
 
-The 8,669 flip-flops are swapped to ``sg13g2_sdfrbpq_1`` at the floorplan and
-stitched by location after the first global placement (L1,
+The 8,671 flip-flops are swapped to ``sg13g2_sdfrbpq_1`` at the floorplan and
+stitched by location after the first global placement (L2,
 ``2_1_global_place.log``). The chains are listed below.
 
 =========  ============  ===========  ==================================================
@@ -194,10 +197,11 @@ Chains     Clock         Flops        Last flop
 =========  ============  ===========  ==================================================
 0 to 6     ``clk``       1,225 or     a flop that the reset clears, never a
                          1,226        synchronizer's first stage
-7          ``ring_clk``  90           ``u_ring_bridge.u_ack_sync.sync``
+7          ``ring_clk``  91           ``u_ring_node.ring_out_sop``
 =========  ============  ===========  ==================================================
 
-Six synchronizer first stages were found and kept off the chain ends.
+Six synchronizer first stages were found and kept off the chain ends, among
+them the first stages of both reset synchronizers without a clear.
 ``scan_en`` is driven through a buffer tree, and the port drives 2 pins
 (``2_place.log``).
 
@@ -206,13 +210,13 @@ Six synchronizer first stages were found and kept off the chain ends.
 
 Repair, the clock tree and hold buffers add cells after the floorplan. The
 utilization of cells and macros over the core at each stage is given below
-(L1, the stage logs).
+(L2, the stage logs).
 
 ==================  ============
 Stage               Utilization
 ==================  ============
 Floorplan           51.9%
-Placement           54.6%
-Clock tree          55.7%
-Routing and final   55.7%
+Placement           54.1%
+Clock tree          55.2%
+Routing and final   55.2%
 ==================  ============

@@ -267,8 +267,8 @@ the flag flip-flop of revision B. They are listed below, in flip-flops.
 ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Revision    0      1      2      3      4      5      6      7      Total
 ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-A           1225   1226   1225   1226   1225   1226   1226   90     8669
-B           1225   1226   1225   1226   1226   1226   1226   90     8670
+A           1225   1226   1226   1225   1226   1226   1226   91     8671
+B           1225   1226   1226   1225   1227   1226   1226   91     8672
 ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The scan ports have the budgets below, counted as in section 4. Each input is

@@ -514,5 +514,10 @@ Core                                2,489.76 x 1,663.20 um
 ==================================  ==================================
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and is recorded in the run table.
+and is recorded in the run table. One such change was made after the freeze:
+the ring handshake's resets were mended for the review table's W1 (section
+7.3, run 5), which added two flip-flops (63,452 cells, 8,671 flip-flops). The
+outline is kept: from run 5 on, the die and core are taken from the layout
+settings and no longer derived from the netlist's area, so that no later
+change can move them. The sign-off limits hold the die to 4,176,000 um2.
 
