@@ -61,11 +61,10 @@ revb_gds:
 # Equivalence
 # ============================================================================
 
-# The routed netlist of revision B against the patched RTL, with scan_en
-# held low and without scan_out, as for the placed netlist of revision A.
-# The stages of revision A's synthesis guide the search, and eqcheck believes
-# nothing in them. Expect the whole budget of an hour to be used, since the
-# multipliers of u_mer and u_cancel are slow to decide.
+# The routed netlist of revision B against the patched RTL in the two links
+# of eq-routed, which meet at the synthesis of the patched RTL: that
+# synthesis against the reference, with its stages, and the routed netlist
+# against it gate by gate, with scan_en held low and without scan_out.
 $(REVB_EQ_REF): $(REVB_RTL)
 	mkdir -p $(@D)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
@@ -73,8 +72,10 @@ $(REVB_EQ_REF): $(REVB_RTL)
 
 revb_eq: $(REVB_EQ_REF)
 	@test -f $(REVB_DIR)/6_final.v || { echo "revb_eq: run revb_layout first"; exit 1; }
-	$(EQ_SETTINGS) EQ_WORK=$(REVB_EQ_DIR)/run EQ_REF=$(REVB_EQ_REF) EQ_NETLIST=$(REVB_DIR)/6_final.v \
-	EQ_STAGES=$(SYNTH_DIR)/stages EQ_HOLD="scan_en=0" EQ_STRIP="scan_out" tools/equivalence.sh
+	@test -f $(REVB_SYNTH_DIR)/$(TOP).v || { echo "revb_eq: run revb_synth first"; exit 1; }
+	$(MAKE) eq-routed NETLIST=$(REVB_DIR)/6_final.v EQ_ROUTED_DIR=$(EQ_DIR)/revb_routed \
+	    EQ_ROUTED_REF=$(REVB_EQ_REF) EQ_ROUTED_SYNTH=$(REVB_SYNTH_DIR)/$(TOP).v \
+	    EQ_ROUTED_STAGES=$(REVB_SYNTH_DIR)/stages
 
 # ============================================================================
 # Scan shift
