@@ -322,9 +322,10 @@ RM_IHPSG13_1P_512x16_c2_bm_bist            2      reference, even and odd
 At the slow corner the clock-to-output is 5.3 to 5.5 ns for the 256x48 macro
 and 6.3 to 6.6 ns for the 512x16 macro, of the 8.51 ns period, so no logic
 lies between a macro output and its register. The input hold time is up to
-1.38 ns at the slow corner and 0.64 ns at the fast corner. The SRAM clock pins
-are clocked about 0.5 ns before the registers, which helps both the read path
-and the input hold, and hold buffers cover the rest.
+1.38 ns at the slow corner and 0.64 ns at the fast corner. At the slow corner
+the SRAM clock pins are clocked about 0.5 ns before the registers, which helps
+both the read path and the input hold, and hold buffers cover the rest. The
+advance scales with the cell delays, to about 0.2 ns at the fast corner.
 
 Capture writes and correlator reads never meet on one SRAM, because correlation
 starts when the window is complete. Accumulation and cancellation use the
