@@ -107,6 +107,23 @@ spare_map:
 	    --used build/revb/spares_used.tsv -o $(SPARE_MAP)
 
 # ============================================================================
+# Timing exceptions
+# ============================================================================
+
+# Endpoints and clocks that each exception covers, in both modes.
+EXCEPTIONS_DIR     := build/exceptions
+EXCEPTIONS_NETLIST ?= build/layout/6_final.v
+
+.PHONY: exceptions
+exceptions:
+	mkdir -p $(EXCEPTIONS_DIR)
+	for mode in func shift; do \
+	    SDC=constraints/$$mode.sdc NETLIST=$(EXCEPTIONS_NETLIST) REPORT=$(EXCEPTIONS_DIR)/$$mode.txt \
+	        sta -no_init -no_splash -threads 2 -exit scripts/exception_endpoints.tcl > $(EXCEPTIONS_DIR)/$$mode.log || exit 1; \
+	done
+	{ cat $(EXCEPTIONS_DIR)/func.txt; echo; cat $(EXCEPTIONS_DIR)/shift.txt; } > $(EXCEPTIONS_DIR)/exceptions.txt
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
