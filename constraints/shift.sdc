@@ -98,9 +98,13 @@ set_output_delay {*}$ring_clock -min 0.0  $ring_outputs
 # Resets
 # ============================================================================
 
-# The tester holds both resets inactive while it shifts, and with test_mode
-# set they would reach every flip-flop of their domain directly.
-set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+# With test_mode set, rst_n and ring_rst_n reach every flip-flop of their
+# domain directly. The tester holds them while it shifts, so bound them to
+# half a shift period rather than time them against a clock.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+
+# Held static during shift, so removal needs no hold check.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ============================================================================
 # Ring crossings
