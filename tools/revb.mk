@@ -30,7 +30,7 @@ REVB_SYNTH_DIR := $(REVB_DIR)/synth
 revb_synth:
 	rm -rf $(REVB_SYNTH_DIR) && mkdir -p $(REVB_SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(REVB_SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_RTL="$(REVB_RTL)" \
-	SYNTH_THREADS=$(THREADS) SYNTH_MACROS=$(SYNTH_MACROS) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS=$(SYNTH_MACROS) \
 	    gatesyn tools/synth.tcl 2>&1 | tee $(REVB_SYNTH_DIR)/synth.log
 
 # ============================================================================

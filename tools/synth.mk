@@ -8,6 +8,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     := constraints/func.sdc
 SYNTH_MACROS  := 16
 
+# Synthesis runs at a fixed thread count, so that every rebuild gives the
+# netlist that the committed views and the recorded figures come from.
+SYNTH_THREADS := 4
+
 # slow corner, macros last
 SYNTH_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
@@ -30,7 +34,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_RTL="$(RTL_FILES)" \
-	SYNTH_THREADS=$(THREADS) SYNTH_MACROS=$(SYNTH_MACROS) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS=$(SYNTH_MACROS) \
 	    gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.rpt
 
