@@ -151,15 +151,18 @@ ci: model-check
 # Sign-off
 # ============================================================================
 
-# Every level from the committed files to GDS, revision B included, then the
-# sign-off command and the project's own checks. Outside CI.
+# Every level from the committed files to GDS, revision B included, the
+# project's own checks, and the sign-off command's release run on each
+# revision. Outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) final gds handoff_reva
 	$(MAKE) check_floorplan
-	$(MAKE) scan_sim xprop_sim
-	signoff run $(SIGNOFF) -j $(THREADS)
-	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan
+	$(MAKE) scan_sim xprop_sim reset_reach eq-routed
+	$(MAKE) reset_reach RESET_REACH_NETLIST=$(LAYOUT_DIR)/6_final.v RESET_REACH_OUT=build/reset_reach_final.txt
+	signoff run $(SIGNOFF) --release -j $(THREADS)
+	$(MAKE) clock_report exceptions
+	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_eq spare_map
 	$(MAKE) handoff_revb
-	signoff run signoff/$(TOP)_revb.toml -j $(THREADS)
+	signoff run signoff/$(TOP)_revb.toml --release -j $(THREADS)
