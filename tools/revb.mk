@@ -88,3 +88,16 @@ revb_scan:
 	@test -f $(REVB_DIR)/sim/scan_chains.svh || { echo "revb_scan: run revb_layout first"; exit 1; }
 	$(call poppy_run,scan_shift_tb,$(SCAN_BENCH),$(REVB_DIR)/6_final.v,$(REVB_DIR)/sim/scan_shift.log)
 	$(call expect_pass,$(REVB_DIR)/sim/scan_shift.log,SCAN SHIFT PASS)
+
+# ============================================================================
+# Reset X check
+# ============================================================================
+
+# Control outputs of revision B's routed netlist known after reset, the flag
+# flop included.
+.PHONY: revb_xprop
+revb_xprop: SIM_DIR := $(REVB_DIR)/sim
+revb_xprop:
+	@test -f $(REVB_DIR)/6_final.v || { echo "revb_xprop: run revb_layout first"; exit 1; }
+	$(call poppy_run,xprop_tb,$(XPROP_BENCH),$(REVB_DIR)/6_final.v,$(REVB_DIR)/sim/xprop.log)
+	$(call expect_pass,$(REVB_DIR)/sim/xprop.log,XPROP PASS)
