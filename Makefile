@@ -163,6 +163,6 @@ signoff:
 	$(MAKE) reset_reach RESET_REACH_NETLIST=$(LAYOUT_DIR)/6_final.v RESET_REACH_OUT=build/reset_reach_final.txt
 	signoff run $(SIGNOFF) --release -j $(THREADS)
 	$(MAKE) clock_report exceptions
-	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_eq spare_map
+	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop revb_eq spare_map
 	$(MAKE) handoff_revb
 	signoff run signoff/$(TOP)_revb.toml --release -j $(THREADS)
