@@ -220,3 +220,40 @@ Placement           54.1%
 Clock tree          55.2%
 Routing and final   55.2%
 ==================  ============
+
+11 Clock Trees
+==============
+
+The ``clk`` tree starts at the port in the centre of the south edge and is
+built with at most seven sinks on a leaf and a skew bound of 0.3 ns. The SRAM
+clock pins are given a latency of -0.5 ns before the tree is built, so that
+the tree clocks them ahead of the registers. Three clock gates drive the
+correlator lanes, the cancellation engine and the MER unit. The ``ring_clk``
+tree has no gate and no SRAM. The figures below were measured by ``make
+clock_report`` on the final database of L2 (run 5) with the sign-off's
+parasitics, one corner a session (``build/figures/clock_slow.rpt`` and
+``clock_fast.rpt``). Each arrival is taken from the clock port to the rising
+edge at the pin, midway between early and late, and times are in ns.
+
+=================================  ================  ================  ================
+Figure                             clk, slow         clk, fast         ring_clk, slow
+=================================  ================  ================  ================
+Flip-flops (ungated)               8,704 (2,888)     8,704 (2,888)     91 (91)
+Insertion, min / max / mean        1.615 / 1.766 /   0.711 / 0.813 /   0.909 / 0.919 /
+                                   1.673             0.741             0.913
+Skew of all flip-flops             0.151             0.102             0.010
+Skew of the ungated flip-flops     0.151             0.094             0.010
+Largest skew within a gate group   0.059             0.035             none
+SRAM insertion, min / max / mean   1.126 / 1.229 /   0.499 / 0.555 /   none
+                                   1.184             0.530
+SRAM advance, min / max / mean     0.444 / 0.548 /   0.187 / 0.242 /   none
+                                   0.489             0.211
+Clock gates, tree buffers          3, 1,553          3, 1,553          0, 22
+Largest leaf fanout                7                 7                 7
+=================================  ================  ================  ================
+
+The ``clk`` count holds the design's 8,580 flip-flops of that domain and the
+124 spare flip-flops, which hang on the tree. The advance reaches its 0.5 ns only at the slow
+corner, because it scales with the cell delays of the tree. At the fast
+corner it is 0.21 ns, which is why the capture SRAMs' address inputs carry
+the worst hold slack of the block (+0.060 ns in run 5).

@@ -130,3 +130,56 @@ Fault           Change                                      Expected
 ``drop-reset``  reset of the flop behind ``FAULT_PORT``     that output
                 tied inactive                               reported unknown
 ==============  ==========================================  ==================
+
+2 Equivalence of the routed netlists
+====================================
+
+The routed netlist of each revision is proved equal to its RTL by ``make
+eq-routed`` (revision A) and ``make revb_eq`` (revision B), in two links that
+meet at the synthesized netlist. The first proves the RTL against the
+synthesized netlist, guided by the stages that synthesis writes. The second
+proves the synthesized netlist against the routed one gate by gate, with
+``scan_en`` held at 0 and without ``scan_out``. Both links are proofs, so no
+compare point rests on simulation, including the 472 points of
+``u_cancel.u_subtract`` and ``u_mer`` that the sign-off's rtl check leaves to
+random cycles. Glitches on clocks and resets and the clock-domain crossings
+are not checked here. The table below gives the results on run 5's layout.
+
+==========  ===============  ================  =========================
+Revision    Compare points   Time, 4 threads   Undecided or failed
+==========  ===============  ================  =========================
+A           29,341           20.4 s            none
+B           29,344           19.4 s            none
+==========  ===============  ================  =========================
+
+A routed netlist with one NAND2 of ``u_multiply_low_i`` changed to a NOR2
+failed the second link, which named the 13 points that differ.
+
+3 Reset reach
+=============
+
+``make reset_reach`` (``scripts/reset_reach.py``) traces ``rst_n`` and
+``ring_rst_n`` through the gate-level netlist with ``test_mode`` and
+``scan_en`` held at 0, propagating the constants through the cells' Liberty
+functions. It lists every flip-flop that each reset reaches without a
+synchronizer, with its clock domain and pin, and fails when a reset reaches a
+flip-flop of the other domain at an asynchronous pin, or at D other than that
+domain's synchronizer first stage. On run 3's netlist it failed with six
+``clk`` and six ``ring_clk`` flip-flops of the handshake
+(``runs/reset_reach_before.txt``). On run 5's synthesized and routed netlists
+it passes (``runs/reset_reach_synth.txt``). It also failed on netlists with a
+reset or a data pin of the other domain tied to a reset port.
+
+4 Revision B
+============
+
+``make spare_map`` (``scripts/spare_map.py``) lists the spare cells of each
+change with type, cluster and place, counts the gates against the limit of 30,
+lists the nets whose routing differs between the two revisions' DEF files and
+what each used cluster has left. It fails when the two DEF files' spare cells
+differ in master or place, when the map names a cell of another type, or when
+a change uses more than 30 gates. ``eco/xor_base_layers.py``, run by ``make
+revb_gds``, XORs both revisions' GDS on every layer below Metal1, contacts
+included. It failed on a copy of revision B's GDS with one NAND2 moved by one
+site (``tests/cases/gds/move_one_cell.py``): Activ, GatPoly, Cont and pSD
+differed at the moved cell, and the script ended with exit status 1.
