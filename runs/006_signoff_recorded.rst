@@ -46,7 +46,7 @@ pin of the cancellation clock gate, the lane clock enable ``corr_busy``, and
 the first stage of the core reset synchronizer ``u_core_reset.meta`` stuck
 at 1. The last is new in this draw, and it would release the core domain one
 cycle early, which the interface's reset timing rules out. A testbench check
-of the exact release cycle followed (run 8).
+of the exact release cycle followed, which release runs 9 and 10 include.
 
 3 Not checked
 =============

@@ -12,8 +12,10 @@ sfn_echo: Run Table
 
 Each run is made from the commit named in its row, at the slow corner for
 setup (1.08 V, 125 C) and the fast corner for hold, with 5% derates and the
-locked uncertainty. Area is the standard-cell area without macros. The table
-below lists the runs in order.
+locked uncertainty. Area is the standard-cell area without macros. Overflow
+is that of global routing against the real track capacity; from run 5 on the
+row also gives the tracks over the capacity that the layer adjustments leave,
+which the router may still use. The table below lists the runs in order.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +71,23 @@ below lists the runs in order.
      - 0
      - 1,204,836
      - `004_revision_b.rst`
+   * - 5
+     - 7891243
+     - sign-off (all checks), W1 mended, frozen outline
+     - +0.870
+     - 0.000
+     - +0.060
+     - 797 tracks over the adjusted capacity, none over the real
+     - 0
+     - 1,204,596
+     - `005_reset_mend.rst`
+   * - 6
+     - 8e8d530
+     - sign-off (all checks), recorded
+     - +0.870
+     - 0.000
+     - +0.060
+     - as run 5
+     - 0
+     - 1,204,596
+     - `006_signoff_recorded.rst`
