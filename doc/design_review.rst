@@ -166,8 +166,11 @@ reasoning after the review. The table gives each with its status.
      - Four mutants survive: the clip in the image decoupling (redundant
        behind the bank's own clip), the cancellation clock gate's test pin
        and the lane clock enable (power only), and the first stage of the
-       core reset's synchronizer into the ring domain (the specification
-       allows either outcome for that packet).
+       core reset's own synchronizer stuck at 1. The last releases the core
+       one cycle early, which no port can show, because a core reset clears
+       ``CTRL.ENABLE`` and the ring half leaves reset later than the core.
+       A lock-step simulation of 708 releases found no difference at any
+       output.
      - open; listed in the test plan
    * - W6
      - Six scan chains ended on flops without reset, so ``scan_out[5:0]``
