@@ -44,9 +44,11 @@ Bench runs                      15 items, 11 runs, 41 s in all
 Four mutants survive: the negative clip of the image decoupling, the test
 pin of the cancellation clock gate, the lane clock enable ``corr_busy``, and
 the first stage of the core reset synchronizer ``u_core_reset.meta`` stuck
-at 1. The last is new in this draw, and it would release the core domain one
-cycle early, which the interface's reset timing rules out. A testbench check
-of the exact release cycle followed, which release runs 9 and 10 include.
+at 1. The last is new in this draw. It releases the core domain one cycle
+early, which no port can show, because a core reset clears ``CTRL.ENABLE``
+and the ring half leaves reset later than the core. A lock-step simulation
+of the design against that copy over 708 releases found no difference at any
+output, so it is listed under W5 and not given a test.
 
 3 Not checked
 =============
