@@ -223,8 +223,9 @@ a ring reset the held packet is dropped, and its access may or may not have
 been performed. The next access after either reset is performed exactly once.
 
 Both resets must be held low for at least 8 ring cycles (400 ns) with both
-clocks running. Each domain leaves reset two cycles of its own clock after its
-reset port rises. A sample or ring word that arrives before then is ignored,
-and such a ring word is not passed on. A packet for node 5 that arrives while
+clocks running. Each domain leaves reset at the second edge of its own clock
+after its reset port rises. A sample or ring word that is sampled at the first
+or the second edge is ignored, and such a ring word is not passed on. The
+word at the third edge is the first one taken. A packet for node 5 that arrives while
 the end of a core reset is still being synchronized into the ring domain is
 either performed and sent with done set, or sent on unchanged with done clear.
