@@ -91,3 +91,13 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - 1,204,596
      - `006_signoff_recorded.rst`
+   * - 7
+     - 9d19218
+     - revision B sign-off, recorded
+     - +0.870
+     - 0.000
+     - +0.060
+     - as run 5
+     - 0
+     - 1,204,596
+     - `007_revision_b.rst`
