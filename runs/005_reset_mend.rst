@@ -39,7 +39,7 @@ first trial floorplan.
 The layout was redone from synthesis at commit 7891243 with the outline taken
 from the layout settings (2,499.36 x 1,670.76 um), at a starting utilization
 of 51.9%. The flow had first been shown to give byte-equal DEF files at every
-stage before and after its laypnr-only commands moved into tools/. Revision B
+stage before and after the layout tool's own commands moved into tools/. Revision B
 was applied again on the result (run 7).
 
 3 Result

@@ -101,3 +101,33 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - 1,204,596
      - `007_revision_b.rst`
+   * - 8
+     - 28272cf
+     - DRC with the kit's extra rules, run 3's GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `008_extra_drc.rst`
+   * - 9
+     - 28272cf
+     - release, revision A (make signoff)
+     - +0.870
+     - 0.000
+     - +0.060
+     - as run 5
+     - 0
+     - 1,204,596
+     - `009_release.rst`
+   * - 10
+     - 28272cf
+     - release, revision B (make signoff)
+     - +0.870
+     - 0.000
+     - +0.060
+     - as run 5
+     - 0
+     - 1,204,596
+     - `009_release.rst`
