@@ -70,8 +70,9 @@ revisions' GDS below Metal1.
 - The kit's extra DRC rules are left out of the release runs, as the sign-off
   command does for a release of over 10,000 cells. In a run of their own on
   run 3's GDS every group ended without a marker, after 2 h 37 min
-  (*sfn_echo: Run Table*, run 8). On the release's GDS (run 5's layout) they
-  were started but had not all ended when this release was made.
+  (*sfn_echo: Run Table*, run 8). On the release's GDS (run 5's layout)
+  eight of the nine groups ended without a marker, and the latch-up group
+  LU.c and LU.c1 had not ended when these notes were written.
 - Metal density is not checked, since the block has no metal fill and the
   chip checks density after its own fill.
 - The SRAMs are black boxes in DRC and LVS, and their timing rests on the

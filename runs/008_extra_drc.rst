@@ -55,16 +55,16 @@ two groups that had not ended after 93 minutes in run 3 took 109 minutes
 LU.c and LU.c1), each on one core.
 
 The same configuration was started on run 5's GDS (sha256 41e4aa7d...) at
-08:05 UTC, in ``build/signoff/drc_extra_run5``. By 08:55 UTC seven of
-its nine groups had ended without a marker (front 346 s, back 323 s, wells
-451 s, extra1 753 s, extra2 738 s, extra3 683 s, extra5 370 s). The
-maximal front-end set (extra0) and latch-up LU.c and LU.c1 (extra4) were
-still running, as their times on run 3 let expect.
+08:05 UTC, in ``build/signoff/drc_extra_run5``. By 09:42 UTC eight of its nine groups had
+ended without a marker (front 346 s, back 323 s, wells 451 s, extra0
+5,345 s, extra1 753 s, extra2 738 s, extra3 683 s, extra5 370 s). The
+latch-up group extra4 (LU.c and LU.c1), which took 9,192 s on run 3's GDS,
+was still running after 97 minutes when this record was written.
 
 3 Not checked
 =============
 
 The density rules were not run, since the block carries no metal fill and
-the chip checks density after its own fill. On run 5's GDS the groups extra0
-and extra4 had not ended when this record was written, so that GDS has not
+the chip checks density after its own fill. On run 5's GDS the latch-up group LU.c
+and LU.c1 had not ended when this record was written, so that GDS has not
 passed all of the extra rules.

@@ -114,20 +114,20 @@ Closed:
   scan targets, scan shift through all chains and the reset X check of both
   revisions, reset reach, clock report, exception endpoints, spare map, the
   base-layer XOR.
-- CI (`make ci`) passes on a clean checkout of commit 28272cf with an empty
-  HOME in 14.6 minutes on 4 threads.
+- CI (`make ci`) passes on a clean checkout with an empty HOME: in 14.6
+  minutes on 4 threads at commit 28272cf, and in 15.4 minutes at 1d12249.
 
 Open:
 - The kit's extra DRC rules are left out of the sign-off and release runs, as
   the command does over 10,000 cells. In a configuration of their own
   (`signoff/sfn_echo_drc.toml`, run 8) every group ended without a marker on
   run 3's GDS, after 2 h 37 min. The same run on run 5's GDS, the one
-  released, started at 08:05 UTC, had found no marker in the seven groups that
-  had ended by 08:55 (the main front-end, back-end and well tables, latch-up
-  LU.a, LU.d and LU.d1, and the maximal metal set); the maximal front-end set
-  and latch-up LU.c were still running, and it stays open. Metal density is
-  not checked: the block has no metal fill, and the chip checks density after
-  its own fill.
+  released, started at 08:05 UTC; by 09:42 eight of its nine groups had ended
+  without a marker, the n-well and maximal front-end set among them (89
+  minutes), and the latch-up group LU.c and LU.c1, which took 153 minutes on
+  run 3's GDS, was still running. That group stays open for the released GDS.
+  Metal density is not checked: the block has no metal fill, and the chip
+  checks density after its own fill.
 - The sign-off's own rtl check still rests 472 compare points on random
   cycles; the project's routed-netlist proof covers them.
 - Known weaknesses W2 to W5 are listed in
