@@ -6,6 +6,7 @@
 module capture_mem (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        wr_en,
     input  wire [10:0] wr_addr,
@@ -54,69 +55,75 @@ module capture_mem (
     wire [5:0]  rvalid;
 
     sram_256x48 u_ram0 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (select[0]),
-        .write  (wr_en),
-        .addr   (addr[7:0]),
-        .wdata  (wr_data),
-        .rdata  (rdata0),
-        .rvalid (rvalid[0])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (select[0]),
+        .write   (wr_en),
+        .addr    (addr[7:0]),
+        .wdata   (wr_data),
+        .rdata   (rdata0),
+        .rvalid  (rvalid[0])
     );
 
     sram_256x48 u_ram1 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (select[1]),
-        .write  (wr_en),
-        .addr   (addr[7:0]),
-        .wdata  (wr_data),
-        .rdata  (rdata1),
-        .rvalid (rvalid[1])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (select[1]),
+        .write   (wr_en),
+        .addr    (addr[7:0]),
+        .wdata   (wr_data),
+        .rdata   (rdata1),
+        .rvalid  (rvalid[1])
     );
 
     sram_256x48 u_ram2 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (select[2]),
-        .write  (wr_en),
-        .addr   (addr[7:0]),
-        .wdata  (wr_data),
-        .rdata  (rdata2),
-        .rvalid (rvalid[2])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (select[2]),
+        .write   (wr_en),
+        .addr    (addr[7:0]),
+        .wdata   (wr_data),
+        .rdata   (rdata2),
+        .rvalid  (rvalid[2])
     );
 
     sram_256x48 u_ram3 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (select[3]),
-        .write  (wr_en),
-        .addr   (addr[7:0]),
-        .wdata  (wr_data),
-        .rdata  (rdata3),
-        .rvalid (rvalid[3])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (select[3]),
+        .write   (wr_en),
+        .addr    (addr[7:0]),
+        .wdata   (wr_data),
+        .rdata   (rdata3),
+        .rvalid  (rvalid[3])
     );
 
     sram_256x48 u_ram4 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (select[4]),
-        .write  (wr_en),
-        .addr   (addr[7:0]),
-        .wdata  (wr_data),
-        .rdata  (rdata4),
-        .rvalid (rvalid[4])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (select[4]),
+        .write   (wr_en),
+        .addr    (addr[7:0]),
+        .wdata   (wr_data),
+        .rdata   (rdata4),
+        .rvalid  (rvalid[4])
     );
 
     sram_256x48 u_ram5 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (select[5]),
-        .write  (wr_en),
-        .addr   (addr[7:0]),
-        .wdata  (wr_data),
-        .rdata  (rdata5),
-        .rvalid (rvalid[5])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (select[5]),
+        .write   (wr_en),
+        .addr    (addr[7:0]),
+        .wdata   (wr_data),
+        .rdata   (rdata5),
+        .rvalid  (rvalid[5])
     );
 
     // ========================================================================
@@ -131,14 +138,26 @@ module capture_mem (
                           | ({48{rvalid[4]}} & rdata4)
                           | ({48{rvalid[5]}} & rdata5);
 
-    always @(posedge clk or negedge rst_n) begin
+    // The read register takes a clock while a word arrives, in the cycle
+    // after, in which it returns to zero, and in reset.
+    wire read_active = (|rvalid) | rd_valid | ~rst_n;
+    wire read_clk;
+
+    clock_gate u_cg_read (
+        .clk     (clk),
+        .enable  (read_active),
+        .scan_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n)
             rd_valid <= 1'b0;
         else
             rd_valid <= |rvalid;
     end
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         rd_data <= read_word;
     end
 

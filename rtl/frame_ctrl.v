@@ -6,6 +6,7 @@
 module frame_ctrl (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // configuration
     input  wire        cfg_enable,
@@ -73,7 +74,18 @@ module frame_ctrl (
             find_pending <= 1'b0;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // The working copies load only at a frame start. The clock also runs in
+    // reset, so that they take their reset values.
+    wire work_clk;
+
+    clock_gate u_cg_work (
+        .clk     (clk),
+        .enable  (frame_start | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (work_clk)
+    );
+
+    always @(posedge work_clk or negedge rst_n) begin
         if (!rst_n) begin
             work_find_only    <= 1'b0;
             work_period_first <= 1'b0;
@@ -83,7 +95,7 @@ module frame_ctrl (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge work_clk or negedge rst_n) begin
         if (!rst_n) begin
             work_log2n     <= 4'd4;
             work_max_paths <= 5'd16;

@@ -6,6 +6,7 @@
 module profile_mem (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         select_b,
 
     // port a, accumulation
@@ -43,91 +44,99 @@ module profile_mem (
     // ========================================================================
 
     sram_256x48 u_ram0 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[0]),
-        .write  (write[0]),
-        .addr   (addr[7:0]),
-        .wdata  (wdata[47:0]),
-        .rdata  (rdata[47:0]),
-        .rvalid (rvalid[0])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[0]),
+        .write   (write[0]),
+        .addr    (addr[7:0]),
+        .wdata   (wdata[47:0]),
+        .rdata   (rdata[47:0]),
+        .rvalid  (rvalid[0])
     );
 
     sram_256x48 u_ram1 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[1]),
-        .write  (write[1]),
-        .addr   (addr[15:8]),
-        .wdata  (wdata[95:48]),
-        .rdata  (rdata[95:48]),
-        .rvalid (rvalid[1])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[1]),
+        .write   (write[1]),
+        .addr    (addr[15:8]),
+        .wdata   (wdata[95:48]),
+        .rdata   (rdata[95:48]),
+        .rvalid  (rvalid[1])
     );
 
     sram_256x48 u_ram2 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[2]),
-        .write  (write[2]),
-        .addr   (addr[23:16]),
-        .wdata  (wdata[143:96]),
-        .rdata  (rdata[143:96]),
-        .rvalid (rvalid[2])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[2]),
+        .write   (write[2]),
+        .addr    (addr[23:16]),
+        .wdata   (wdata[143:96]),
+        .rdata   (rdata[143:96]),
+        .rvalid  (rvalid[2])
     );
 
     sram_256x48 u_ram3 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[3]),
-        .write  (write[3]),
-        .addr   (addr[31:24]),
-        .wdata  (wdata[191:144]),
-        .rdata  (rdata[191:144]),
-        .rvalid (rvalid[3])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[3]),
+        .write   (write[3]),
+        .addr    (addr[31:24]),
+        .wdata   (wdata[191:144]),
+        .rdata   (rdata[191:144]),
+        .rvalid  (rvalid[3])
     );
 
     sram_256x48 u_ram4 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[4]),
-        .write  (write[4]),
-        .addr   (addr[39:32]),
-        .wdata  (wdata[239:192]),
-        .rdata  (rdata[239:192]),
-        .rvalid (rvalid[4])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[4]),
+        .write   (write[4]),
+        .addr    (addr[39:32]),
+        .wdata   (wdata[239:192]),
+        .rdata   (rdata[239:192]),
+        .rvalid  (rvalid[4])
     );
 
     sram_256x48 u_ram5 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[5]),
-        .write  (write[5]),
-        .addr   (addr[47:40]),
-        .wdata  (wdata[287:240]),
-        .rdata  (rdata[287:240]),
-        .rvalid (rvalid[5])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[5]),
+        .write   (write[5]),
+        .addr    (addr[47:40]),
+        .wdata   (wdata[287:240]),
+        .rdata   (rdata[287:240]),
+        .rvalid  (rvalid[5])
     );
 
     sram_256x48 u_ram6 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[6]),
-        .write  (write[6]),
-        .addr   (addr[55:48]),
-        .wdata  (wdata[335:288]),
-        .rdata  (rdata[335:288]),
-        .rvalid (rvalid[6])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[6]),
+        .write   (write[6]),
+        .addr    (addr[55:48]),
+        .wdata   (wdata[335:288]),
+        .rdata   (rdata[335:288]),
+        .rvalid  (rvalid[6])
     );
 
     sram_256x48 u_ram7 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (req[7]),
-        .write  (write[7]),
-        .addr   (addr[63:56]),
-        .wdata  (wdata[383:336]),
-        .rdata  (rdata[383:336]),
-        .rvalid (rvalid[7])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (req[7]),
+        .write   (write[7]),
+        .addr    (addr[63:56]),
+        .wdata   (wdata[383:336]),
+        .rdata   (rdata[383:336]),
+        .rvalid  (rvalid[7])
     );
 
 endmodule

@@ -6,6 +6,7 @@
 module ref_mem (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // write from the registers, sample index 0 to 1021
     input  wire        wr_en,
@@ -31,26 +32,28 @@ module ref_mem (
 
     // even samples
     sram_512x16 u_ram0 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (rd_en | write_even),
-        .write  (~rd_en),
-        .addr   (addr_even),
-        .wdata  (wr_data),
-        .rdata  (rd_even),
-        .rvalid (rd_valid)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (rd_en | write_even),
+        .write   (~rd_en),
+        .addr    (addr_even),
+        .wdata   (wr_data),
+        .rdata   (rd_even),
+        .rvalid  (rd_valid)
     );
 
     // Odd samples. Both read together, so u_ram0 gives the valid.
     sram_512x16 u_ram1 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .req    (rd_en | write_odd),
-        .write  (~rd_en),
-        .addr   (addr_odd),
-        .wdata  (wr_data),
-        .rdata  (rd_odd),
-        .rvalid ()
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .req     (rd_en | write_odd),
+        .write   (~rd_en),
+        .addr    (addr_odd),
+        .wdata   (wr_data),
+        .rdata   (rd_odd),
+        .rvalid  ()
     );
 
 endmodule

@@ -6,6 +6,7 @@
 module regs (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // access from the bridge
     input  wire         reg_req,
@@ -112,10 +113,28 @@ module regs (
     assign reg_performed = ~refuse;
 
     // ========================================================================
+    // Clock gate
+    // ========================================================================
+
+    // Every register here changes only with a ring write or in the cycle
+    // after a REF_DATA write, so the clock runs in those cycles and in reset.
+    // The reset term lets a simulation whose reset is low from time zero,
+    // with no falling edge, still load the reset values.
+    wire regs_active = write | ref_pending | ~rst_n;
+    wire regs_clk;
+
+    clock_gate u_cg (
+        .clk     (clk),
+        .enable  (regs_active),
+        .scan_en (scan_en),
+        .gclk    (regs_clk)
+    );
+
+    // ========================================================================
     // Settings
     // ========================================================================
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_enable <= 1'b0;
         end else if (write & (reg_addr == ADDR_CTRL)) begin
@@ -123,7 +142,7 @@ module regs (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_ref_ready <= 1'b0;
         end else if (write & (reg_addr == ADDR_CTRL)) begin
@@ -135,7 +154,7 @@ module regs (
 
     // PERIOD and MAX_PATHS store their field clamped. Bits above the field
     // are ignored before the clamp.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_log2n <= 4'd4;
         end else if (write & (reg_addr == ADDR_PERIOD)) begin
@@ -148,7 +167,7 @@ module regs (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_max_paths <= 5'd16;
         end else if (write & (reg_addr == ADDR_MAX_PATHS)) begin
@@ -161,7 +180,7 @@ module regs (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             thresh_lo <= 16'd0;
         end else if (write & (reg_addr == ADDR_THRESH_LO)) begin
@@ -169,7 +188,7 @@ module regs (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             thresh_hi <= 8'd0;
         end else if (write & (reg_addr == ADDR_THRESH_HI)) begin
@@ -179,7 +198,7 @@ module regs (
 
     assign cfg_threshold = {thresh_hi, thresh_lo};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_pn_taps <= 9'h011;
         end else if (write & (reg_addr == ADDR_PN_TAPS)) begin
@@ -187,7 +206,7 @@ module regs (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_pn_seed <= 9'h1FF;
         end else if (write & (reg_addr == ADDR_PN_SEED)) begin
@@ -205,7 +224,7 @@ module regs (
             localparam [5:0] INDEX = k;
             reg [11:0] value;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge regs_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     value <= tap_reset(k);
                 end else if (template_write & (template_index == INDEX)) begin
@@ -224,7 +243,7 @@ module regs (
     // The sample is written one cycle after the ring access, and REF_ADDR
     // moves on in that cycle. A ring access never follows that closely, so
     // the delay cannot be seen.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_pending <= 1'b0;
         end else begin
@@ -232,13 +251,13 @@ module regs (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge regs_clk) begin
         if (ref_data_write) begin
             ref_wr_data <= reg_wdata;
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_addr <= 10'd0;
         end else if (write & (reg_addr == ADDR_REF_ADDR)) begin

@@ -6,6 +6,7 @@
 module result_out (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         result_start,
 
     // header fields
@@ -80,7 +81,20 @@ module result_out (
     // word moves in every cycle in which valid and ready are both high.
     wire load = ~res_valid | res_ready;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Idle with no valid word and no done pulse, every register holds, so
+    // the clock runs only from the start pulse to the cycle after done, and
+    // in reset.
+    wire stream_active = result_start | (phase != IDLE) | res_valid | result_done | ~rst_n;
+    wire stream_clk;
+
+    clock_gate u_cg (
+        .clk     (clk),
+        .enable  (stream_active),
+        .scan_en (scan_en),
+        .gclk    (stream_clk)
+    );
+
+    always @(posedge stream_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid   <= 1'b0;
             res_data    <= 64'd0;

@@ -69,6 +69,8 @@ module sfn_echo #(
     wire cancel_busy;
     wire mer_busy;
     wire lanes_clk;
+    wire corr_ctrl_clk;
+    wire accum_clk;
     wire cancel_clk;
     wire mer_clk;
 
@@ -77,6 +79,24 @@ module sfn_echo #(
         .enable  (corr_busy),
         .scan_en (scan_en),
         .gclk    (lanes_clk)
+    );
+
+    // The pass sequencer and the accumulate unit stand still outside
+    // correlation, from the edge after accum_done to corr_start.
+    wire corr_ctrl_run = corr_busy | ~core_rst_n;
+
+    clock_gate u_cg_corr_ctrl (
+        .clk     (clk),
+        .enable  (corr_ctrl_run),
+        .scan_en (scan_en),
+        .gclk    (corr_ctrl_clk)
+    );
+
+    clock_gate u_cg_accum (
+        .clk     (clk),
+        .enable  (corr_ctrl_run),
+        .scan_en (scan_en),
+        .gclk    (accum_clk)
     );
 
     clock_gate u_cg_cancel (
@@ -205,6 +225,7 @@ module sfn_echo #(
     regs u_regs (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .reg_req        (reg_req),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),
@@ -233,6 +254,7 @@ module sfn_echo #(
     frame_ctrl u_frame_ctrl (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .cfg_enable        (cfg_enable),
         .cfg_log2n         (cfg_log2n),
         .cfg_max_paths     (cfg_max_paths),
@@ -301,6 +323,7 @@ module sfn_echo #(
     capture_mem u_capture_mem (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .wr_en       (cap_wr_en),
         .wr_addr     (cap_wr_addr),
         .wr_data     (cap_wr_data),
@@ -337,7 +360,7 @@ module sfn_echo #(
     corr_ctrl #(
         .LANES (LANES)
     ) u_corr_ctrl (
-        .clk          (clk),
+        .clk          (corr_ctrl_clk),
         .rst_n        (core_rst_n),
         .corr_start   (corr_start),
         .ref_lag      (best_lag),
@@ -397,7 +420,7 @@ module sfn_echo #(
     wire           sat_event;
 
     accum u_accum (
-        .clk           (clk),
+        .clk           (accum_clk),
         .rst_n         (core_rst_n),
         .corr_start    (corr_start),
         .find_only     (work_find_only),
@@ -424,6 +447,7 @@ module sfn_echo #(
     profile_mem u_profile_mem (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .select_b     (cancel_busy),
         .a_req        (acc_pm_req),
         .a_write      (acc_pm_write),
@@ -482,6 +506,7 @@ module sfn_echo #(
     ref_mem u_ref_mem (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .wr_en        (ref_wr_en),
         .wr_addr      (ref_wr_addr),
         .wr_data      (ref_wr_data),
@@ -523,6 +548,7 @@ module sfn_echo #(
     result_out u_result_out (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .result_start (result_start),
         .period_index (period_index),
         .path_count   (path_count),

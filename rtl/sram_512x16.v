@@ -6,6 +6,7 @@
 module sram_512x16 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        req,
     input  wire        write,
     input  wire [8:0]  addr,
@@ -24,7 +25,28 @@ module sram_512x16 (
 
     wire [15:0] dout;
 
-    always @(posedge clk or negedge rst_n) begin
+    // ========================================================================
+    // Clock gate
+    // ========================================================================
+
+    // The registers take a clock only while a request is taken or a read is
+    // in flight. The macro samples address and data only with men_q, which
+    // follows a cycle with req, so their held values are never used.
+    wire active = req | men_q | read_q | rvalid | ~rst_n;
+    wire gclk;
+
+    clock_gate u_cg (
+        .clk     (clk),
+        .enable  (active),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+    );
+
+    // ========================================================================
+    // Registers
+    // ========================================================================
+
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             men_q <= 1'b0;
             wen_q <= 1'b0;
@@ -37,13 +59,13 @@ module sram_512x16 (
     end
 
     // Address and data have no reset, so a reset never moves them.
-    always @(posedge clk) begin
+    always @(posedge gclk) begin
         addr_q <= addr;
         din_q  <= wdata;
     end
 
     // output register at the pins
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             read_q <= 1'b0;
             rvalid <= 1'b0;
@@ -53,7 +75,7 @@ module sram_512x16 (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk) begin
         if (read_q)
             rdata <= dout;
     end
