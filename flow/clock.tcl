@@ -11,6 +11,39 @@ source flow/setup.tcl
 set reports $::layout_dir/3_cts
 
 # ----------------------------------------------------------------------------
+# Clock gates at the head of their groups
+# ----------------------------------------------------------------------------
+
+# The placer puts a gate near its enable's driver. Each gate moves to the
+# centre of the registers that it clocks, so that the tree below it starts in
+# the middle of its group and only one net runs from the parent tree to it.
+set block [ord::get_db_block]
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [load_pins $net] {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    if {$sinks == 0} { stage_fail "clock gate [$inst getName] clocks nothing" }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round($sum_x / $sinks)}]
+    set y [expr {round($sum_y / $sinks)}]
+    $inst setLocation $x $y
+    set distance [expr {hypot($x - $old_x, $y - $old_y) / [$block getDbUnitsPerMicron]}]
+    puts [format "clock gate %-40s %5d sinks, moved %7.1f um" [$inst getName] $sinks $distance]
+    incr moved_gates
+}
+puts "clock gates: $moved_gates placed at the centre of their groups"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 

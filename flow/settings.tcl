@@ -19,7 +19,7 @@ set ::floorplan(spine)         420.0
 set ::floorplan(channel_a)     140.0
 set ::floorplan(channel_b)     170.0
 set ::floorplan(south_band)    640.0
-set ::floorplan(slot_gap)      9.6
+set ::floorplan(slot_gap)      16.8
 set ::floorplan(back_gap)      7.56
 set ::floorplan(halo)          4.8
 set ::floorplan(pin_halo)      12.0
@@ -114,6 +114,6 @@ set ::clock(unbudgeted_ports)  {clk ring_clk rst_n ring_rst_n scan_en test_mode}
 # ----------------------------------------------------------------------------
 
 set ::route(fill_cells)        {sg13g2_fill_1 sg13g2_fill_2}
-set ::route(hold_margin)       0.03
+set ::route(hold_margin)       0.08
 set ::route(slew_margin)       15
 set ::route(cap_margin)        15
