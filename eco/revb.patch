@@ -42,7 +42,7 @@
              assign op_held[4 * parity + 2]        = 1'b0;
 --- a/rtl/regs.v
 +++ b/rtl/regs.v
-@@ -22,6 +22,8 @@
+@@ -23,6 +23,8 @@
      input  wire [15:0]  skipped,
      input  wire [15:0]  period_index,
      input  wire [10:0]  last_lag,
@@ -51,7 +51,7 @@
  
      // settings
      output reg          cfg_enable,
-@@ -289,16 +291,21 @@
+@@ -308,16 +310,21 @@
          endcase
      end
  
@@ -82,7 +82,7 @@
          .A (status_spare),
 --- a/rtl/sfn_echo.v
 +++ b/rtl/sfn_echo.v
-@@ -201,6 +201,7 @@
+@@ -221,6 +221,7 @@
      wire                 result_start;
      wire                 result_done;
      wire                 period_start;
@@ -90,7 +90,7 @@
  
      regs u_regs (
          .clk            (clk),
-@@ -217,6 +218,8 @@
+@@ -238,6 +239,8 @@
          .skipped        (skipped),
          .period_index   (period_index),
          .last_lag       (best_lag),
@@ -99,11 +99,11 @@
          .cfg_enable     (cfg_enable),
          .cfg_ref_ready  (cfg_ref_ready),
          .cfg_log2n      (cfg_log2n),
-@@ -394,7 +397,6 @@
+@@ -417,7 +420,6 @@
      wire [8*48-1:0] can_pm_wdata;
      wire [8*48-1:0] pm_rdata;
      wire [7:0]     pm_rvalid;
 -    wire           sat_event;
  
      accum u_accum (
-         .clk           (clk),
+         .clk           (accum_clk),

@@ -385,6 +385,21 @@ sources.VSS = [
 # End of the generated feed points
 
 # ============================================================================
+# Goals
+# ============================================================================
+
+# Workload power of release 1.1, 27% below release 1.0's 38.2 mW
+[[goal]]
+figure = "power_mw"
+max    = 28.0
+
+# The block's share of the 3% static drop per rail, from its TopMetal1 supply
+# pins to the cells; the chip's grid above them takes the other 2.5%.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.5
+
+# ============================================================================
 # Decks
 # ============================================================================
 
