@@ -333,6 +333,37 @@ foreach inst [$block getInsts] {
 }
 if {[llength $unclocked]} { fault "[llength $unclocked] SRAM clock pins outside the reported trees, first [lindex $unclocked 0]" }
 
+# ----------------------------------------------------------------------------
+# Gate enables
+# ----------------------------------------------------------------------------
+
+# Setup and hold of each gate's enable at this corner, with the register that
+# launches the worst path.
+set enable_rows {}
+set enable_worst {}
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [$block getInsts]] {
+    if {![regexp {gcp_} [[$inst getMaster] getName]]} continue
+    set gate [plain_name [$inst getName]]
+    set pin [get_pins -quiet $gate/GATE]
+    if {$pin eq ""} { fault "$gate: no enable pin in the timing graph"; continue }
+    set row [format "%-40s" $gate]
+    foreach {check delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
+        if {$path eq ""} { fault "$gate: no $check path to its enable"; continue }
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        append row [format "  %s %s" $check [ns $slack]]
+        if {![dict exists $enable_worst $check] || $slack < [lindex [dict get $enable_worst $check] 0]} {
+            dict set enable_worst $check [list $slack $gate $start]
+        }
+    }
+    lappend enable_rows $row
+}
+foreach check {setup hold} {
+    if {![dict exists $enable_worst $check]} { fault "no clock gate enable path for $check"; continue }
+    lappend figures gate_enable_${check}_slack_ns [ns [lindex [dict get $enable_worst $check] 0]]
+}
+
 if {[llength $faults]} { stage_fail "[llength $faults] clock figures could not be measured" }
 
 # ----------------------------------------------------------------------------
@@ -359,6 +390,16 @@ foreach {clock_name lines gate_rows sram_rows} $sections {
         puts $channel "  SRAM clock pins"
         foreach row $sram_rows { puts $channel "  $row" }
     }
+}
+if {[llength $enable_rows]} {
+    puts $channel ""
+    puts $channel "Clock gate enables, slack in ns at this corner"
+    foreach check {setup hold} {
+        lassign [dict get $enable_worst $check] slack gate start
+        puts $channel [format "  worst %-5s %s at %s, from %s" $check [ns $slack] $gate $start]
+    }
+    puts $channel ""
+    foreach row $enable_rows { puts $channel "  $row" }
 }
 close $channel
 
