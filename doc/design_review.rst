@@ -177,3 +177,65 @@ reasoning after the review. The table gives each with its status.
        was unknown after reset in functional mode.
      - fixed; the chains now end on flops that the reset clears, and the
        reset X check passes
+   * - W7
+     - The release 1.0 gates of the lanes, the cancellation engine and the
+       MER unit take no clock while the core reset is asserted, so a
+       two-state simulation from random register values with the reset low
+       from time zero does not clear those units (review case G1).
+     - open; silicon, the netlist checks and the testbench, which starts
+       from zero, are not affected
+
+4 Review of the clock gating
+============================
+
+The clock gating of release 1.1 (*SFN Echo Analyzer: Specification*, section
+9.2) changed the architecture, so it was read in the same way by a reader who
+had no part in it, against the requirements, the specification, the RTL
+change and the layout of run 11. The reader ran the testbench's 11 runs with
+the gated RTL and release 1.0's RTL side by side, comparing the ports and
+about 120 internal registers in every cycle, with and without extra core
+resets during correlation, cancellation, MER and the result stream, in both
+revisions. No difference was found outside the SRAM wrappers' address and
+data registers in cycles in which the macro does not sample them, and the
+comparison failed as it should on a copy with one term taken out of an SRAM
+wrapper's enable. Every gate enable met setup and hold at both corners on
+run 11's parasitics. The table below lists the faults found, all of low
+severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The gates of the lanes, the cancellation engine and the MER unit have
+       no reset term in their enables. A two-state RTL simulation that starts
+       from random register values with ``rst_n`` low from time zero never
+       clears the cancellation and MER registers, and the image run then
+       gave a spurious result stream for three of twelve random starts. The
+       same starts fail on release 1.0's RTL. The clear is level-sensitive
+       in the netlist and in silicon.
+     - low
+     - None in RTL for release 1.1, since the gates are those of release
+       1.0. The specification states which gates have the term.
+     - listed as W7
+   * - G2
+     - The specification gave an SRAM clock advance of about 0.2 ns at the
+       fast corner. With the wrapper registers behind gates it is 0.09 to
+       0.17 ns, so hold at the macro inputs rests more on hold buffers.
+     - low
+     - The advance is given as measured (section 6), and routing repair
+       keeps a hold margin of 0.08 ns.
+     - sign-off hold at the fast corner (run 11)
+   * - G3
+     - The specification called the capture read register unknown after
+       reset and said that the wrapper address and data registers load only
+       with a request. The first is cleared in reset, and the others load in
+       every cycle in which their gate is open.
+     - low
+     - Wording corrected.
+     - the side-by-side run above

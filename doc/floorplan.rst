@@ -13,8 +13,9 @@ SFN Echo Analyzer: Floorplan
 ``sfn_echo`` is laid out flat in IHP SG13G2 with 16 SRAM macros in five rows
 above a band of standard cells along the south edge. The long edge faces
 south, where the demodulator abuts. The figures in this document come from the
-layout run below, and each table names the stage log or report that gives
-them.
+layout runs below, and each table names the run and the stage log or report
+that gives them. L3 is the current layout. L1 and L2 are given only where the
+outline is derived or a figure is compared.
 
 ======  ============================================================  =========================
 Run     Input and flow                                                Stage logs
@@ -25,7 +26,13 @@ L1      netlist ``build/synth/sfn_echo.v`` (sha256 06137714088c),     ``build/la
 L2      netlist ``build/synth/sfn_echo.v`` (sha256 f732fb373b13)      ``build/layout/*.log``,
         after the reset change, flow of commit 9fe0e20, ``make        ``check_floorplan.log``,
         final``; the layout of run 5                                  ``build/figures``
+L3      netlist ``build/synth/sfn_echo.v`` (sha256 2b949de6d346)      ``build/layout/*.log``,
+        with 25 clock gates, flow of commit 3b2e210, ``make           ``check_floorplan.log``,
+        final``; the layout of run 11                                 ``build/figures``
 ======  ============================================================  =========================
+
+The placed cells of L3 are drawn by unit in
+``runs/placement_units_run11.png``.
 
 2 Outline
 =========
@@ -65,10 +72,13 @@ Starting utilization               (1,066,072 + 1,082,517) / 4,140,969 = 51.9%
 =================================  ==============================================
 
 The area sets the outline. The rows need 60 um of corridor, two west slots of
-596.48 um with a 9.6 um gap, a 420 um spine and the east slot across, and
+596.48 um with a 16.8 um gap, a 420 um spine and the east slot across, and
 4 x 118.78 + 191.34 um of macros, 140 + 7.56 + 170 + 7.56 um of gaps, a
 640 um south band and one row pitch (3.78 um) of snapping for each row down the
-block. The site is 0.48 x 3.78 um.
+block. The site is 0.48 x 3.78 um. At the freeze the gap was 9.6 um, which
+gives the 2279.0 um of the table. The 16.8 um gap of L3 (section 4.1) makes
+the rows 2286.2 um wide (``1_floorplan.log``), which the frozen core still
+holds.
 
 With the frozen outline, the floorplan and placement of the L1 netlist are
 the same as in L1, and their DEF files are identical.
@@ -77,7 +87,7 @@ the same as in L1, and their DEF files are identical.
 ============
 
 The macros stand in five rows of three slots, as the table below gives them
-from north to south (L1, ``1_floorplan.log``). R0 puts the Metal2 pins on the
+from north to south (L3, ``6_final.def``). R0 puts the Metal2 pins on the
 south edge and MX on the north edge, so that the pins of rows 1 and 2 face
 channel A and those of rows 3 and 4 face channel B. Only R0 and MX are used,
 because the supply pins on Metal4 must be crossed by horizontal Metal5 straps.
@@ -92,38 +102,110 @@ Row    Orient  West slots            East slot      Bottom edge (um)    Top edge
 5      R0      capture 4, 5          reference 0,1  665.28 (reference)  856.62
 =====  ======  ====================  =============  ==================  =================
 
-The west slots start at x = 64.80 um and 671.04 um, and the east slot ends at
-the core's east edge (x = 2494.40 um).
+The slots form three columns, whose x positions are given below (L3,
+``6_final.def``). The reference SRAMs share the east slot of row 5.
+
+=====================  ==============  ==============
+Column                 West edge (um)  East edge (um)
+=====================  ==============  ==============
+1 (west)               64.80           661.28
+2 (west)               678.24          1274.72
+3 (east)               1897.92         2494.40
+Reference 0 (row 5)    2004.00         2240.80
+Reference 1 (row 5)    2257.44         2494.24
+=====================  ==============  ==============
+
+Column 2 starts 16.96 um east of column 1, and the reference SRAMs stand
+16.64 um apart (section 4).
 
 4 Channels and Spine
 ====================
 
-Every gap is snapped down onto the row grid, so none comes out narrower than
-planned. The table below compares them with the plan (L1,
-``check_floorplan.log``).
+Every row is snapped down onto the row grid, so no channel comes out narrower
+than planned. Column 2 is snapped east onto the site grid. Column 3 is set
+against the core's east edge and snapped west, which leaves the reference
+SRAMs 16.64 um apart, 0.16 um under plan. The table below compares the gaps
+with the plan (L1 and L3, ``check_floorplan.log``, and the macro positions for
+the gaps that it does not measure). The gap between columns 1 and 2 was
+planned at 9.6 um up to L2.
 
-=====================================  ========  ========
-Gap                                    Plan      L1
-=====================================  ========  ========
-West corridor                          60 um     60.0 um
-Channel A (rows 1 and 2)               140 um    142.0 um
-Rows 2 and 3, back to back             7.56 um   9.74 um
-Channel B (rows 3 and 4)               170 um    172.3 um
-Rows 4 and 5, back to back             7.56 um   9.00 um
-South band (below the reference)       640 um    661.5 um
-Spine (between columns 2 and 3)        420 um    630.4 um
-=====================================  ========  ========
+=====================================  ========  ========  ========
+Gap                                    Plan      L1        L3
+=====================================  ========  ========  ========
+West corridor                          60 um     60.0 um   60.0 um
+Columns 1 and 2, side by side          16.8 um   9.76 um   16.96 um
+Channel A (rows 1 and 2)               140 um    142.0 um  142.0 um
+Rows 2 and 3, back to back             7.56 um   9.74 um   9.74 um
+Channel B (rows 3 and 4)               170 um    172.3 um  172.3 um
+Rows 4 and 5, back to back             7.56 um   9.00 um   9.00 um
+South band (below the reference)       640 um    661.5 um  661.5 um
+Spine (between columns 2 and 3)        420 um    630.4 um  623.2 um
+=====================================  ========  ========  ========
 
 The spine is wider than planned because the outline was sized by area at 52%,
-which sets the core width.
-It holds accum, the cancellation core and the path list.
+which sets the core width. In L3 it gives 7.2 um to the gap between columns 1
+and 2. It holds accum, the cancellation core and the path list.
+
+4.1 Gap Between the West Columns
+--------------------------------
+
+Nets that cross the west macro rows pass through the corridor, the spine or
+the gap between columns 1 and 2. The table below gives the signal nets that
+run through the gap beside each pair of west macros, counted on the final DEF
+by ``scripts/slot_nets.py``.
+
+================  =============  =============
+West pair         L2 (9.76 um)   L3 (16.96 um)
+================  =============  =============
+Profile 0, 1      35             10
+Profile 3, 4      33             49
+Capture 0, 1      12             14
+Capture 2, 3      40             75
+Capture 4, 5      40             74
+================  =============  =============
+
+In L2 the gap held 20 tracks per vertical layer at the 0.48 um pitch. The
+layer adjustments leave the global router 35% of the Metal2 tracks and 85% of
+the Metal4 tracks, which is 1.2 nets for each track position. The 40 nets
+beside capture 2 to 5 therefore needed 34 tracks per layer (16.32 um), and
+``::floorplan(slot_gap)`` was raised from 9.6 to 16.8 um, which is placed as
+16.96 um (35 tracks). The same setting spaces the reference SRAMs.
+
+The RTL of L3 nearly doubles the nets beside capture 2 to 5. Almost all of
+them are synthesized logic of the capture memory's common write bus and
+address, which runs between the south band and channel B. The wider gap is
+therefore about as full as the narrow one was. The fullest global-route tile
+is given below for L2, L3 and trials of the L3 RTL with other gaps
+(7.2 um tiles, wires over free tracks in the fuller direction). The last
+column gives the gcell edges over the adjusted capacity as the global router
+reports them, with the tracks in excess in parentheses.
+
+==============================  ========  ====================  ================  ============
+Layout                          Gap set   Fullest tile          At (um)           Edges over
+==============================  ========  ====================  ================  ============
+L2 (run 5)                      9.6 um    165%, in the gap      (666.0, 867.6)    338 (797)
+Trial, L3 RTL                   9.6 um    165%, in the gap      (666.0, 738.0)    456 (1,041)
+L3 (run 11)                     16.8 um   163%, in the gap      (673.2, 738.0)    706 (1,623)
+Trial, closed below Metal5      closed    171%, channel A       (1270.8, 1400.4)
+Trial, wider gap                26.4 um   stopped in placement
+==============================  ========  ====================  ================  ============
+
+In L3 the gap spans two tiles, and each carries 31 wires over 19 free tracks.
+Of the 80,504 tiles, 374 are over 100% (``build/figures/congestion/tiles.tsv``,
+drawn in ``runs/congestion_run11.png``). With the gap closed below Metal5 by
+routing obstructions and the macros unchanged, its nets went through channel A
+instead, and 519 tiles were over 100%. The 26.4 um gap stopped in placement,
+because the same setting widens the gap between the reference SRAMs, and a
+spare cluster found no spot beside them (2236.3, 701.2 um). Detailed routing
+ended with 0 violations in L3 and in every trial that finished. Of the gaps
+that could be placed, 16.8 um gives the lowest fullest tile, and it is kept.
 
 5 Halos and Keep-outs
 =====================
 
 Rows are cut 4.8 um around every macro. The pin edge keeps a hard blockage of
 12 um, so the router can reach the Metal2 pins, and a further 24 um band at a
-maximum density of 50%, so the registers at the pins do not crowd them. L1
+maximum density of 50%, so the registers at the pins do not crowd them. L3
 has no cell inside a halo (``check_floorplan.log``).
 
 6 Power Grid
@@ -152,7 +234,7 @@ Each net has 33 stripes. The chip straps assumed above them are given in
 The 152 signal pins stand on the edges in the order of *sfn_echo Pin Order*,
 on Metal2 at a 4.8 um pitch along the south edge and on Metal3 at a 4.2 um pitch
 on the west and east edges. ``clk`` lies 1.7 um from the middle of the south
-edge (L1, ``check_floorplan.log``). Metal1 to Metal5 carry tracks at 0.48 um
+edge (L3, ``check_floorplan.log``). Metal1 to Metal5 carry tracks at 0.48 um
 in x and 0.42 um in y, on the cells' pin grid.
 
 8 Spare Cells
@@ -164,45 +246,46 @@ included. A cluster holds one each of ``sg13g2_nand2_1``, ``nor2_1``,
 ``nor4_1``, ``inv_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``mux2_1``, and
 every second cluster a ``sg13g2_sdfrbpq_1``. Inputs are tied low, and the gates
 and ties are kept from optimization. The flops are not, because that would stop
-the clock tree builder. The figures are given below (L1,
-``2_1_global_place.log`` and ``check_floorplan.log``).
+the clock tree builder. The figures are given below (L3,
+``2_1_global_place.log``, ``check_floorplan.log`` and ``6_final.log``).
 
 =================================  ==================================================
-Quantity                           L1
+Quantity                           L3
 =================================  ==================================================
-Clusters                           248 (193 on the lattice, 61 filled in, 6 pruned)
-Cells                              2,852, of which 124 flops
-Area                               33,523 um2 with ties
+Clusters                           249 (193 on the lattice, 62 filled in, 6 pruned)
+Cells                              2,864, of which 125 flops and 747 ties
+Area                               33,690 um2 with ties
 Share of the placed cell area      2.43% (gates and flops), ties 0.47% more
-Farthest cell from a cluster       71.6 um
+Farthest cell from a cluster       71.0 um
 =================================  ==================================================
 
 Spare flops within 75 um of an accum register must sit on ungated ``clk``
 leaves of at most seven sinks, so a metal-only change can add a flop there
 within the fanout limit of 8. The clock tree builds every leaf with at most
 seven sinks, and the clock stage moves a spare flop that is still on a full
-leaf to the nearest leaf with room. In L1 none had to move (``3_cts.log``).
+leaf to the nearest leaf with room. In L3 none had to move (``3_cts.log``).
 The final stage fails if a spare cell has moved or changed since global
 placement.
 
 9 Scan
 ======
 
-The 8,671 flip-flops are swapped to ``sg13g2_sdfrbpq_1`` at the floorplan and
-stitched by location after the first global placement (L2,
-``2_1_global_place.log``). The chains are listed below.
+The 8,672 flip-flops are swapped to ``sg13g2_sdfrbpq_1`` at the floorplan and
+stitched by location after the first global placement (L3,
+``2_1_global_place.log`` and ``check_floorplan.log``). The chains are listed
+below.
 
 =========  ============  ===========  ==================================================
 Chains     Clock         Flops        Last flop
 =========  ============  ===========  ==================================================
 0 to 6     ``clk``       1,225 or     a flop that the reset clears, never a
                          1,226        synchronizer's first stage
-7          ``ring_clk``  91           ``u_ring_node.ring_out_sop``
+7          ``ring_clk``  91           ``u_ring_node.ring_out_valid``
 =========  ============  ===========  ==================================================
 
 Six synchronizer first stages were found and kept off the chain ends, among
 them the first stages of both reset synchronizers without a clear.
-``scan_en`` is driven through a buffer tree, and the port drives 2 pins
+``scan_en`` is driven through a buffer tree, and the port drives 3 pins
 (``2_place.log``).
 
 10 Utilization
@@ -210,15 +293,16 @@ them the first stages of both reset synchronizers without a clear.
 
 Repair, the clock tree and hold buffers add cells after the floorplan. The
 utilization of cells and macros over the core at each stage is given below
-(L2, the stage logs).
+(L3, the design area in the stage logs over the core area of
+4,140,969 um2).
 
 ==================  ============
 Stage               Utilization
 ==================  ============
 Floorplan           51.9%
-Placement           54.1%
-Clock tree          55.2%
-Routing and final   55.2%
+Placement           54.2%
+Clock tree          55.4%
+Routing and final   55.6%
 ==================  ============
 
 11 Clock Trees
@@ -227,33 +311,42 @@ Routing and final   55.2%
 The ``clk`` tree starts at the port in the centre of the south edge and is
 built with at most seven sinks on a leaf and a skew bound of 0.3 ns. The SRAM
 clock pins are given a latency of -0.5 ns before the tree is built, so that
-the tree clocks them ahead of the registers. Three clock gates drive the
-correlator lanes, the cancellation engine and the MER unit. The ``ring_clk``
-tree has no gate and no SRAM. The figures below were measured by ``make
-clock_report`` on the final database of L2 (run 5) with the sign-off's
-parasitics, one corner a session (``build/figures/clock_slow.rpt`` and
-``clock_fast.rpt``). Each arrival is taken from the clock port to the rising
-edge at the pin, midway between early and late, and times are in ns.
+the tree clocks them ahead of the registers. Each of the 25 clock gates is
+placed at the centre of the registers it clocks, and the tree below it is
+built from there (*SFN Echo Analyzer: Block Specification*, section 9.2).
+The ``ring_clk`` tree has no gate and no SRAM. The figures below were
+measured by ``make clock_report`` on the final database of L3 (run 11) with
+the sign-off's parasitics, one corner a session
+(``build/figures/clock_slow.rpt`` and ``clock_fast.rpt``). Each arrival is
+taken from the clock port to the rising edge at the pin, midway between early
+and late, and times are in ns. The tree is drawn with its gates in
+``runs/clock_tree_run11.png``.
 
 =================================  ================  ================  ================
 Figure                             clk, slow         clk, fast         ring_clk, slow
 =================================  ================  ================  ================
-Flip-flops (ungated)               8,704 (2,888)     8,704 (2,888)     91 (91)
-Insertion, min / max / mean        1.615 / 1.766 /   0.711 / 0.813 /   0.909 / 0.919 /
-                                   1.673             0.741             0.913
-Skew of all flip-flops             0.151             0.102             0.010
-Skew of the ungated flip-flops     0.151             0.094             0.010
-Largest skew within a gate group   0.059             0.035             none
-SRAM insertion, min / max / mean   1.126 / 1.229 /   0.499 / 0.555 /   none
-                                   1.184             0.530
-SRAM advance, min / max / mean     0.444 / 0.548 /   0.187 / 0.242 /   none
-                                   0.489             0.211
-Clock gates, tree buffers          3, 1,553          3, 1,553          0, 22
+Flip-flops (ungated)               8,706 (268)       8,706 (268)       91 (91)
+Insertion, min / max / mean        1.625 / 1.797 /   0.706 / 0.799 /   0.859 / 0.866 /
+                                   1.698             0.747             0.862
+Skew of all flip-flops             0.172             0.093             0.007
+Skew of the ungated flip-flops     0.167             0.077             0.007
+Largest skew within a gate group   0.057 (u_regs)    0.031 (u_cg_mer)  none
+SRAM insertion, min / max / mean   1.150 / 1.298 /   0.512 / 0.593 /   none
+                                   1.222             0.556
+SRAM advance, min / max / mean     0.401 / 0.548 /   0.155 / 0.235 /   none
+                                   0.476             0.191
+Clock gates, tree buffers          25, 1,689         25, 1,689         0, 21
 Largest leaf fanout                7                 7                 7
+Worst gate enable slack            setup +1.712      hold +0.379       none
 =================================  ================  ================  ================
 
-The ``clk`` count holds the design's 8,580 flip-flops of that domain and the
-124 spare flip-flops, which hang on the tree. The advance reaches its 0.5 ns only at the slow
-corner, because it scales with the cell delays of the tree. At the fast
-corner it is 0.21 ns, which is why the capture SRAMs' address inputs carry
-the worst hold slack of the block (+0.060 ns in run 5).
+The ``clk`` count holds the design's 8,581 flip-flops of that domain and the
+125 spare flip-flops, which hang on free-running leaves. The advance is taken
+from the mean arrival of all flip-flops, and reaches its 0.5 ns only at the
+slow corner, because it scales with the cell delays of the tree. Against the
+registers of its own wrapper, which sit behind the wrapper's gate, an SRAM is
+clocked only 0.09 to 0.17 ns early at the fast corner, which is why the SRAM
+data inputs carry the worst hold slack of the block (+0.074 ns in run 11,
+reference SRAM 0). The worst gate enable paths are the capture SRAM 2 gate's
+request from ``u_capture.in_valid`` (setup) and reference SRAM 1's own
+``rvalid`` (hold).

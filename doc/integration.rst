@@ -209,8 +209,19 @@ Net        Strap width  Pitch       Strap centres (block y)
 ``VSS``    10 um        150 um      112.5 um + k x 150 um
 =========  ===========  ==========  ===============================
 
-The drop in the chip grid above TopMetal1 adds to the block's, so the chip
-budget must leave room for both.
+The drop in the chip's grid above TopMetal1 adds to the block's, so the 3%
+per rail is shared between them, as the table below gives it. The block's
+share is measured from these feed points to the cells, on the workload, and
+is a goal of the sign-off. The chip's share runs from its supply to the
+block's TopMetal1 pins.
+
+=================================  ===========  ===========================
+Part of the drop                   Share        Measured
+=================================  ===========  ===========================
+Block, TopMetal1 pins to cells     0.5%         0.058% VDD, 0.051% VSS (run 11)
+Chip grid, supply to TopMetal1     2.5%         the chip's to check
+Total per rail                     3%
+=================================  ===========  ===========================
 
 6 Ring
 ======

@@ -323,9 +323,13 @@ At the slow corner the clock-to-output is 5.3 to 5.5 ns for the 256x48 macro
 and 6.3 to 6.6 ns for the 512x16 macro, of the 8.51 ns period, so no logic
 lies between a macro output and its register. The input hold time is up to
 1.38 ns at the slow corner and 0.64 ns at the fast corner. At the slow corner
-the SRAM clock pins are clocked about 0.5 ns before the registers, which helps
-both the read path and the input hold, and hold buffers cover the rest. The
-advance scales with the cell delays, to about 0.2 ns at the fast corner.
+the SRAM clock pins are clocked about 0.5 ns before the mean arrival at the
+registers, which helps both the read path and the input hold, and hold
+buffers cover the rest. The advance scales with the cell delays, to about
+0.2 ns at the fast corner (run 11: 0.40 to 0.55 ns slow, 0.16 to 0.24 ns
+fast). Against the registers of its own wrapper, which are behind the
+wrapper's clock gate, an SRAM leads by only 0.09 to 0.17 ns at the fast
+corner, so the hold at its inputs rests mostly on hold buffers.
 
 Capture writes and correlator reads never meet on one SRAM, because correlation
 starts when the window is complete. Accumulation and cancellation use the
@@ -347,9 +351,9 @@ Clock          Period (ns)  Mode         Source
 both           40.0         shift        scan shift, ``scan_en`` = 1
 =============  ===========  ===========  ====================================
 
-Clock gates stop the correlator lanes, the cancellation engine and the MER unit
-when they are idle. The gates are integrated cells with their test enable on
-``scan_en``.
+Clock gates stop each group of registers in the cycles in which it cannot
+load, as section 9.2 gives them. The gates are integrated cells with their
+test enable on ``scan_en``.
 
 7.2 Ring access
 ---------------
@@ -417,13 +421,83 @@ the ring from west to east. The south-edge pin order is given in
 9 Power, clock tree and test
 ============================
 
+9.1 Power grid and drop
+-----------------------
+
 The block grid has Metal1 followpins, TopMetal1 stripes over the whole block
 and Metal5 straps over the macros, with supply pins on TopMetal1. TopMetal2 is
-left to the chip. The static drop must stay within 3% on each rail.
+left to the chip.
+
+The static drop limit of 3% per rail is shared between the block and the
+chip, because the drop in the chip's grid and the drop inside the block add.
+The block takes 0.5%, from its TopMetal1 supply pins to the cells, and leaves
+2.5% to the chip's grid from its supply to the block's pins. The block's
+share is a goal of the sign-off configurations, measured on the workload with
+the block fed where the chip's straps cross its pins (*SFN Echo Analyzer:
+Integration Notes*, section 5).
+
+9.2 Clock gating
+----------------
+
+Nearly all of the workload power is clock power, so every large group of
+registers is clocked only in the cycles in which it can load. Each gate takes
+its enable from a load condition that the group already has, through the
+``clock_gate`` wrapper. The enable of each gate added in release 1.1 is also
+held high while the group's reset is asserted, so that a simulation whose
+reset is low from time zero still loads the reset values. The three gates of
+release 1.0 (lanes, cancellation, MER) have no such term. In a cycle in which
+a gate is closed, every register behind it would hold its value with a
+free-running clock too, except for the SRAM wrappers' address and data
+registers, whose values are then never used (below). The function at the ports
+is therefore the same, cycle for cycle, as with a free-running clock. The
+table below gives the groups, their load
+condition, and the share of the workload's cycles in which the gate is open
+(enable duty from the sign-off's activity of the workload run, run 11).
+
+======================  =========  ===============================================  ============  =============================
+Group                   Registers  Gate open                                        Workload      Gate
+======================  =========  ===============================================  ============  =============================
+Correlator lanes        3,456      ``corr_busy``                                    43.6%         ``u_cg_lanes``
+Pass sequencer          161        ``corr_busy``                                    43.6%         ``u_cg_corr_ctrl``
+Accumulate unit         145        ``corr_busy``                                    43.6%         ``u_cg_accum``
+Cancellation engine     1,724      ``cancel_busy``                                  0.43%         ``u_cg_cancel``
+MER unit                636        ``mer_busy``                                     0.62%         ``u_cg_mer``
+Profile bank wrapper    109 each   request, or a read in flight                     1.9%          ``u_profile_mem.u_ramN.u_cg``
+Capture SRAM wrapper    109 each   request, or a read in flight                     3.5 to 11.7%  ``u_capture_mem.u_ramN.u_cg``
+Capture read register   49         a word returns, or returned in the cycle before  43.4%         ``u_capture_mem.u_cg_read``
+Reference SRAM wrapper  46 each    request, or a read in flight                     0.70%         ``u_ref_mem.u_ramN.u_cg``
+Register file           524        ring write, or the cycle after a REF_DATA write  0.16%         ``u_regs.u_cg``
+Frame working copies    53         frame start                                      0.01%         ``u_frame_ctrl.u_cg_work``
+Result stream           72         start pulse to the cycle after ``result_done``   0.01%         ``u_result_out.u_cg``
+======================  =========  ===============================================  ============  =============================
+
+``corr_busy`` rises with ``corr_start`` and falls in the cycle after
+``accum_done``, and outside it the sequencer and the accumulate unit hold
+every register, since no value is in flight. An SRAM wrapper's address and
+data registers load in every cycle in which its gate is open, and hold
+otherwise. The macro samples them only in the cycle after a request, in
+which they hold the request's address and data, so their value in other
+cycles is never used. The capture read register returns to zero in the cycle
+after its last word and during reset, as it did with a free-running clock.
+
+The following registers stay on the free-running ``clk`` tree, because the
+function needs their clock in every cycle or because they are synchronizers:
+the sample port registers and the capture window (``u_capture``, 66), the
+frame sequencer's state and counters (``u_frame_ctrl``, 51), the core half of
+the ring handshake with its synchronizers (``u_ring_bridge``, 24) and the
+core reset synchronizer (``u_core_reset``, 2). The spare flip-flops (125)
+stay on free-running leaves too, so that a metal-only change can use them for
+a register that loads in any cycle. The SRAM macros' clock pins are not
+gated. The ``ring_clk`` domain (91 registers) has no gate.
+
+9.3 Clock tree and test
+-----------------------
 
 The ``clk`` tree starts at the south-centre port and is built at a fanout of 8
-at most. Scan uses sg13g2_sdfrbpq_1 flip-flops in eight chains, seven on
-``clk`` and one on ``ring_clk``.
+at most. Each clock gate is placed at the centre of the registers that it
+clocks, and the tree below it is built from there. Scan uses
+sg13g2_sdfrbpq_1 flip-flops in eight chains, seven on ``clk`` and one on
+``ring_clk``. In shift mode ``scan_en`` opens every gate.
 
 10 Spare cells
 ==============
@@ -521,4 +595,12 @@ the ring handshake's resets were mended for the review table's W1 (section
 outline is kept: from run 5 on, the die and core are taken from the layout
 settings and no longer derived from the netlist's area, so that no later
 change can move them. The sign-off limits hold the die to 4,176,000 um2.
+
+A second change was made for release 1.1, for power. The sign-off's power
+table of release 1.0 (run 6) gave 38.2 mW on the workload, 91% of it in the
+clock tree and the flip-flops' clock pins, with 2,888 ``clk`` flip-flops and
+554 tree buffers on the free-running clock. Section 9.2 gives the clock gates
+that were added, and the sign-off holds the workload power to at most
+28.0 mW. The testbench was not changed, and the frame time stays 71,682
+cycles.
 

@@ -33,10 +33,9 @@ the 8 ns bound reaches them. In shift mode the reset ports have no input
 delay. They are unclocked there, and no path of the two reset lines starts in
 a clock.
 
-The figures below were taken from the final routed database of run 5
-(``6_final.def`` with sha256 ``a3b6902a7f08...``) with the current
-constraints, at the slow corner. The figures of run 3 are kept in section 6
-only.
+The figures below were taken from the final routed netlist of run 11
+(``6_final.v`` with sha256 ``221bdd9b79a3...``) with the current constraints,
+at the slow corner. The figures of runs 3 and 5 are kept in section 6 only.
 
 2 Counting
 ==========
@@ -72,27 +71,28 @@ Same clock             endpoints of paths that one clock launches and
 Sign-off counts each SDC line of a path exception or a ``set_case_analysis``
 once. Its excepted endpoints are the filter counts of the path exceptions
 added up, with nothing counted for case analysis. The sums of each mode on
-run 5's database are given in the table below.
+run 11's netlist are given in the table below.
 
 =======  =========  =======  =====  ========  ==============
 Mode     SDC lines  Filter   Own    Distinct  Timed (setup)
 =======  =========  =======  =====  ========  ==============
-func     8          1,144    1,140  570       19,572
-shift    8          3,654    2,387  1,826     19,568
-total    16         4,798    3,527            39,140
+func     8          1,146    1,142  571       19,597
+shift    8          3,702    2,412  1,849     19,593
+total    16         4,848    3,554            39,190
 =======  =========  =======  =====  ========  ==============
 
-The sign-off of run 6 reports 16 exceptions, 4,798 excepted endpoints and
-39,140 timed endpoints with the current constraints, which agree with the
+The sign-off of run 11 reports 16 exceptions, 4,848 excepted endpoints and
+39,190 timed endpoints with the current constraints, which agree with the
 totals above.
 
 The distinct count takes each endpoint once per mode, so an endpoint that a
 bound and its hold false path, or two bounds, both cover is counted once. Two
 bounds reach the first stages of ``u_core_reset_ring`` and
-``u_ring_reset_core`` in functional mode (lines 114, 127 and 133) and the data
-input of ``u_ring_node.held_done`` in shift mode (lines 104 and 122). The hold
-false path on the reset ports of shift mode cuts no check, so its own count
-is 0.
+``u_ring_reset_core`` in functional mode (lines 114, 127 and 133). In shift
+mode they reach the data input of ``u_ring_node.held_done`` (lines 104 and
+122) and the enable of the clock gate ``u_regs.u_cg`` (lines 104 and 116).
+The hold false path on the reset ports of shift mode cuts no check, so its own
+count is 0.
 
 3 Functional mode
 =================
@@ -118,12 +118,12 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
        holds the test enables of the clock gates.
    * - 37
      - ``set_case_analysis 0 [get_ports test_mode]``
-     - 1,261
-     - clk > clk 1,202, ring_clk > ring_clk 46, clk > ring_clk 18,
+     - 1,284
+     - clk > clk 1,225, ring_clk > ring_clk 46, clk > ring_clk 18,
        ring_clk > clk 5
      - The resets pass through their synchronizers. The constant blocks the
        port inputs of the four bypass multiplexers, so the raw resets do not
-       reach the clears, whose recovery and removal are timed from the
+       reach the clears and the clock gate enables, which are timed from the
        synchronizers instead (section 5.2).
    * - 114
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n
@@ -150,18 +150,20 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
    * - 127
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk]
        -to [get_clocks clk]``
-     - 543
-     - ring_clk > clk 543
+     - 544
+     - ring_clk > clk 544
      - Ring requests cross as a toggle through a two-flop synchronizer. The
        held address and write data are launched no later than the toggle and
        read at least two core cycles after it (specification, section 7.2).
        One endpoint is the first stage of ``u_ring_reset_core``, which line
-       114 bounds to the same 8 ns.
+       114 bounds to the same 8 ns. Another is the enable of the clock gate
+       ``u_regs.u_cg``, which the held write bit reaches through the
+       synchronized request.
    * - 130
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks
        clk]``
-     - 543
-     - ring_clk > clk 543
+     - 544
+     - ring_clk > clk 544
      - The receiving synchronizer decides the sampling cycle.
    * - 133
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to
@@ -204,25 +206,25 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
        in functional mode, no timed path is removed.
    * - 36
      - ``set_case_analysis 1 [get_ports test_mode]``
-     - 1,261
-     - clk > clk 1,202, ring_clk > ring_clk 59
+     - 1,284
+     - clk > clk 1,225, ring_clk > ring_clk 59
      - The resets follow their ports. The constant blocks the synchronizer
        inputs of the four bypass multiplexers. Proof by mode (section 5.2).
    * - 104
      - ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n
        ring_rst_n}]``
-     - 1,267
-     - none > clk 1,205, none > ring_clk 62
+     - 1,290
+     - none > clk 1,228, none > ring_clk 62
      - The raw resets reach the clears of their domain through the bypass,
        and the tester holds them while it shifts. They are bounded to half a
        shift period rather than timed against a clock, because the ports have
-       no input delay in this mode. The endpoints are 1,252 recovery checks (1,204 in
-       ``clk``, 48 in ``ring_clk``), the first stages of the two
-       ``sync_reset`` and 13 registers of ``u_ring_node`` that
-       ``core_in_reset`` feeds.
+       no input delay in this mode. The endpoints are 1,253 recovery checks
+       (1,205 in ``clk``, 48 in ``ring_clk``), the enables of 22 clock gates
+       in ``clk``, the first stages of the two ``sync_reset`` and 13
+       registers of ``u_ring_node`` that ``core_in_reset`` feeds.
    * - 107
      - ``set_false_path -hold -from [get_ports {rst_n ring_rst_n}]``
-     - 0 (filter 1,267)
+     - 0 (filter 1,290)
      - none
      - Removal needs no check while the resets are held. The unclocked ports
        start no hold or removal check, so the line cuts nothing and the
@@ -231,14 +233,14 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
    * - 116
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk]
        -to [get_clocks clk]``
-     - 542
-     - ring_clk > clk 542
+     - 543
+     - ring_clk > clk 543
      - As line 127 of functional mode.
    * - 119
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks
        clk]``
-     - 542
-     - ring_clk > clk 542
+     - 543
+     - ring_clk > clk 543
      - As line 130 of functional mode.
    * - 122
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to
@@ -323,20 +325,21 @@ their reasons.
    * - func
      - 37
      - ``test_mode`` = 0
-     - clk 1,202, ring_clk 46
+     - clk 1,225, ring_clk 46
      - ``test_mode`` is held at 0 in functional operation (*SFN Echo
        Analyzer: Integration Notes*, section 7.3). The removed paths run from
-       the raw ports through the bypass into the clears and exist only with
-       ``test_mode`` at 1. Shift mode bounds their recovery to 20 ns from the
-       unclocked ports (line 104). A reset applied in test is asynchronous,
-       and its removal before shifting is left to the test procedure.
+       the raw ports through the bypass into the clears and the clock gate
+       enables, and exist only with ``test_mode`` at 1. Shift mode bounds them
+       to 20 ns from the unclocked ports (line 104). A reset applied in test
+       is asynchronous, and its removal before shifting is left to the test
+       procedure.
    * - shift
      - 36
      - ``test_mode`` = 1
-     - clk 1,202, ring_clk 59
+     - clk 1,225, ring_clk 59
      - Proof by mode. The removed paths run from the synchronizer outputs
-       into the clears, and functional mode times the same recovery and
-       removal checks at 8.51 ns and 50 ns.
+       into the clears and the clock gate enables, and functional mode times
+       the same checks at 8.51 ns and 50 ns.
 
 6 History
 =========
@@ -368,6 +371,27 @@ left the raw reset paths through the bypass untimed in both modes. Commit
 delays, and shift mode times 1,254 more setup endpoints than with the
 constant.
 
+Release 1.0 was measured on run 5's netlist (sha256 ``1fcacac61e1b...``) with
+the current constraints. Its sign-off, run 6, reported 16 exceptions, 4,798
+excepted endpoints and 39,140 timed endpoints. The sums of run 5 are given in
+the table below.
+
+=======  =========  =======  =====  ========  ==============
+Mode     SDC lines  Filter   Own    Distinct  Timed (setup)
+=======  =========  =======  =====  ========  ==============
+func     8          1,144    1,140  570       19,572
+shift    8          3,654    2,387  1,826     19,568
+total    16         4,798    3,527            39,140
+=======  =========  =======  =====  ========  ==============
+
+Release 1.1 added 22 clock gates and kept the 8,672 flip-flops. The raw
+resets reach the enables of the new gates, which adds 22 endpoints to line 104
+of shift mode. The enable of ``u_regs.u_cg`` is also reached from
+``ring_clk``, which adds one endpoint to each ring-to-core line in both modes.
+Line 104 also covers one more recovery check in ``clk`` than on run 5 (1,205
+against 1,204), and the ``test_mode`` constants cover 23 more endpoints in
+``clk`` (1,225 against 1,202).
+
 7 Regenerating
 ==============
 
@@ -375,7 +399,7 @@ constant.
 ``sta`` on two threads, once for each mode. It writes ``func.txt``,
 ``shift.txt`` and their logs in ``build/exceptions/`` and joins the two
 reports into ``exceptions.txt``, which is kept as
-``runs/exceptions_run5.txt``. The two modes take about 3 minutes together. The
+``runs/exceptions_run11.txt``. The two modes take about 3 minutes together. The
 script reads the variables below.
 
 ===========  ==============================  =================================

@@ -131,3 +131,23 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - 1,204,596
      - `009_release.rst`
+   * - 11
+     - 22892e0
+     - sign-off (all checks), release 1.1 revision A, recorded
+     - +1.111
+     - 0.000
+     - +0.074
+     - none; 706 edges over the adjusted capacity by 1,623 tracks
+     - 0
+     - 1,218,077
+     - `011_clock_gating.rst`
+   * - 13
+     - 28272cf
+     - extra DRC rules on release 1.0's GDS files, A and B
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `013_extra_drc_release_1_0.rst`
