@@ -151,3 +151,13 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - n/a
      - `013_extra_drc_release_1_0.rst`
+   * - 12
+     - 90b4544
+     - sign-off (all checks), release 1.1 revision B, recorded
+     - +1.103
+     - 0.000
+     - +0.074
+     - as run 11
+     - 0
+     - 1,218,077
+     - `012_revision_b.rst`
