@@ -4,14 +4,95 @@ SFN Echo Analyzer: Release Notes
 
 .. ---------------------------------------------------------------------------
 .. release_notes.rst
-.. What release 1.0 of sfn_echo holds and how it was checked
+.. What each release of sfn_echo holds and how it was checked
 .. ---------------------------------------------------------------------------
 
-1 Release 1.0
+1 Release 1.1
 =============
 
-Release 1.0 is commit 28272cf, tagged ``v1.0``. It holds both
-revisions of ``sfn_echo``:
+Release 1.1 is commit d137cc5. It holds both revisions of ``sfn_echo``
+with the workload power cut from 38.2 mW to 23.5 mW by clock gating, at the
+same outline, pins and pin order, spare-cell rules, routing layers and
+function:
+
+- Revision A: the RTL of release 1.0 with 22 more clock gates (25 in all),
+  each enabled by a load condition that its register group already had
+  (*SFN Echo Analyzer: Block Specification*, section 9.2), laid out again
+  from synthesis at the frozen outline (run 11). The slot between the west
+  macro columns is 16.8 um wide in place of 9.6 um, each clock gate stands
+  at the centre of its registers, and the routing repair keeps a hold
+  margin of 0.08 ns.
+- Revision B: the same metal-only change as in release 1.0, applied by the
+  script in eco/ on release 1.1's routed revision A (run 12). It is a new
+  base-layer set, so release 1.1's revision B is not a metal-only change of
+  release 1.0's revision A.
+
+The change was made after the RTL freeze for one reason, the sign-off's
+power table of release 1.0, in which nine tenths of the 38.2 mW were the
+clock tree and the flip-flops' clock pins (*sfn_echo: Run Table*, run 11).
+The testbench is that of release 1.0, unchanged. Both sign-off
+configurations gained two goals: a workload power of at most 28.0 mW, and a
+static drop of at most 0.5%, the block's share of the 3% per rail
+(*SFN Echo Analyzer: Integration Notes*, section 5).
+
+1.1 Release runs
+----------------
+
+The release runs were made from a clean checkout of d137cc5 through
+``make signoff THREADS=8``, without ``--record``, so that the
+record check compared their figures with the recorded runs 11 and 12. The
+table below gives their main figures (*sfn_echo: Run Table*, runs 15 and
+16).
+
+=================================  ====================  ====================
+Figure                             Revision A (run 15)   Revision B (run 16)
+=================================  ====================  ====================
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Checks passed                      31                    32
+Setup WNS, slow, func              +1.111 ns             +1.103 ns
+Hold WNS, fast                     +0.074 ns             +0.074 ns
+Synthesized cells                  63,602                63,564
+Cell area                          1,218,077 um2         1,218,077 um2
+Die                                4,175,831 um2         4,175,831 um2
+Power, workload                    23.5 mW               23.5 mW
+Record check against               run 11                run 12
+=================================  ====================  ====================
+
+The rebuilt DEF files of both revisions were byte-equal to those of runs 11
+and 12, and the rebuilt abstract and Liberty views equal the committed ones.
+The whole ``make signoff`` took 60 minutes with ``THREADS=8``.
+
+1.2 What was run and what was not
+---------------------------------
+
+The release runs include every check of the sign-off command in both modes
+at the slow, typical and fast corners and the project's own checks, as for
+release 1.0 (section 2.2). Beyond them, the gated RTL was run side by side
+with release 1.0's RTL through all testbench runs, comparing the ports and
+about 120 internal registers in every cycle, with no difference (*SFN Echo
+Analyzer: Design Review*, section 4). The kit's extra DRC rules are left out
+of the release runs; their own runs on the GDS files of both releases are
+given in section 3.
+
+1.3 Open items
+--------------
+
+The known weaknesses W2 to W5 and W7 stay open, each for the reason given in
+*SFN Echo Analyzer: Design Review*, section 3. W5 gained three surviving
+mutants from the gating: two that change only power, and the working copies
+reloaded at every frame start, which needs a testbench run that leaves a
+changed setting in place across a frame start. The testbench is fixed for
+this release, so no run was added. The fullest global-route tile is still in
+the slot between the west macro columns (163%, run 11), with no routing
+violation. Metal density is not checked. Nothing stands in signoff/pending
+or tb/pending.
+
+2 Release 1.0
+=============
+
+Release 1.0 is commit 28272cf. To rebuild it, check out that commit and run
+``make signoff`` (``git checkout 28272cf && make signoff THREADS=8``). It
+holds both revisions of ``sfn_echo``:
 
 - Revision A, the full layout at the frozen outline (2,499.36 x 1,670.76 um)
   with the ring reset change of run 5.
@@ -26,8 +107,8 @@ signoff/sfn_echo_revb.toml --release``. The views that a chip team takes are
 built by ``make handoff`` and listed in *SFN Echo Analyzer: Integration
 Notes*, section 2.
 
-2 Release runs
-==============
+2.1 Release runs
+----------------
 
 The release runs were made from a clean checkout of 28272cf through
 ``make signoff``, without ``--record``, so that the record check compared
@@ -53,8 +134,8 @@ spare map were byte-equal to those of runs 5 and 7, and the rebuilt abstract
 and Liberty views equal the committed ones. The whole ``make signoff`` took
 59 minutes with ``THREADS=8``.
 
-3 What was run
-==============
+2.2 What was run
+----------------
 
 The release runs include every check of the sign-off command in both modes
 at the slow, typical and fast corners, and the project's own checks: the
@@ -64,15 +145,17 @@ proof of both routed netlists with no point left to simulation, the clock
 report, the exception endpoints, the spare map and the XOR of both
 revisions' GDS below Metal1.
 
-4 What was not run
-==================
+2.3 What was not run
+--------------------
 
 - The kit's extra DRC rules are left out of the release runs, as the sign-off
   command does for a release of over 10,000 cells. In a run of their own on
   run 3's GDS every group ended without a marker, after 2 h 37 min
   (*sfn_echo: Run Table*, run 8). On the release's GDS (run 5's layout)
   eight of the nine groups ended without a marker, and the latch-up group
-  LU.c and LU.c1 had not ended when these notes were written.
+  LU.c and LU.c1 had not ended when release 1.0 was made. All nine groups
+  later ended without a marker on both GDS files of release 1.0 (section 3,
+  run 13).
 - Metal density is not checked, since the block has no metal fill and the
   chip checks density after its own fill.
 - The SRAMs are black boxes in DRC and LVS, and their timing rests on the
@@ -80,8 +163,8 @@ revisions' GDS below Metal1.
 - The static IR drop assumes the chip's TopMetal2 straps where the
   integration notes place them.
 
-5 Open items
-============
+2.4 Open items
+--------------
 
 The known weaknesses below stay open, each for the reason given in *SFN Echo
 Analyzer: Design Review*, section 3.
@@ -98,10 +181,29 @@ W4      With ``THRESHOLD`` at 0 an empty profile records ``MAX_PATHS``
 W5      Surviving mutants, listed in the test plan.
 ======  ===================================================================
 
-W1, a ring reset that could cut a register write, is fixed in this release.
-Nothing stands in signoff/pending or tb/pending.
+W1, a ring reset that could cut a register write, is fixed in release 1.0.
 
-6 Tool versions
+3 Extra DRC rules
+=================
+
+The sign-off leaves the kit's extra DRC rules out of a release of over
+10,000 cells, so they are run on each released GDS file in a configuration
+of their own (``signoff/sfn_echo_drc.toml``). The table below gives the
+result for both releases.
+
+=========  ========  =====================  ==========  =======
+Release    Revision  Run                    Time        Markers
+=========  ========  =====================  ==========  =======
+1.0        A         13 (rebuilt GDS)       1 h 57 min  0
+1.0        B         13 (rebuilt GDS)       1 h 57 min  0
+1.1        A         14                     2 h 0 min   0
+1.1        B         14                     2 h 18 min  0
+=========  ========  =====================  ==========  =======
+
+Every group ended on all four GDS files, the latch-up group LU.c and LU.c1
+included, and none found a marker.
+
+4 Tool versions
 ===============
 
 The sign-off command is ``signoff 1.6d``. The flow's tools and their

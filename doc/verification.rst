@@ -143,13 +143,17 @@ proves the synthesized netlist against the routed one gate by gate, with
 compare point rests on simulation, including the 472 points of
 ``u_cancel.u_subtract`` and ``u_mer`` that the sign-off's rtl check leaves to
 random cycles. Glitches on clocks and resets and the clock-domain crossings
-are not checked here. The table below gives the results on run 5's layout.
+are not checked here. The table below gives the results on run 5's layout
+(release 1.0) and on run 11's and run 12's (release 1.1). The SRAMs are
+compared as boxes at their pins.
 
 ==========  ===============  ================  =========================
-Revision    Compare points   Time, 4 threads   Undecided or failed
+Revision    Compare points   Time              Undecided or failed
 ==========  ===============  ================  =========================
-A           29,341           20.4 s            none
-B           29,344           19.4 s            none
+A, 1.0      29,341           20.4 s, 4 thr.    none
+B, 1.0      29,344           19.4 s, 4 thr.    none
+A, 1.1      29,410           14 s, 3 thr.      none
+B, 1.1      29,413           21 s, 2 thr.      none
 ==========  ===============  ================  =========================
 
 A routed netlist with one NAND2 of ``u_multiply_low_i`` changed to a NOR2
@@ -166,8 +170,8 @@ synchronizer, with its clock domain and pin, and fails when a reset reaches a
 flip-flop of the other domain at an asynchronous pin, or at D other than that
 domain's synchronizer first stage. On run 3's netlist it failed with six
 ``clk`` and six ``ring_clk`` flip-flops of the handshake
-(``runs/reset_reach_before.txt``). On run 5's synthesized and routed netlists
-it passes (``runs/reset_reach_synth.txt``). It also failed on netlists with a
+(``runs/reset_reach_before.txt``). On the synthesized and routed netlists
+of runs 5 and 11 it passes (``runs/reset_reach_synth.txt``). It also failed on netlists with a
 reset or a data pin of the other domain tied to a reset port.
 
 4 Revision B

@@ -161,3 +161,33 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - 1,218,077
      - `012_revision_b.rst`
+   * - 14
+     - d137cc5
+     - extra DRC rules on release 1.1's GDS files, A and B
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `014_extra_drc_release_1_1.rst`
+   * - 15
+     - d137cc5
+     - release 1.1, revision A (make signoff)
+     - +1.111
+     - 0.000
+     - +0.074
+     - as run 11
+     - 0
+     - 1,218,077
+     - `release_notes.rst` (section 1.1)
+   * - 16
+     - d137cc5
+     - release 1.1, revision B (make signoff)
+     - +1.103
+     - 0.000
+     - +0.074
+     - as run 11
+     - 0
+     - 1,218,077
+     - `release_notes.rst` (section 1.1)
