@@ -122,6 +122,9 @@ Address    Name          Type  Reset   Fields
 0x09       SKIPPED       RO    0x0000  skipped PN945 markers, saturating
 0x0A       PERIODS       RO    0x0000  completed periods, wrapping
 0x0B       LAST_LAG      RO    0x0000  [10:0] strongest lag of the last frame
+0x0C       MBIST         RW    0x0000  write [0] START; read [0] RUNNING,
+                                       [1] DONE, [2] FAIL
+0x0D       MBIST_FAIL    RO    0x0000  [15:0] failing memories, below
 0x20-0x44  TEMPLATE0-36  RW    below   [11:0] template tap T(k), k = addr - 0x20
 0x50       REF_ADDR      RW    0x0000  [9:0] next reference sample index
 0x51       REF_DATA      WO    -       [15:0] reference sample, reads 0
@@ -146,6 +149,25 @@ is below 1,022, and then sets ``REF_ADDR`` to the next index, or to 0 after
 reads 0 in revision A. In revision B it is the saturation flag, which is set
 by every accumulation that saturates a bank value and cleared when the marker
 of a period's first frame is accepted (specification, section 11).
+
+A write to ``MBIST`` with bit 0 set starts the memory self-test
+(specification, section 6.1) when the test is not running, ``ENABLE`` is 0
+and ``STATUS`` bit 0 is 0. Otherwise the write is refused and changes
+nothing. A write with bit 0 clear is performed and changes nothing. A start
+clears ``DONE``, ``FAIL``, ``MBIST_FAIL`` and ``REF_READY`` and sets
+``RUNNING``. When the test ends, ``RUNNING`` falls and ``DONE`` rises in the
+same cycle, 138,489 core cycles after the cycle in which the start is
+performed, and ``FAIL`` is high if any bit of ``MBIST_FAIL`` is set. The bits
+of ``MBIST_FAIL`` name the memories as follows.
+
+=====  ======================================
+Bits   Memory
+=====  ======================================
+5:0    capture SRAM 0 to 5
+13:6   profile bank 0 to 7
+14     reference SRAM 0, even samples
+15     reference SRAM 1, odd samples
+=====  ======================================
 
 The template taps reset to the values below (k = 0 to 36).
 
@@ -197,6 +219,11 @@ Ring write to a TEMPLATE tap while the              refused, done clear, tap
 cancellation engine runs                            unchanged
 Ring write to REF_DATA while the MER unit runs      refused, done clear,
                                                     REF_ADDR unchanged
+MBIST start while the test runs, while ENABLE is    refused, done clear,
+1 or while a frame is in progress                   nothing changes
+Ring write to CTRL or REF_DATA while the memory     refused, done clear,
+self-test runs                                      nothing changes
+PN945 marker while the memory self-test runs        ignored (ENABLE is 0)
 PN945 marker while a frame is in progress           ignored, SKIPPED + 1
 Marker of another mode                              ignored
 Marker while disabled or in core reset              ignored

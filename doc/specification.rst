@@ -306,10 +306,11 @@ results are taken without backpressure.
 ==========
 
 The block holds sixteen single-port SRAMs of the kit. Each is behind a
-wrapper that drives every macro input straight from flip-flops, ties the BIST
-inputs inactive, ties ``A_DLY`` to 1 and the bit masks to all ones, and
-registers ``A_DOUT`` in flip-flops at the pins. A request in cycle t returns
-its read data in cycle t + 3.
+wrapper that drives every functional macro input straight from flip-flops,
+ties ``A_DLY`` to 1 and the bit masks to all ones, and registers ``A_DOUT`` in
+flip-flops at the pins. A request in cycle t returns its read data in cycle
+t + 3. The macros' test ports (``A_BIST_*``) are used only by the memory
+self-test of section 6.1 and are inactive otherwise.
 
 =========================================  =====  ==========================
 Macro                                      Count  Use
@@ -336,6 +337,76 @@ starts when the window is complete. Accumulation and cancellation use the
 profile banks in different phases of a frame. The MER unit and the ring share
 the reference SRAMs, and a reference write is refused while the MER unit runs
 (interface, section 6).
+
+6.1 Memory self-test
+--------------------
+
+A self-test writes and reads every address and bit of all sixteen SRAMs. It is
+started and read over the ring (interface, section 4) and runs in functional
+mode at the core clock. The self-test controller ``u_mbist`` issues one
+operation a cycle to all memories under test, and each memory unit compares
+its own read data, so only the address, the operation and a few data lines
+leave the controller. The table below gives the access path of each macro.
+
+=========================  ==========================  ===========================
+Macros                     Access                      Compare
+=========================  ==========================  ===========================
+capture 0 to 5             functional port, through    read register of the
+                           the shared write bus of     capture memory, one bank
+                           ``u_capture_mem``           at a time
+profile banks 0 to 7       test port (``A_BIST_*``),   in each bank's wrapper,
+                           all banks together          against the data lines
+reference 0 and 1          functional port, through    in each wrapper's read
+                           the shared write data of    register, both banks
+                           ``u_ref_mem``               together
+=========================  ==========================  ===========================
+
+The capture banks already share one write bus and one read register, so a
+multiplexer on the bus and one comparator serve all six. The profile banks have
+a write port each, so they are written through their test ports, whose data
+pins take eight lines: bit i of a bank is driven by line i mod 8. This keeps
+the wires that the self-test adds to the macro channels to the address, three
+controls, eight data lines and one fail line a bank, because the channels
+beside the macro columns already hold the fullest routing tiles.
+
+Each memory runs March C- with every data background of its set. With 0
+standing for the background B and 1 for its complement, the elements are
+
+    {either(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); either(r0)}
+
+in which up runs from address 0 to the last and down from the last to 0. The
+backgrounds are B0 with every bit 0 and, for k = 1 to 6, Bk with bit i equal
+to bit k - 1 of i. The capture banks take all seven backgrounds, the reference
+SRAMs B0 to B4, and the profile banks B0 to B3, since their data lines repeat
+every eight bits. The test covers stuck-at cells, transition faults in both
+directions, the address decoder faults that March C- covers, and inversion,
+idempotent and state coupling faults between cells of different words. Between
+two bits of one word it covers coupling wherever some background gives them
+different values: every pair in the capture and reference SRAMs, and the
+1,008 of 1,128 pairs in a profile word whose bit indexes differ in bits 0 to 2.
+Data retention and faults that need more than one read after a write are not
+covered.
+
+The test runs in six passes. The first tests capture bank 0, all eight profile
+banks and both reference SRAMs over 512 addresses, and the 256-word macros take
+no operation in the upper half. Passes 2 to 6 test capture banks 1 to 5 over
+256 addresses. A read is followed by a write or an empty cycle, every element
+ends with two empty cycles, and a write takes one cycle. A background over N
+addresses thus takes 11N + 12 cycles, the first pass 7 x 5,644 = 39,508 and each
+later pass 7 x 2,828 = 19,796. The operations start in the cycle after the
+start is performed and follow each other with no other gap, so ``DONE`` first
+reads 1 in the 138,489th cycle after that of the start, 1.18 ms at 117.5 MHz.
+
+A bank fails when any compared bit differs from the expected value, and its
+bit in ``MBIST_FAIL`` stays set until the next start or a core reset. The test
+is accepted only while the analyzer is disabled and idle, and while it runs the
+ring cannot enable the analyzer or write the reference. Outside the test every
+memory multiplexer selects its functional source and every test port is
+inactive, so the function does not change. The controller is behind its own
+clock gate, open only while the test runs, in the cycle of the start and in
+reset. The wrapper gates of the memories under test are open while the test
+runs. After the test the memory contents are undefined, and ``REF_READY`` is
+cleared by the start.
 
 7 Clocks, resets and crossings
 ==============================
