@@ -27,6 +27,7 @@
     "rtl/regs.v",
     "rtl/ring_node.v",
     "rtl/ring_bridge.v",
+    "rtl/mbist.v",
     "rtl/sfn_echo.v"
   ],
   "inc": [],

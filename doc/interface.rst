@@ -136,7 +136,8 @@ above 16 as 16. Other bits of a written word are ignored, and unused bits read
 0.
 
 ``REF_READY`` is set by writing 1 and cleared by writing 0, by every performed
-``REF_DATA`` write and by a core reset. The reference SRAMs are not defined
+``REF_DATA`` write, by an accepted memory self-test start and by a core
+reset. The reference SRAMs are not defined
 after a core reset, because the reset can end an access in the middle of a
 cycle. The reference must then be loaded again, and ``REF_READY`` in the
 result header tells whether it was.

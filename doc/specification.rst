@@ -351,11 +351,11 @@ leave the controller. The table below gives the access path of each macro.
 =========================  ==========================  ===========================
 Macros                     Access                      Compare
 =========================  ==========================  ===========================
-capture 0 to 5             functional port, through    read register of the
-                           the shared write bus of     capture memory, one bank
-                           ``u_capture_mem``           at a time
-profile banks 0 to 7       test port (``A_BIST_*``),   in each bank's wrapper,
-                           all banks together          against the data lines
+capture 0 to 5             functional port, through    word entering the read
+                           the shared write bus of     register of the capture
+                           ``u_capture_mem``           memory, one bank at a time
+profile banks 0 to 7       test port (``A_BIST_*``),   beside each bank, against
+                           all banks together          the data lines
 reference 0 and 1          functional port, through    in each wrapper's read
                            the shared write data of    register, both banks
                            ``u_ref_mem``               together
@@ -376,9 +376,10 @@ standing for the background B and 1 for its complement, the elements are
 
 in which up runs from address 0 to the last and down from the last to 0. The
 backgrounds are B0 with every bit 0 and, for k = 1 to 6, Bk with bit i equal
-to bit k - 1 of i. The capture banks take all seven backgrounds, the reference
-SRAMs B0 to B4, and the profile banks B0 to B3, since their data lines repeat
-every eight bits. The test covers stuck-at cells, transition faults in both
+to bit k - 1 of i. Every pass runs all seven backgrounds. The reference SRAMs
+see B5 and B6 as B0, because their words have 16 bits, and the profile banks
+see B4 to B6 as B0, because their data lines repeat every eight bits, so these
+repeat a test without adding to it. The test covers stuck-at cells, transition faults in both
 directions, the address decoder faults that March C- covers, and inversion,
 idempotent and state coupling faults between cells of different words. Between
 two bits of one word it covers coupling wherever some background gives them
@@ -397,6 +398,20 @@ later pass 7 x 2,828 = 19,796. The operations start in the cycle after the
 start is performed and follow each other with no other gap, so ``DONE`` first
 reads 1 in the 138,489th cycle after that of the start, 1.18 ms at 117.5 MHz.
 
+The controller counts the pass, the background, the element and the address,
+and a phase bit and a tail bit place each cycle within its address and the
+element's two empty cycles. Every line that it sends to the memories leaves a
+flip-flop: the address, the requests, the write, the eight data lines and
+three lines that select B4 to B6 for the bits above bit 7. The data polarity
+alternates in every cycle of an element that reads, its empty cycles
+included, so the lines carry a read's polarity again two cycles after the read
+and its complement three cycles after it. A profile bank's word is compared
+two cycles after its read with the lines, a reference word three cycles after
+it with the wrapper's data register, which then holds the data of the second
+cycle after the read, and a capture word three cycles after it with the
+complement of the word on the capture bus. The last read of the test is thus
+compared in its last cycle, before ``DONE`` rises.
+
 A bank fails when any compared bit differs from the expected value, and its
 bit in ``MBIST_FAIL`` stays set until the next start or a core reset. The test
 is accepted only while the analyzer is disabled and idle, and while it runs the
@@ -404,9 +419,14 @@ ring cannot enable the analyzer or write the reference. Outside the test every
 memory multiplexer selects its functional source and every test port is
 inactive, so the function does not change. The controller is behind its own
 clock gate, open only while the test runs, in the cycle of the start and in
-reset. The wrapper gates of the memories under test are open while the test
-runs. After the test the memory contents are undefined, and ``REF_READY`` is
-cleared by the start.
+reset. The gates of the profile and reference wrappers are also open during
+the first pass, and those of the capture wrappers open with the test's
+requests as with functional ones. The test port's clock pin ``A_BIST_CLK``
+of a profile bank is on ``clk`` beside ``A_CLK`` and gets the same clock
+advance (section 9.3). The macro takes no clock energy there while its test
+controls are low, and the controller holds them low outside the test's
+operations. After the test the memory contents are undefined, and
+``REF_READY`` is cleared by the start.
 
 7 Clocks, resets and crossings
 ==============================
@@ -533,13 +553,14 @@ Pass sequencer          161        ``corr_busy``                                
 Accumulate unit         145        ``corr_busy``                                    43.6%         ``u_cg_accum``
 Cancellation engine     1,724      ``cancel_busy``                                  0.43%         ``u_cg_cancel``
 MER unit                636        ``mer_busy``                                     0.62%         ``u_cg_mer``
-Profile bank wrapper    109 each   request, or a read in flight                     1.9%          ``u_profile_mem.u_ramN.u_cg``
+Profile bank wrapper    109 each   request, read in flight, or first test pass      1.9%          ``u_profile_mem.u_ramN.u_cg``
 Capture SRAM wrapper    109 each   request, or a read in flight                     3.5 to 11.7%  ``u_capture_mem.u_ramN.u_cg``
 Capture read register   49         a word returns, or returned in the cycle before  43.4%         ``u_capture_mem.u_cg_read``
-Reference SRAM wrapper  46 each    request, or a read in flight                     0.70%         ``u_ref_mem.u_ramN.u_cg``
+Reference SRAM wrapper  46 each    request, read in flight, or first test pass      0.70%         ``u_ref_mem.u_ramN.u_cg``
 Register file           524        ring write, or the cycle after a REF_DATA write  0.16%         ``u_regs.u_cg``
 Frame working copies    53         frame start                                      0.01%         ``u_frame_ctrl.u_cg_work``
 Result stream           72         start pulse to the cycle after ``result_done``   0.01%         ``u_result_out.u_cg``
+Self-test controller    53         test running, start cycle                        idle          ``u_mbist.u_cg``
 ======================  =========  ===============================================  ============  =============================
 
 ``corr_busy`` rises with ``corr_start`` and falls in the cycle after
@@ -548,8 +569,11 @@ every register, since no value is in flight. An SRAM wrapper's address and
 data registers load in every cycle in which its gate is open, and hold
 otherwise. The macro samples them only in the cycle after a request, in
 which they hold the request's address and data, so their value in other
-cycles is never used. The capture read register returns to zero in the cycle
-after its last word and during reset, as it did with a free-running clock.
+cycles is never used. The reference wrappers' data registers are the
+exception during the first self-test pass, in which they hold the expected
+word, so their gates stay open in every cycle of that pass. The capture read
+register returns to zero in the cycle after its last word and during reset,
+as it did with a free-running clock.
 
 The following registers stay on the free-running ``clk`` tree, because the
 function needs their clock in every cycle or because they are synchronizers:

@@ -24,6 +24,12 @@ module regs (
     input  wire [15:0]  period_index,
     input  wire [10:0]  last_lag,
 
+    // memory self-test
+    output wire         mbist_start,
+    input  wire         mbist_running,
+    input  wire         mbist_done,
+    input  wire [15:0]  mbist_fail,
+
     // settings
     output reg          cfg_enable,
     output reg          cfg_ref_ready,
@@ -42,24 +48,26 @@ module regs (
 
     localparam TAPS = 37;
 
-    localparam [7:0] ADDR_VERSION   = 8'h00;
-    localparam [7:0] ADDR_CTRL      = 8'h01;
-    localparam [7:0] ADDR_PERIOD    = 8'h02;
-    localparam [7:0] ADDR_MAX_PATHS = 8'h03;
-    localparam [7:0] ADDR_THRESH_LO = 8'h04;
-    localparam [7:0] ADDR_THRESH_HI = 8'h05;
-    localparam [7:0] ADDR_PN_TAPS   = 8'h06;
-    localparam [7:0] ADDR_PN_SEED   = 8'h07;
-    localparam [7:0] ADDR_STATUS    = 8'h08;
-    localparam [7:0] ADDR_SKIPPED   = 8'h09;
-    localparam [7:0] ADDR_PERIODS   = 8'h0A;
-    localparam [7:0] ADDR_LAST_LAG  = 8'h0B;
-    localparam [7:0] ADDR_TEMPLATE  = 8'h20;
-    localparam [7:0] ADDR_REF_ADDR  = 8'h50;
-    localparam [7:0] ADDR_REF_DATA  = 8'h51;
+    localparam [7:0] ADDR_VERSION    = 8'h00;
+    localparam [7:0] ADDR_CTRL       = 8'h01;
+    localparam [7:0] ADDR_PERIOD     = 8'h02;
+    localparam [7:0] ADDR_MAX_PATHS  = 8'h03;
+    localparam [7:0] ADDR_THRESH_LO  = 8'h04;
+    localparam [7:0] ADDR_THRESH_HI  = 8'h05;
+    localparam [7:0] ADDR_PN_TAPS    = 8'h06;
+    localparam [7:0] ADDR_PN_SEED    = 8'h07;
+    localparam [7:0] ADDR_STATUS     = 8'h08;
+    localparam [7:0] ADDR_SKIPPED    = 8'h09;
+    localparam [7:0] ADDR_PERIODS    = 8'h0A;
+    localparam [7:0] ADDR_LAST_LAG   = 8'h0B;
+    localparam [7:0] ADDR_MBIST      = 8'h0C;
+    localparam [7:0] ADDR_MBIST_FAIL = 8'h0D;
+    localparam [7:0] ADDR_TEMPLATE   = 8'h20;
+    localparam [7:0] ADDR_REF_ADDR   = 8'h50;
+    localparam [7:0] ADDR_REF_DATA   = 8'h51;
 
-    localparam [15:0] VERSION       = 16'h0A01;
-    localparam [9:0]  REF_LAST      = 10'd1021;
+    localparam [15:0] VERSION        = 16'h0A01;
+    localparam [9:0]  REF_LAST       = 10'd1021;
 
     // raised-cosine taps at reset
     function [11:0] tap_reset;
@@ -103,12 +111,23 @@ module regs (
     wire       template_hit    = (reg_addr >= ADDR_TEMPLATE) & (reg_addr < ADDR_TEMPLATE + TAPS);
 
     wire       write           = reg_req & reg_write;
+    wire       ctrl_hit        = (reg_addr == ADDR_CTRL);
+    wire       ref_data_hit    = (reg_addr == ADDR_REF_DATA);
+    wire       start_hit       = (reg_addr == ADDR_MBIST) & reg_wdata[0];
+
+    // While the self-test runs, the analyzer stays disabled and the
+    // reference SRAMs belong to the test.
     wire       template_refuse = template_hit & cancel_busy;
-    wire       ref_data_refuse = (reg_addr == ADDR_REF_DATA) & mer_busy;
-    wire       refuse          = reg_write & (template_refuse | ref_data_refuse);
+    wire       ref_data_refuse = ref_data_hit & (mer_busy | mbist_running);
+    wire       ctrl_refuse     = ctrl_hit & mbist_running;
+    wire       start_refuse    = start_hit & (mbist_running | cfg_enable | frame_busy);
+    wire       refuse          = reg_write & (template_refuse | ref_data_refuse | ctrl_refuse | start_refuse);
 
     wire       template_write  = write & template_hit & ~cancel_busy;
-    wire       ref_data_write  = write & (reg_addr == ADDR_REF_DATA) & ~mer_busy;
+    wire       ref_data_write  = write & ref_data_hit & ~mer_busy & ~mbist_running;
+    wire       ctrl_write      = write & ctrl_hit & ~mbist_running;
+
+    assign mbist_start = write & start_hit & ~mbist_running & ~cfg_enable & ~frame_busy;
 
     assign reg_performed = ~refuse;
 
@@ -137,7 +156,7 @@ module regs (
     always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_enable <= 1'b0;
-        end else if (write & (reg_addr == ADDR_CTRL)) begin
+        end else if (ctrl_write) begin
             cfg_enable <= reg_wdata[0];
         end
     end
@@ -145,9 +164,9 @@ module regs (
     always @(posedge regs_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_ref_ready <= 1'b0;
-        end else if (write & (reg_addr == ADDR_CTRL)) begin
+        end else if (ctrl_write) begin
             cfg_ref_ready <= reg_wdata[1];
-        end else if (ref_data_write) begin
+        end else if (ref_data_write | mbist_start) begin
             cfg_ref_ready <= 1'b0;
         end
     end
@@ -291,20 +310,22 @@ module regs (
 
     always @(*) begin
         case (reg_addr)
-            ADDR_VERSION:   read_value = VERSION;
-            ADDR_CTRL:      read_value = {14'd0, cfg_ref_ready, cfg_enable};
-            ADDR_PERIOD:    read_value = {12'd0, cfg_log2n};
-            ADDR_MAX_PATHS: read_value = {11'd0, cfg_max_paths};
-            ADDR_THRESH_LO: read_value = thresh_lo;
-            ADDR_THRESH_HI: read_value = {8'd0, thresh_hi};
-            ADDR_PN_TAPS:   read_value = {7'd0, cfg_pn_taps};
-            ADDR_PN_SEED:   read_value = {7'd0, cfg_pn_seed};
-            ADDR_STATUS:    read_value = {14'd0, cfg_ref_ready, frame_busy};
-            ADDR_SKIPPED:   read_value = skipped;
-            ADDR_PERIODS:   read_value = period_index;
-            ADDR_LAST_LAG:  read_value = {5'd0, last_lag};
-            ADDR_REF_ADDR:  read_value = {6'd0, ref_addr};
-            default:        read_value = template_hit ? {4'd0, template_read} : 16'd0;
+            ADDR_VERSION:    read_value = VERSION;
+            ADDR_CTRL:       read_value = {14'd0, cfg_ref_ready, cfg_enable};
+            ADDR_PERIOD:     read_value = {12'd0, cfg_log2n};
+            ADDR_MAX_PATHS:  read_value = {11'd0, cfg_max_paths};
+            ADDR_THRESH_LO:  read_value = thresh_lo;
+            ADDR_THRESH_HI:  read_value = {8'd0, thresh_hi};
+            ADDR_PN_TAPS:    read_value = {7'd0, cfg_pn_taps};
+            ADDR_PN_SEED:    read_value = {7'd0, cfg_pn_seed};
+            ADDR_STATUS:     read_value = {14'd0, cfg_ref_ready, frame_busy};
+            ADDR_SKIPPED:    read_value = skipped;
+            ADDR_PERIODS:    read_value = period_index;
+            ADDR_LAST_LAG:   read_value = {5'd0, last_lag};
+            ADDR_MBIST:      read_value = {13'd0, |mbist_fail, mbist_done, mbist_running};
+            ADDR_MBIST_FAIL: read_value = mbist_fail;
+            ADDR_REF_ADDR:   read_value = {6'd0, ref_addr};
+            default:         read_value = template_hit ? {4'd0, template_read} : 16'd0;
         endcase
     end
 

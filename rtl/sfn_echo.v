@@ -208,6 +208,11 @@ module sfn_echo #(
     wire [8:0]           work_pn_taps;
     wire [8:0]           work_pn_seed;
 
+    wire                 mbist_start;
+    wire                 mbist_running;
+    wire                 mbist_done;
+    wire [15:0]          mbist_fail;
+
     wire                 pn945_marker;
     wire                 frame_start;
     wire                 window_done;
@@ -238,6 +243,10 @@ module sfn_echo #(
         .skipped        (skipped),
         .period_index   (period_index),
         .last_lag       (best_lag),
+        .mbist_start    (mbist_start),
+        .mbist_running  (mbist_running),
+        .mbist_done     (mbist_done),
+        .mbist_fail     (mbist_fail),
         .cfg_enable     (cfg_enable),
         .cfg_ref_ready  (cfg_ref_ready),
         .cfg_log2n      (cfg_log2n),
@@ -290,6 +299,43 @@ module sfn_echo #(
     );
 
     // ========================================================================
+    // Memory self-test
+    // ========================================================================
+
+    wire        mbist_first;
+    wire [2:0]  mbist_bank;
+    wire [8:0]  mbist_addr;
+    wire        mbist_req;
+    wire        mbist_ref_req;
+    wire        mbist_write;
+    wire [7:0]  mbist_data;
+    wire [2:0]  mbist_data_high;
+    wire [5:0]  capture_fail;
+    wire [7:0]  profile_fail;
+    wire [1:0]  ref_fail;
+
+    mbist u_mbist (
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .start        (mbist_start),
+        .running      (mbist_running),
+        .done         (mbist_done),
+        .fail         (mbist_fail),
+        .first_pass   (mbist_first),
+        .bank         (mbist_bank),
+        .addr         (mbist_addr),
+        .req          (mbist_req),
+        .ref_req      (mbist_ref_req),
+        .write        (mbist_write),
+        .data         (mbist_data),
+        .data_high    (mbist_data_high),
+        .capture_fail (capture_fail),
+        .profile_fail (profile_fail),
+        .ref_fail     (ref_fail)
+    );
+
+    // ========================================================================
     // Capture
     // ========================================================================
 
@@ -321,18 +367,26 @@ module sfn_echo #(
     );
 
     capture_mem u_capture_mem (
-        .clk         (clk),
-        .rst_n       (core_rst_n),
-        .scan_en     (scan_en),
-        .wr_en       (cap_wr_en),
-        .wr_addr     (cap_wr_addr),
-        .wr_data     (cap_wr_data),
-        .corr_rd_en  (corr_rd_en),
-        .corr_rd_addr(corr_rd_addr),
-        .mer_rd_en   (mer_cap_rd_en),
-        .mer_rd_addr (mer_cap_rd_addr),
-        .rd_data     (cap_rd_data),
-        .rd_valid    (cap_rd_valid)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .wr_en          (cap_wr_en),
+        .wr_addr        (cap_wr_addr),
+        .wr_data        (cap_wr_data),
+        .corr_rd_en     (corr_rd_en),
+        .corr_rd_addr   (corr_rd_addr),
+        .mer_rd_en      (mer_cap_rd_en),
+        .mer_rd_addr    (mer_cap_rd_addr),
+        .rd_data        (cap_rd_data),
+        .rd_valid       (cap_rd_valid),
+        .test_run       (mbist_running),
+        .test_bank      (mbist_bank),
+        .test_addr      (mbist_addr[7:0]),
+        .test_req       (mbist_req),
+        .test_write     (mbist_write),
+        .test_data      (mbist_data),
+        .test_data_high (mbist_data_high),
+        .test_fail      (capture_fail)
     );
 
     // ========================================================================
@@ -458,7 +512,13 @@ module sfn_echo #(
         .b_addr       (can_pm_addr),
         .b_wdata      (can_pm_wdata),
         .rdata        (pm_rdata),
-        .rvalid       (pm_rvalid)
+        .rvalid       (pm_rvalid),
+        .test_en      (mbist_first),
+        .test_req     (mbist_req),
+        .test_write   (mbist_write),
+        .test_addr    (mbist_addr[7:0]),
+        .test_data    (mbist_data),
+        .test_fail    (profile_fail)
     );
 
     // ========================================================================
@@ -504,18 +564,25 @@ module sfn_echo #(
     wire [38:0] mer_cim;
 
     ref_mem u_ref_mem (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .wr_en        (ref_wr_en),
-        .wr_addr      (ref_wr_addr),
-        .wr_data      (ref_wr_data),
-        .rd_en        (ref_rd_en),
-        .rd_addr_even (ref_rd_addr_even),
-        .rd_addr_odd  (ref_rd_addr_odd),
-        .rd_even      (ref_rd_even),
-        .rd_odd       (ref_rd_odd),
-        .rd_valid     (ref_rd_valid)
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .wr_en          (ref_wr_en),
+        .wr_addr        (ref_wr_addr),
+        .wr_data        (ref_wr_data),
+        .rd_en          (ref_rd_en),
+        .rd_addr_even   (ref_rd_addr_even),
+        .rd_addr_odd    (ref_rd_addr_odd),
+        .rd_even        (ref_rd_even),
+        .rd_odd         (ref_rd_odd),
+        .rd_valid       (ref_rd_valid),
+        .test_en        (mbist_first),
+        .test_addr      (mbist_addr),
+        .test_req       (mbist_ref_req),
+        .test_write     (mbist_write),
+        .test_data      (mbist_data),
+        .test_data_high (mbist_data_high[0]),
+        .test_fail      (ref_fail)
     );
 
     mer u_mer (

@@ -12,7 +12,15 @@ module sram_256x48 (
     input  wire [7:0]  addr,
     input  wire [47:0] wdata,
     output reg  [47:0] rdata,
-    output reg         rvalid
+    output reg         rvalid,
+
+    // macro test port
+    input  wire        test_clk,
+    input  wire        test_en,
+    input  wire        test_req,
+    input  wire        test_write,
+    input  wire [7:0]  test_addr,
+    input  wire [7:0]  test_data
 );
 
     // macro input registers
@@ -30,10 +38,10 @@ module sram_256x48 (
     // ========================================================================
 
     // The registers take a clock only while a request is taken, a read is in
-    // flight or the reset is asserted. The macro samples address and data
-    // only with men_q, which follows a cycle with req, so their held values
-    // are never used.
-    wire active = req | men_q | read_q | rvalid | ~rst_n;
+    // flight, the test port is selected or the reset is asserted. The macro
+    // samples address and data only with men_q, which follows a cycle with
+    // req, so their held values are never used.
+    wire active = req | men_q | read_q | rvalid | test_en | ~rst_n;
     wire gclk;
 
     clock_gate u_cg (
@@ -65,13 +73,16 @@ module sram_256x48 (
         din_q  <= wdata;
     end
 
-    // output register at the pins
+    // Output register at the pins. A test port read goes straight to the
+    // macro, so its word is taken one cycle after the request.
+    wire test_read = test_en & test_req & ~test_write;
+
     always @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             read_q <= 1'b0;
             rvalid <= 1'b0;
         end else begin
-            read_q <= men_q & ren_q;
+            read_q <= (men_q & ren_q) | test_read;
             rvalid <= read_q;
         end
     end
@@ -91,14 +102,14 @@ module sram_256x48 (
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
         .A_BM        ({48{1'b1}}),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR (8'd0),
-        .A_BIST_DIN  (48'd0),
-        .A_BIST_BM   (48'd0)
+        .A_BIST_CLK  (test_clk),
+        .A_BIST_EN   (test_en),
+        .A_BIST_MEN  (test_req),
+        .A_BIST_WEN  (test_write),
+        .A_BIST_REN  (test_req & ~test_write),
+        .A_BIST_ADDR (test_addr),
+        .A_BIST_DIN  ({6{test_data}}),
+        .A_BIST_BM   ({48{1'b1}})
     );
 
 endmodule

@@ -12,7 +12,11 @@ module sram_512x16 (
     input  wire [8:0]  addr,
     input  wire [15:0] wdata,
     output reg  [15:0] rdata,
-    output reg         rvalid
+    output reg         rvalid,
+
+    // self-test compare
+    input  wire        test_en,
+    output wire        test_fail
 );
 
     // macro input registers
@@ -29,10 +33,11 @@ module sram_512x16 (
     // Clock gate
     // ========================================================================
 
-    // The registers take a clock only while a request is taken or a read is
-    // in flight. The macro samples address and data only with men_q, which
-    // follows a cycle with req, so their held values are never used.
-    wire active = req | men_q | read_q | rvalid | ~rst_n;
+    // The registers take a clock only while a request is taken, a read is in
+    // flight, the self-test runs or the reset is asserted. The macro samples
+    // address and data only with men_q, which follows a cycle with req, so
+    // their held values are never used outside the self-test.
+    wire active = req | men_q | read_q | rvalid | test_en | ~rst_n;
     wire gclk;
 
     clock_gate u_cg (
@@ -79,6 +84,16 @@ module sram_512x16 (
         if (read_q)
             rdata <= dout;
     end
+
+    // ========================================================================
+    // Self-test compare
+    // ========================================================================
+
+    // A word returns three cycles after its read. The data register then
+    // holds the data of the second cycle after the read, in which the
+    // self-test lines carry the read's polarity again, so it is the expected
+    // word.
+    assign test_fail = test_en & rvalid & (rdata != din_q);
 
     RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
         .A_CLK       (clk),
