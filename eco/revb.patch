@@ -49,9 +49,9 @@
 +    input  wire         sat_event,
 +    input  wire         period_start,
  
-     // settings
-     output reg          cfg_enable,
-@@ -308,16 +310,21 @@
+     // memory self-test
+     output wire         mbist_start,
+@@ -329,16 +331,21 @@
          endcase
      end
  
@@ -82,7 +82,7 @@
          .A (status_spare),
 --- a/rtl/sfn_echo.v
 +++ b/rtl/sfn_echo.v
-@@ -221,6 +221,7 @@
+@@ -226,6 +226,7 @@
      wire                 result_start;
      wire                 result_done;
      wire                 period_start;
@@ -90,16 +90,16 @@
  
      regs u_regs (
          .clk            (clk),
-@@ -238,6 +239,8 @@
+@@ -243,6 +244,8 @@
          .skipped        (skipped),
          .period_index   (period_index),
          .last_lag       (best_lag),
 +        .sat_event      (sat_event),
 +        .period_start   (period_start),
-         .cfg_enable     (cfg_enable),
-         .cfg_ref_ready  (cfg_ref_ready),
-         .cfg_log2n      (cfg_log2n),
-@@ -417,7 +420,6 @@
+         .mbist_start    (mbist_start),
+         .mbist_running  (mbist_running),
+         .mbist_done     (mbist_done),
+@@ -471,7 +474,6 @@
      wire [8*48-1:0] can_pm_wdata;
      wire [8*48-1:0] pm_rdata;
      wire [7:0]     pm_rvalid;
