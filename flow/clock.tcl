@@ -50,10 +50,19 @@ detailed_placement
 # The SRAMs need their clock about 0.5 ns ahead of the registers around them
 # (input hold up to 1.38 ns at the slow corner). A pin latency of -0.5 ns is
 # built into the tree as skew, and the tree then drops the latency setting.
+# A profile bank's test clock A_BIST_CLK gets the same advance as its A_CLK,
+# since the macro switches between the two while the self-test starts and
+# ends.
 set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend sram_clocks [get_pins [$inst getName]/A_CLK] }
+    if {![[$inst getMaster] isBlock]} { continue }
+    lappend sram_clocks [get_pins [$inst getName]/A_CLK]
+    set clock_net [[$inst findITerm A_CLK] getNet]
+    if {[[$inst findITerm A_BIST_CLK] getNet] eq $clock_net} {
+        lappend sram_clocks [get_pins [$inst getName]/A_BIST_CLK]
+    }
 }
+puts "clock: [llength $sram_clocks] SRAM clock pins advanced"
 set_clock_latency $::clock(sram_advance) $sram_clocks
 
 # Liberty limits every net to a fanout of 8, clock leaves included. Leaves
