@@ -19,7 +19,8 @@ CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 # are drawn light, so that the trunk stays visible.
 LEVEL_COLOURS = (
     0x000000, 0x4b0082, 0x1f3fbf, 0x008b8b, 0x2ca02c, 0x8db600, 0xd4a000,
-    0xff7f0e, 0xd62728, 0xf4a582, 0xc9a0dc, 0x9ecae1, 0xc7c7c7,
+    0xff7f0e, 0xd62728, 0xf4a582, 0xc9a0dc, 0x9ecae1, 0xc7c7c7, 0xd9d9d9,
+    0xe8e8e8,
 )
 
 # Levels with this many nets or more are drawn one pixel wide.
