@@ -45,6 +45,8 @@ FORCE:
 include tools/synth.mk
 -include tools/layout.mk
 include tools/sim.mk
+-include tools/mem_model.mk
+-include tools/mutant_tests.mk
 -include tools/revb.mk
 -include tools/handoff.mk
 -include tools/eq_routed.mk

@@ -58,6 +58,7 @@
   "bench": {
     "top": "sfn_echo_tb",
     "files": [
+      "tb/mem_fault_pkg.sv",
       "tb/sfn_echo_tb.sv"
     ],
     "inc": [],
@@ -77,7 +78,8 @@
       "+test=saturate +seed=7",
       "+test=long +seed=8",
       "+test=ratio +seed=10",
-      "+test=ring_reset +seed=11"
+      "+test=ring_reset +seed=11",
+      "+test=selftest +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,6 +27,7 @@
     "build/revb/rtl/regs.v",
     "build/revb/rtl/ring_node.v",
     "build/revb/rtl/ring_bridge.v",
+    "build/revb/rtl/mbist.v",
     "build/revb/rtl/sfn_echo.v"
   ],
   "inc": [],
@@ -57,6 +58,7 @@
   "bench": {
     "top": "sfn_echo_tb",
     "files": [
+      "tb/mem_fault_pkg.sv",
       "tb/sfn_echo_tb.sv"
     ],
     "inc": [],
@@ -76,7 +78,8 @@
       "+test=saturate +seed=7 +revision=B",
       "+test=long +seed=8 +revision=B",
       "+test=ratio +seed=10 +revision=B",
-      "+test=ring_reset +seed=11 +revision=B"
+      "+test=ring_reset +seed=11 +revision=B",
+      "+test=selftest +seed=12 +revision=B"
     ]
   },
   "spec": "doc/specification.rst",

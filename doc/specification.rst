@@ -481,6 +481,12 @@ Both resets must be held low for at least 8 ring cycles (400 ns) with both
 clocks running, which is longer than either synchronizer needs to see them.
 ``test_mode`` makes both resets follow their ports directly.
 
+The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
+rises. The release counts edges, not time, so ``clk`` may be held low across
+it. A register access that is waiting when the core leaves reset is performed
+at the sixth edge, because its toggle is sampled from the third edge and
+taken from the synchronizer's third stage at the fifth.
+
 8 Floorplan
 ===========
 

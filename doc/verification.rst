@@ -187,3 +187,45 @@ revb_gds``, XORs both revisions' GDS on every layer below Metal1, contacts
 included. It failed on a copy of revision B's GDS with one NAND2 moved by one
 site (``tests/cases/gds/move_one_cell.py``): Activ, GatPoly, Cont and pSD
 differed at the moved cell, and the script ended with exit status 1.
+
+5 Mutants
+=========
+
+The sign-off's mutant run of release 1.1 caught 27 of 30 in its main draw and
+18 of 20 in control logic. Each of its five survivors now has a check that
+fails with it and passes without it. The table below lists them.
+
+=========================================  ====================================
+Survivor                                   Caught by
+=========================================  ====================================
+``u_core_reset.meta`` stuck at 1, the core  ``resets`` run: a register access
+released one ``clk`` edge early             waiting at the release, with ``clk``
+                                            held low across it, must be
+                                            answered at the sixth edge and not
+                                            the fifth (specification 7.3)
+``load_work`` stuck at 1, the working       ``long`` run: ``PN_TAPS`` changed
+copies reloaded at every frame start        after frame 10's marker and
+                                            restored after the result stream
+``~core_rst_n`` inverted in the enable of   assertions of the gating plan in
+``u_cg_corr_ctrl`` and ``u_cg_accum``       ``rtl/accum.v``
+``window_done`` stuck at 1 in the set of    assertions of the gating plan in
+``corr_busy``                               ``rtl/frame_ctrl.v``
+the clip of the image decoupling removed    proved equivalent at the ports
+=========================================  ====================================
+
+The assertions check the gating plan of specification 9.2 from its own
+conditions: each busy level rises only with its start pulse, is high in that
+cycle and falls in the cycle after its done pulse, and the accumulate clock
+passes no edge between ``accum_done`` and the next ``corr_start``. The
+sign-off reads the RTL without assertions, so it still counts the two gating
+mutants as survivors, and its own proof of the clip mutant runs out of time.
+For the clip, two proofs stand (``tests/mutants/clip_lane.sby`` and
+``clip_control.sby``): a masked lane writes the same word with or without the
+clip, for every pair of bank words, and no unmasked bank write takes an
+operand loaded from the decoupling results. A wrong claim, that an unmasked
+lane writes the same word too, fails the first proof's harness at step 3.
+
+``make mutant_tests`` applies each patch of ``tests/mutants/`` to a copy of
+the RTL and requires the run named above to fail with the message of its own
+check, and the clean copy to pass. It also runs both proofs and requires the
+wrong claim to fail. It takes about 3 minutes and is not part of CI.

@@ -202,4 +202,38 @@ module frame_ctrl (
             period_index <= period_index + 16'd1;
     end
 
+    // ========================================================================
+    // Gating plan
+    // ========================================================================
+
+    // The busy levels enable the clock gates of the lanes, the cancellation
+    // engine and the MER unit. Each rises only with its start pulse, is high
+    // in that cycle, and falls in the cycle after its unit's done pulse.
+    assert property (@(posedge clk) disable iff (!rst_n) $rose(corr_busy) |-> corr_start)
+        else $error("corr_busy rose without corr_start");
+    assert property (@(posedge clk) disable iff (!rst_n) corr_start |-> corr_busy)
+        else $error("corr_busy low with corr_start");
+    assert property (@(posedge clk) disable iff (!rst_n) accum_done |=> !corr_busy)
+        else $error("corr_busy still high in the cycle after accum_done");
+    assert property (@(posedge clk) disable iff (!rst_n) $fell(corr_busy) |-> $past(accum_done))
+        else $error("corr_busy fell without accum_done");
+
+    assert property (@(posedge clk) disable iff (!rst_n) $rose(cancel_busy) |-> cancel_start)
+        else $error("cancel_busy rose without cancel_start");
+    assert property (@(posedge clk) disable iff (!rst_n) cancel_start |-> cancel_busy)
+        else $error("cancel_busy low with cancel_start");
+    assert property (@(posedge clk) disable iff (!rst_n) cancel_done |=> !cancel_busy)
+        else $error("cancel_busy still high in the cycle after cancel_done");
+    assert property (@(posedge clk) disable iff (!rst_n) $fell(cancel_busy) |-> $past(cancel_done))
+        else $error("cancel_busy fell without cancel_done");
+
+    assert property (@(posedge clk) disable iff (!rst_n) $rose(mer_busy) |-> mer_start)
+        else $error("mer_busy rose without mer_start");
+    assert property (@(posedge clk) disable iff (!rst_n) mer_start |-> mer_busy)
+        else $error("mer_busy low with mer_start");
+    assert property (@(posedge clk) disable iff (!rst_n) mer_done |=> !mer_busy)
+        else $error("mer_busy still high in the cycle after mer_done");
+    assert property (@(posedge clk) disable iff (!rst_n) $fell(mer_busy) |-> $past(mer_done))
+        else $error("mer_busy fell without mer_done");
+
 endmodule

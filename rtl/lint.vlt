@@ -21,3 +21,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mer_rebuild.v" -match "*'total_shifted'*
 // domain only as data through a synchronizer
 lint_off -rule SYNCASYNCNET -file "*rtl/sfn_echo.v" -match "*'rst_n'*"
 lint_off -rule SYNCASYNCNET -file "*rtl/sfn_echo.v" -match "*'ring_rst_n'*"
+
+// the gating plan's assertions sample the core reset at clk
+lint_off -rule SYNCASYNCNET -file "*rtl/sfn_echo.v" -match "*.core_rst_n'*"

@@ -96,11 +96,16 @@ load_ff   = 20
 # Macros
 # ============================================================================
 
+# The testbench's own SRAM models follow the kit's exactly when no fault is
+# set (make mem_model_check) and take the self-test run's faults.
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/models/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = "tb/models/sram_models.sv"
 
 # ============================================================================
 # Crossings

@@ -125,6 +125,7 @@ module sfn_echo_tb;
     bit          revision_b = 0;
     int unsigned seed;
     real         clk_period = 8.51;
+    bit          clk_held = 0;
     longint      clk_ps;
     longint      ring_phase_ps;
     int          errors = 0;
@@ -186,7 +187,11 @@ module sfn_echo_tb;
         // multiples of 5 ps, so the two clocks never share an instant.
         ring_phase_ps = 5 * longint'(rand_main(9000)) + 2;
         fork
-            forever #(clk_period / 2.0) clk = ~clk;
+            forever begin
+                #(clk_period / 2.0);
+                if (clk || !clk_held)
+                    clk = ~clk;
+            end
             begin
                 #(ring_phase_ps / 1000.0);
                 forever #(RING_NS / 2.0) ring_clk = ~ring_clk;
@@ -1489,13 +1494,14 @@ module sfn_echo_tb;
         end
         reg_check(REF_DATA, 16'h0000);
 
-        // read-only and unused addresses take writes and change nothing
-        values = '{VERSION, STATUS, SKIPPED, PERIODS, LAST_LAG, 8'h0C, 8'h1F, 8'h45, 8'h4F, 8'h52, 8'hFF};
+        // read-only and unused addresses take writes and change nothing;
+        // MBIST starts the memory self-test and has a run of its own
+        values = '{VERSION, STATUS, SKIPPED, PERIODS, LAST_LAG, 8'h0D, 8'h0E, 8'h1F, 8'h45, 8'h4F, 8'h52, 8'hFF};
         foreach (values[i])
             reg_write(values[i][7:0], 16'(rand_main(65536)) | 16'h8001);
         repeat (16) begin
             addr = 8'(rand_main(256));
-            if (writable(addr) || addr == REF_DATA || addr <= LAST_LAG)
+            if (writable(addr) || addr == REF_DATA || addr <= 8'h0C)
                 continue;
             reg_write(addr, 16'(rand_main(65536)));
         end
@@ -2026,6 +2032,80 @@ module sfn_echo_tb;
         finish_case();
     endtask
 
+    // ------------------------------------------------------------------------
+    // Core release edge
+    // ------------------------------------------------------------------------
+
+    // Gives n rising edges of clk from a held clock and holds it low again.
+    task automatic clk_edges(input int n);
+        if (n <= 0)
+            return;
+        clk_held = 0;
+        repeat (n)
+            @(posedge clk);
+        clk_held = 1;
+        @(negedge clk);
+    endtask
+
+    // clk is held low from the end of a minimum-length core reset, so the
+    // ring half leaves reset and takes a write while the core has seen only
+    // edges_before edges. The core leaves reset at the second edge and takes
+    // the request from the third synchronizer stage at the fifth, so the
+    // write is performed at the sixth edge and not before.
+    task automatic release_edge_write(input int edges_before, input logic [15:0] value);
+        int          id, state;
+        logic [15:0] r0, r1;
+        longint      t;
+
+        t = now_ps() + 100000;
+        wait_until(event_time(t));
+        rst_n = 0;
+        wait_until(event_time(t) + RESET_PS);
+        clk_held = 1;
+        if (clk)
+            @(negedge clk);
+        wait_until(event_time(now_ps() + 20000));
+        rst_n = 1;
+        clk_edges(edges_before);
+
+        repeat (4)
+            @(posedge ring_clk);
+        id = ring_queue(header(1, THRESH_LO), value);
+        repeat (16)
+            @(posedge ring_clk);
+        if (pkt_state[id] != TAKEN)
+            fail($sformatf("write after a core release with clk held: packet in state %0d, expected held",
+                           pkt_state[id]));
+
+        clk_edges(5 - edges_before);
+        repeat (20)
+            @(posedge ring_clk);
+        if (pkt_state[id] != TAKEN)
+            fail($sformatf("write answered (state %0d) after the fifth clk edge from rst_n rising, %0d before it; the core left reset early",
+                           pkt_state[id], edges_before));
+
+        clk_edges(1);
+        ring_wait(id, state, r0, r1, 20);
+        if (state != EMITTED || !r0[14])
+            fail($sformatf("write not answered with done set after the sixth clk edge from rst_n rising (state %0d, header %h)",
+                           state, r0));
+        ring_forget(id);
+
+        clk_held = 0;
+        wait_active();
+        model_reset();
+        model_write(THRESH_LO, value);
+        check_all_registers($sformatf("(after a release with %0d clk edges before the write)", edges_before), 0);
+    endtask
+
+    task automatic resets_release_edge();
+        filler_markers = 0;
+        rate = RATE_OFF;
+        release_edge_write(0, 16'h1E1E);
+        release_edge_write(1, 16'h2D2D);
+        release_edge_write(2, 16'h3C3C);
+    endtask
+
     task automatic test_resets();
         resets_minimum();
         resets_test_mode();
@@ -2037,6 +2117,7 @@ module sfn_echo_tb;
         resets_sweep(0, 0);
         model_reset();
         resets_traffic();
+        resets_release_edge();
     endtask
 
     // ========================================================================
@@ -2409,18 +2490,24 @@ module sfn_echo_tb;
     // long, with settings written during the period
     // ========================================================================
 
+    localparam logic [15:0] TAPS_DETOUR = 16'h0011;
+
     task automatic test_long();
         longint      idle;
         logic [15:0] lag;
         int          lags [0:MAX_FRAMES-1];
         int          words, k, shift;
         logic [8:0]  new_seed;
+        logic [15:0] taps;
         logic [63:0] paths [$];
         logic [63:0] pxx, pss, cre, cim;
 
         start_case("long", RATE_FULL);
         shift = 3;
         new_seed = pn_advance(reg_model[PN_SEED][8:0], reg_model[PN_TAPS][8:0], shift);
+        taps = reg_model[PN_TAPS];
+        if (taps == TAPS_DETOUR)
+            fatal("bench error: the long case already uses the detour taps");
 
         // period 1, as the case gives it
         for (int f = 0; f <= case_last_frame; f++) begin
@@ -2431,6 +2518,7 @@ module sfn_echo_tb;
                 reg_write(THRESH_LO, 16'd0);
                 reg_write(THRESH_HI, 16'd0);
                 reg_write(PN_SEED, {7'b0, new_seed});
+                reg_write(PN_TAPS, TAPS_DETOUR);
                 check_witnesses("(written during a period)");
             end
             wait_idle(idle);
@@ -2439,6 +2527,11 @@ module sfn_echo_tb;
         end
         wait_words(case_words);
         check_expect_done();
+
+        // The detour taps would have changed every frame after frame 10,
+        // so the case's words show that they were not taken mid-period.
+        reg_check(PN_TAPS, TAPS_DETOUR, "(detour taps)");
+        reg_write(PN_TAPS, taps);
 
         // The bench's own MER sums must agree with the case before they
         // are used on the next period.
@@ -2478,6 +2571,8 @@ module sfn_echo_tb;
         expect_idle_status("after the second period");
     endtask
 
+`include "selftest.svh"
+
     // ========================================================================
     // Run selection
     // ========================================================================
@@ -2495,6 +2590,7 @@ module sfn_echo_tb;
             "saturate":     budget = 1_400_000;
             "long":         budget = 3_600_000;
             "ratio":        budget = 1_000_000;
+            "selftest":     budget = 1_700_000;
             default:        budget = 1000;
         endcase
         fork
@@ -2516,6 +2612,7 @@ module sfn_echo_tb;
             "saturate":     test_saturate();
             "long":         test_long();
             "ratio":        test_ratio();
+            "selftest":     test_selftest();
             default:        fatal({"unknown test ", test_name});
         endcase
         finish_run();
