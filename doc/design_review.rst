@@ -171,7 +171,13 @@ reasoning after the review. The table gives each with its status.
        ``CTRL.ENABLE`` and the ring half leaves reset later than the core.
        A lock-step simulation of 708 releases found no difference at any
        output.
-     - open; listed in the test plan
+     - Release 1.2: the core reset's release edge is checked in the resets
+       run with ``clk`` held low across the release, the working copies
+       across a frame start in the long run, the gating plan by assertions
+       in the RTL, and the decoupling clip is proved equivalent at the
+       ports (*SFN Echo Analyzer: Verification*, section 5). The sign-off's
+       mutant run reads the RTL without assertions and still counts the
+       two gating mutants and the clip as survivors.
    * - W6
      - Six scan chains ended on flops without reset, so ``scan_out[5:0]``
        was unknown after reset in functional mode.
@@ -184,6 +190,14 @@ reasoning after the review. The table gives each with its status.
        from time zero does not clear those units (review case G1).
      - open; silicon, the netlist checks and the testbench, which starts
        from zero, are not affected
+   * - W8
+     - The profile banks' test-port data pins take eight lines, bit i from
+       line i mod 8, so the self-test never gives two bits of one profile
+       word whose indexes are equal modulo 8 different values. Coupling
+       between such bits (120 of 1,128 pairs, each at least 8 bits or about
+       99 um apart) is not covered there (review case M4).
+     - open; per-byte inversion would need about 9,300 um2, more than the
+       utilization limit leaves
 
 4 Review of the clock gating
 ============================
@@ -239,3 +253,83 @@ severity.
      - low
      - Wording corrected.
      - the side-by-side run above
+
+5 Review of the memory self-test
+================================
+
+The memory self-test of release 1.2 (*SFN Echo Analyzer: Specification*,
+section 6.1) adds a unit and changes the memory units, so it was read in the
+same way, before layout, by a reader who had no part in it, against the
+requirements, the specification, the interface and the RTL. The reader ran
+the memory units with the controller in a bench of its own on the kit's SRAM
+models, injected faults into the model arrays, exercised the register rules
+in a unit bench, and ran the testbench's ring and workload runs. The cycle
+count (138,489 to ``DONE``), the compare alignment on all three access paths
+at element and pass ends, the refusal rules, the resets and the idle state
+were found as specified. The table below lists the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The testbench still treated 0x0C as unused. The ring run writes
+       ``0x8001`` or more to it, which starts the self-test, and then
+       expects it to read 0, so the ring runs failed.
+     - moderate
+     - The ring run writes 0x0D and 0x0E instead and leaves 0x0C to the
+       selftest run, which checks MBIST and MBIST_FAIL.
+     - ring runs, selftest run
+   * - M2
+     - A profile bank's ``A_BIST_CLK`` is on ``clk`` but was built as an
+       ordinary sink, up to 0.55 ns after ``A_CLK`` at the slow corner. The
+       timer reads ``A_DOUT`` from ``A_CLK`` alone, so it would overstate
+       the slack of a test read, and ``A_BIST_EN``, which has no timing arc,
+       switches the macro between the two clocks.
+     - moderate
+     - The test clock pins get the same pin latency as ``A_CLK`` in the
+       tree. The clock report fails when the two pins of a macro differ by
+       more than 0.05 ns. ``A_BIST_EN`` changes just after a rising edge of
+       both clocks, while both are high.
+     - clock report at both corners
+   * - M3
+     - After a test the controller's write line stayed high, so
+       ``A_BIST_WEN`` of the profile banks was 1. The kit charges 0.52 pJ
+       for every clock edge on ``A_BIST_CLK`` in that state, about 0.48 mW
+       for the eight banks until a core reset.
+     - low
+     - Write is registered low in empty cycles and when idle.
+     - the workload power run, RTL review
+   * - M4
+     - Coupling between bits i and i + 8k of a profile word is never
+       tested, since their data pins share a line.
+     - low
+     - None fits the area. Listed as W8.
+     - selftest run (a coupling fault between covered bits)
+   * - M5
+     - The profile banks and reference SRAMs run all seven backgrounds, not
+       the four and five that the specification named. The extra ones
+       repeat B0.
+     - low
+     - Specification corrected.
+     - selftest run (cycle count)
+   * - M6
+     - The supply current of the self-test is not stated. By the kit's
+       energies at the typical corner, the eleven macros of the first pass
+       draw about 25 mW on average and up to about 57 mW over a
+       256-address stretch, against 0.28 mW of SRAM power in the workload.
+     - low
+     - The integration notes give the figures. No drop analysis was run on
+       the self-test's activity.
+     - none
+   * - M7
+     - The interface did not list the self-test start among the events
+       that clear ``REF_READY``.
+     - low
+     - Wording corrected.
+     - selftest run
