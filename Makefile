@@ -47,6 +47,8 @@ include tools/synth.mk
 include tools/sim.mk
 -include tools/mem_model.mk
 -include tools/mutant_tests.mk
+include scripts/atpg/atpg.mk
+-include tools/atpg.mk
 -include tools/revb.mk
 -include tools/handoff.mk
 -include tools/eq_routed.mk

@@ -1,0 +1,62 @@
+# ============================================================================
+# atpg.mk
+# Stuck-at pattern generation rules
+# ============================================================================
+
+ATPG_DIR    := build/atpg
+ATPG_TOOL   := $(ATPG_DIR)/bin/atpg
+ATPG_SRC    := $(wildcard scripts/atpg/*.cpp scripts/atpg/*.h)
+NETLIST     ?= build/layout/6_final.v
+OUT         ?= $(ATPG_DIR)/reva
+ATPG_SEED   ?= 1
+ATPG_TARGET ?= 98.0
+ATPG_SAT_S  ?= 20
+
+ATPG_LIBS := --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             --macro-lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
+             --macro-lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+
+# Ports as the integration notes give them for production test
+ATPG_PORTS := --scan-enable scan_en --hold test_mode=1 --hold rst_n=1 --hold ring_rst_n=1
+
+ATPG_CASE     := tests/cases/atpg
+ATPG_CASE_OUT := $(ATPG_DIR)/case
+
+.PHONY: atpg atpg_case
+
+$(ATPG_TOOL): $(ATPG_SRC)
+	@mkdir -p $(@D)
+	g++ -std=c++17 -O2 -pthread -o $@ $(filter %.cpp,$(ATPG_SRC))
+
+# ============================================================================
+# Patterns of one netlist
+# ============================================================================
+
+# Fails below ATPG_TARGET percent test coverage of the collapsed faults.
+atpg: $(ATPG_TOOL)
+	@test -f $(NETLIST) || { echo "FAIL: $(NETLIST) not found"; exit 1; }
+	$(ATPG_TOOL) --netlist $(NETLIST) $(ATPG_LIBS) $(ATPG_PORTS) --out $(OUT) \
+	    --threads $(THREADS) --seed $(ATPG_SEED) --sat-timeout $(ATPG_SAT_S) 2> $(OUT).log || { tail -n 5 $(OUT).log; exit 1; }
+	@sed -n '/^Faults/,$$p' $(OUT)/report.txt
+	@awk -v target=$(ATPG_TARGET) '/^  test coverage/ { found = 1; if ($$3 + 0 < target + 0) bad = 1 } \
+	    END { if (!found) { print "FAIL: no test coverage in $(OUT)/report.txt"; exit 1 } \
+	          if (bad) { print "FAIL: test coverage below " target " %"; exit 1 } \
+	          print "ATPG COVERAGE PASS" }' $(OUT)/report.txt
+
+# ============================================================================
+# Small case
+# ============================================================================
+
+# The classes must match the expected ones, and a copy with one expectation
+# turned must be refused.
+atpg_case: $(ATPG_TOOL)
+	@mkdir -p $(ATPG_CASE_OUT)
+	$(ATPG_TOOL) --netlist $(ATPG_CASE)/tiny.v $(ATPG_LIBS) --scan-enable scan_en --hold rst_n=1 \
+	    --out $(ATPG_CASE_OUT) --threads $(THREADS) --seed $(ATPG_SEED) 2> $(ATPG_CASE_OUT).log
+	python3 scripts/atpg/check_classes.py --faults $(ATPG_CASE_OUT)/faults.txt --report $(ATPG_CASE_OUT)/report.txt \
+	    --expect $(ATPG_CASE)/expected.txt
+	sed 's/^redundant sa1 u_or X/detected sa1 u_or X/' $(ATPG_CASE)/expected.txt > $(ATPG_CASE_OUT)/turned.txt
+	@! python3 scripts/atpg/check_classes.py --faults $(ATPG_CASE_OUT)/faults.txt \
+	    --report $(ATPG_CASE_OUT)/report.txt --expect $(ATPG_CASE_OUT)/turned.txt \
+	    || { echo "FAIL: a turned expectation went unseen"; exit 1; }
+	@echo "ATPG CASE PASS"

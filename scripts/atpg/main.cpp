@@ -1,0 +1,148 @@
+// ============================================================================
+// main.cpp
+// Stuck-at scan test generator
+// ============================================================================
+
+#include "atpg.h"
+
+#include <chrono>
+#include <cstdlib>
+#include <iostream>
+#include <stdexcept>
+#include <sys/stat.h>
+
+void fail(const std::string &message) {
+    throw std::runtime_error(message);
+}
+
+void note(const std::string &message) {
+    std::cerr << "atpg: " << message << std::endl;
+}
+
+namespace {
+
+void usage() {
+    std::cerr << "usage: atpg --netlist V --lib LIB [--lib LIB] [--macro-lib LIB] --out DIR\n"
+                 "            [--scan-in BASE] [--scan-out BASE] [--scan-enable PORT] [--hold PORT=V]\n"
+                 "            [--threads N] [--seed N] [--solver z3|yices-sat] [--conflicts N] [--sat-timeout S]\n"
+                 "            [--random-blocks N] [--checks N]\n";
+    std::exit(2);
+}
+
+}  // namespace
+
+int run(int argc, char **argv);
+
+int main(int argc, char **argv) {
+    try {
+        return run(argc, argv);
+    } catch (const std::exception &error) {
+        std::cerr << "atpg: error: " << error.what() << std::endl;
+        return 2;
+    }
+}
+
+int run(int argc, char **argv) {
+    auto start = std::chrono::steady_clock::now();
+    std::string netlist_path, out;
+    std::vector<std::string> libs, macro_libs;
+    Settings settings;
+    int threads = 4, random_blocks = 64, checks = 200;
+    uint64_t seed = 1;
+    double sat_timeout = 20.0;
+    std::string solver = "yices-sat";
+    long conflicts = 200000;
+
+    for (int i = 1; i < argc; i++) {
+        std::string arg = argv[i];
+        auto value = [&]() -> std::string {
+            if (i + 1 >= argc) usage();
+            return argv[++i];
+        };
+        if (arg == "--netlist") netlist_path = value();
+        else if (arg == "--lib") libs.push_back(value());
+        else if (arg == "--macro-lib") macro_libs.push_back(value());
+        else if (arg == "--out") out = value();
+        else if (arg == "--scan-in") settings.scan_in = value();
+        else if (arg == "--scan-out") settings.scan_out = value();
+        else if (arg == "--scan-enable") settings.scan_enable = value();
+        else if (arg == "--threads") threads = std::stoi(value());
+        else if (arg == "--seed") seed = std::stoull(value());
+        else if (arg == "--sat-timeout") sat_timeout = std::stod(value());
+        else if (arg == "--random-blocks") random_blocks = std::stoi(value());
+        else if (arg == "--checks") checks = std::stoi(value());
+        else if (arg == "--solver") solver = value();
+        else if (arg == "--conflicts") conflicts = std::stol(value());
+        else if (arg == "--hold") {
+            std::string text = value();
+            size_t equal = text.find('=');
+            if (equal == std::string::npos) usage();
+            settings.hold[text.substr(0, equal)] = std::stoi(text.substr(equal + 1));
+        } else {
+            usage();
+        }
+    }
+    if (netlist_path.empty() || libs.empty() || out.empty()) usage();
+    if (threads < 1) fail("thread count below 1");
+    mkdir(out.c_str(), 0755);
+    std::string scratch = out + "/scratch";
+    mkdir(scratch.c_str(), 0755);
+
+    // ========================================================================
+    // Design
+    // ========================================================================
+
+    Library library;
+    for (const auto &path : libs) library.read(path, false);
+    for (const auto &path : macro_libs) library.read(path, true);
+    Netlist netlist;
+    netlist.read(netlist_path, library);
+    Model model;
+    model.build(library, netlist, settings);
+    note(netlist.top + ": " + std::to_string(netlist.instances.size()) + " cells, " +
+         std::to_string(model.gates.size()) + " frame gates, " + std::to_string(model.flops.size()) + " flops, " +
+         std::to_string(model.chains.size()) + " chains");
+
+    ChainTest chain_test;
+    for (const Chain &chain : model.chains) {
+        std::vector<uint8_t> state;
+        for (size_t p = 0; p < chain.cells.size(); p++) state.push_back((p >> 1) & 1);
+        chain_test.state.push_back(state);
+    }
+
+    // ========================================================================
+    // Faults
+    // ========================================================================
+
+    FaultList list;
+    list.build(model);
+    Simulator simulator(model);
+    Structure structure;
+    classify_structure(model, list, simulator, chain_test, structure);
+    note(std::to_string(list.heads.size()) + " collapsed faults");
+
+    // ========================================================================
+    // Patterns
+    // ========================================================================
+
+    Generator generator(model, list);
+    generator.threads = threads;
+    generator.seed = seed;
+    generator.sat_timeout = sat_timeout;
+    generator.solver = solver;
+    generator.sat_conflicts = conflicts;
+    generator.scratch_dir = scratch;
+    generator.random_phase(random_blocks);
+    generator.sat_phase();
+    generator.compact_and_grade();
+
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    Outputs outputs{model, list, generator, chain_test};
+    outputs.directory = out;
+    outputs.netlist_path = netlist_path;
+    outputs.seed = seed;
+    outputs.checks = checks;
+    outputs.write_all(seconds, structure);
+    note("report in " + out + "/report.txt");
+    return 0;
+}
