@@ -186,6 +186,7 @@ Layout                          Gap set   Fullest tile          At (um)         
 L2 (run 5)                      9.6 um    165%, in the gap      (666.0, 867.6)    338 (797)
 Trial, L3 RTL                   9.6 um    165%, in the gap      (666.0, 738.0)    456 (1,041)
 L3 (run 11)                     16.8 um   163%, in the gap      (673.2, 738.0)    706 (1,623)
+L4 (run 17), memory self-test   16.8 um   168%, in the gap      (673.2, 738.0)    471 (1,366)
 Trial, closed below Metal5      closed    171%, channel A       (1270.8, 1400.4)
 Trial, wider gap                26.4 um   stopped in placement
 ==============================  ========  ====================  ================  ============
@@ -199,6 +200,15 @@ because the same setting widens the gap between the reference SRAMs, and a
 spare cluster found no spot beside them (2236.3, 701.2 um). Detailed routing
 ended with 0 violations in L3 and in every trial that finished. Of the gaps
 that could be placed, 16.8 um gives the lowest fullest tile, and it is kept.
+
+L4 adds the memory self-test of release 1.2 (*SFN Echo Analyzer: Block
+Specification*, section 6.1). Its capture and reference paths reuse the
+existing write buses, so it adds no wire to the gap. The profile banks take
+the address, three controls and eight data lines along channels A and B and
+return one fail line each. The fullest tile stays in the gap at 168%, two
+tiles of channel A's west end read 140% and 137% (near (666, 1544) and
+(673, 1393) um), and 211 tiles are over 100% against 374 in L3
+(``runs/congestion_run17.png``). Detailed routing ended with 0 violations.
 
 5 Halos and Keep-outs
 =====================
@@ -270,17 +280,17 @@ placement.
 9 Scan
 ======
 
-The 8,672 flip-flops are swapped to ``sg13g2_sdfrbpq_1`` at the floorplan and
-stitched by location after the first global placement (L3,
+The 8,725 flip-flops are swapped to ``sg13g2_sdfrbpq_1`` at the floorplan and
+stitched by location after the first global placement (L4,
 ``2_1_global_place.log`` and ``check_floorplan.log``). The chains are listed
 below.
 
 =========  ============  ===========  ==================================================
 Chains     Clock         Flops        Last flop
 =========  ============  ===========  ==================================================
-0 to 6     ``clk``       1,225 or     a flop that the reset clears, never a
-                         1,226        synchronizer's first stage
-7          ``ring_clk``  91           ``u_ring_node.ring_out_valid``
+0 to 6     ``clk``       1,233 or     a flop that the reset clears, never a
+                         1,234        synchronizer's first stage
+7          ``ring_clk``  91           ``u_ring_node.ring_out_data[9]``
 =========  ============  ===========  ==================================================
 
 Six synchronizer first stages were found and kept off the chain ends, among
@@ -293,17 +303,18 @@ them the first stages of both reset synchronizers without a clear.
 
 Repair, the clock tree and hold buffers add cells after the floorplan. The
 utilization of cells and macros over the core at each stage is given below
-(L3, the design area in the stage logs over the core area of
-4,140,969 um2).
+(the design area in the stage logs over the core area of 4,140,969 um2).
+The memory self-test of L4 adds 0.3 points at the floorplan, within the
+52.4% that release 1.2 allows.
 
-==================  ============
-Stage               Utilization
-==================  ============
-Floorplan           51.9%
-Placement           54.2%
-Clock tree          55.4%
-Routing and final   55.6%
-==================  ============
+==================  ============  ============
+Stage               L3 (run 11)   L4 (run 17)
+==================  ============  ============
+Floorplan           51.9%         52.2%
+Placement           54.2%         54.5%
+Clock tree          55.4%         55.6%
+Routing and final   55.6%         55.7%
+==================  ============  ============
 
 11 Clock Trees
 ==============

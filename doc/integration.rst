@@ -278,8 +278,8 @@ the flag flip-flop of revision B. They are listed below, in flip-flops.
 ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Revision    0      1      2      3      4      5      6      7      Total
 ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
-A           1225   1226   1226   1225   1226   1226   1226   91     8671
-B           1225   1226   1226   1225   1227   1226   1226   91     8672
+A           1233   1233   1234   1233   1234   1233   1234   91     8725
+B           1233   1233   1234   1233   1235   1233   1234   91     8726
 ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The scan ports have the budgets below, counted as in section 4. Each input is
@@ -293,7 +293,52 @@ Ports                                Mode     Input (ns)  Output (ns)
 all scan ports                       shift    10.0        10.0
 ===================================  =======  ==========  ===========
 
-7.4 Metal fill
+7.4 Production test
+-------------------
+
+A part is tested in two steps: the stuck-at scan patterns, then the memory
+self-test over the ring. The scan patterns of each revision are written in
+STIL (IEEE 1450) by ``make handoff`` to ``build/handoff/<rev>/sfn_echo.stil``
+from the generator's run on that revision's routed netlist
+(*SFN Echo Analyzer: Verification*, section 6). Each pattern is loaded through
+the eight chains at 40 ns with ``test_mode``, ``scan_en``, ``rst_n`` and
+``ring_rst_n`` high, and then gets one capture cycle with ``scan_en`` low, in
+which exactly one of ``clk`` and ``ring_clk`` pulses. Inputs change at 0 ns,
+outputs are strobed at 10 ns and the clock rises at 20 ns of each 40 ns
+cycle. A chain test (0011 repeated) comes first. Expected values that an SRAM
+makes unknown are masked.
+
+The memory self-test then runs in functional mode at the core clock. The
+tester sets ``test_mode`` and ``scan_en`` low, runs ``clk`` at 8.51 ns and
+``ring_clk`` at 50 ns, holds both resets low for at least 400 ns and
+releases them, and then over the ring:
+
+1. writes ``MBIST`` (0x0C) with bit 0 set, which is accepted because a reset
+   leaves the analyzer disabled and idle,
+2. waits at least 138,489 core cycles (1.18 ms),
+3. reads ``MBIST``, which must read 0x0002 (``DONE`` set, ``FAIL`` clear),
+   and ``MBIST_FAIL`` (0x0D), which must read 0. A set bit names the failing
+   SRAM (interface, section 4).
+
+The reference must be loaded again after the self-test. The table below
+gives the time of each step at the tester's clocks.
+
+==========================  ===============================================
+Step                        Time
+==========================  ===============================================
+Scan, revision A            2,634 patterns, 3,252,824 shift and 2,634
+                            capture cycles at 40 ns, 130.2 ms
+Memory self-test            138,489 core cycles, 1.18 ms, plus the reset and
+                            three ring accesses (about 10 us)
+==========================  ===============================================
+
+The SRAMs draw far more current during the self-test than in the workload.
+By the kit's energies at the typical corner, the eleven macros of the first
+pass draw about 25 mW on average and up to about 57 mW over a 256-address
+stretch, against 0.28 mW of SRAM power in the workload. No drop analysis was
+run on the self-test's activity.
+
+7.5 Metal fill
 --------------
 
 The block has filler cells in its rows but no metal fill on any layer. The
