@@ -152,6 +152,10 @@ proc walk_tree {port} {
                 }
             } elseif {[dict exists $::register_pins $name]} {
                 dict set tree sinks $name [list $group $kind]
+            } elseif {$kind eq "macro" && [[$iterm getMTerm] getName] eq "A_BIST_CLK"} {
+                # the timer lists only A_CLK among a macro's clock pins
+                dict set ::register_pins $name [get_pins [$inst getName]/A_BIST_CLK]
+                dict set tree sinks $name [list $group $kind]
             } else {
                 dict lappend tree others $name
             }
@@ -303,6 +307,26 @@ foreach clock_name $clocks {
             set time [dict get $sram_times $name]
             lappend sram_rows [format "  %-44s %s   advance %s" $name [ns $time] [ns [expr {$mean - $time}]]]
         }
+
+        # A macro switches between its two clock pins at the self-test's
+        # start and end, and the timer reads A_DOUT from A_CLK alone, so the
+        # test clock must arrive with A_CLK.
+        set test_clock_window [env_or CLOCK_REPORT_TEST_WINDOW 0.05]
+        set pin_pairs 0
+        set pair_worst 0.0
+        dict for {name time} $sram_times {
+            if {![string match */A_BIST_CLK $name]} { continue }
+            set clock_pin [string range $name 0 end-10]A_CLK
+            if {![dict exists $sram_times $clock_pin]} { fault "$clock_name: $name is clocked but $clock_pin is not"; continue }
+            set difference [expr {abs($time - [dict get $sram_times $clock_pin])}]
+            incr pin_pairs
+            if {$difference > $pair_worst} { set pair_worst $difference }
+            if {$difference > $test_clock_window} {
+                fault "$clock_name: $name arrives [ns $difference] ns from $clock_pin, more than [ns $test_clock_window] ns"
+            }
+        }
+        lappend figures ${c}_sram_test_clock_pins $pin_pairs ${c}_sram_test_clock_difference_max_ns [ns $pair_worst]
+        lappend lines [format "%-24s %6d   largest difference from A_CLK %s" "SRAM test clock pins" $pin_pairs [ns $pair_worst]]
     } else {
         lappend lines [format "%-24s %6d" "SRAM clock pins" 0]
     }
