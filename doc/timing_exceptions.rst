@@ -33,8 +33,8 @@ the 8 ns bound reaches them. In shift mode the reset ports have no input
 delay. They are unclocked there, and no path of the two reset lines starts in
 a clock.
 
-The figures below were taken from the final routed netlist of run 11
-(``6_final.v`` with sha256 ``221bdd9b79a3...``) with the current constraints,
+The figures below were taken from the final routed netlist of run 17
+(``6_final.v`` with sha256 ``1983d4ac7639...``) with the current constraints,
 at the slow corner. The figures of runs 3 and 5 are kept in section 6 only.
 
 2 Counting
@@ -71,18 +71,18 @@ Same clock             endpoints of paths that one clock launches and
 Sign-off counts each SDC line of a path exception or a ``set_case_analysis``
 once. Its excepted endpoints are the filter counts of the path exceptions
 added up, with nothing counted for case analysis. The sums of each mode on
-run 11's netlist are given in the table below.
+run 17's netlist are given in the table below.
 
 =======  =========  =======  =====  ========  ==============
 Mode     SDC lines  Filter   Own    Distinct  Timed (setup)
 =======  =========  =======  =====  ========  ==============
-func     8          1,146    1,142  571       19,597
-shift    8          3,702    2,412  1,849     19,593
-total    16         4,848    3,554            39,190
+func     8          1,254    1,250  625       20,229
+shift    8          3,918    2,574  1,956     20,225
+total    16         5,172    3,824            40,454
 =======  =========  =======  =====  ========  ==============
 
-The sign-off of run 11 reports 16 exceptions, 4,848 excepted endpoints and
-39,190 timed endpoints with the current constraints, which agree with the
+The sign-off of run 17 reports 16 exceptions, 5,172 excepted endpoints and
+40,454 timed endpoints with the current constraints, which agree with the
 totals above.
 
 The distinct count takes each endpoint once per mode, so an endpoint that a
@@ -118,8 +118,8 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
        holds the test enables of the clock gates.
    * - 37
      - ``set_case_analysis 0 [get_ports test_mode]``
-     - 1,284
-     - clk > clk 1,225, ring_clk > ring_clk 46, clk > ring_clk 18,
+     - 1,338
+     - clk > clk 1,279, ring_clk > ring_clk 46, clk > ring_clk 18,
        ring_clk > clk 5
      - The resets pass through their synchronizers. The constant blocks the
        port inputs of the four bypass multiplexers, so the raw resets do not
@@ -150,20 +150,22 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
    * - 127
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk]
        -to [get_clocks clk]``
-     - 544
-     - ring_clk > clk 544
+     - 598
+     - ring_clk > clk 598
      - Ring requests cross as a toggle through a two-flop synchronizer. The
        held address and write data are launched no later than the toggle and
        read at least two core cycles after it (specification, section 7.2).
        One endpoint is the first stage of ``u_ring_reset_core``, which line
        114 bounds to the same 8 ns. Another is the enable of the clock gate
        ``u_regs.u_cg``, which the held write bit reaches through the
-       synchronized request.
+       synchronized request. 54 are the registers and the clock gate
+       enable of the self-test controller ``u_mbist``, which an accepted
+       ``MBIST`` start reaches in the same way.
    * - 130
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks
        clk]``
-     - 544
-     - ring_clk > clk 544
+     - 598
+     - ring_clk > clk 598
      - The receiving synchronizer decides the sampling cycle.
    * - 133
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to
@@ -206,25 +208,25 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
        in functional mode, no timed path is removed.
    * - 36
      - ``set_case_analysis 1 [get_ports test_mode]``
-     - 1,284
-     - clk > clk 1,225, ring_clk > ring_clk 59
+     - 1,338
+     - clk > clk 1,279, ring_clk > ring_clk 59
      - The resets follow their ports. The constant blocks the synchronizer
        inputs of the four bypass multiplexers. Proof by mode (section 5.2).
    * - 104
      - ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n
        ring_rst_n}]``
-     - 1,290
-     - none > clk 1,228, none > ring_clk 62
+     - 1,344
+     - none > clk 1,282, none > ring_clk 62
      - The raw resets reach the clears of their domain through the bypass,
        and the tester holds them while it shifts. They are bounded to half a
        shift period rather than timed against a clock, because the ports have
-       no input delay in this mode. The endpoints are 1,253 recovery checks
-       (1,205 in ``clk``, 48 in ``ring_clk``), the enables of 22 clock gates
+       no input delay in this mode. The endpoints are 1,306 recovery checks
+       (1,258 in ``clk``, 48 in ``ring_clk``), the enables of 23 clock gates
        in ``clk``, the first stages of the two ``sync_reset`` and 13
        registers of ``u_ring_node`` that ``core_in_reset`` feeds.
    * - 107
      - ``set_false_path -hold -from [get_ports {rst_n ring_rst_n}]``
-     - 0 (filter 1,290)
+     - 0 (filter 1,344)
      - none
      - Removal needs no check while the resets are held. The unclocked ports
        start no hold or removal check, so the line cuts nothing and the
@@ -233,14 +235,14 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
    * - 116
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk]
        -to [get_clocks clk]``
-     - 543
-     - ring_clk > clk 543
+     - 597
+     - ring_clk > clk 597
      - As line 127 of functional mode.
    * - 119
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks
        clk]``
-     - 543
-     - ring_clk > clk 543
+     - 597
+     - ring_clk > clk 597
      - As line 130 of functional mode.
    * - 122
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to
@@ -399,7 +401,7 @@ against 1,204), and the ``test_mode`` constants cover 23 more endpoints in
 ``sta`` on two threads, once for each mode. It writes ``func.txt``,
 ``shift.txt`` and their logs in ``build/exceptions/`` and joins the two
 reports into ``exceptions.txt``, which is kept as
-``runs/exceptions_run11.txt``. The two modes take about 3 minutes together. The
+``runs/exceptions_run17.txt``. The two modes take about 3 minutes together. The
 script reads the variables below.
 
 ===========  ==============================  =================================
