@@ -142,6 +142,7 @@ model-check:
 .PHONY: ci
 ci: model-check
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
+	$(MAKE) mem_model_check atpg_case
 	$(MAKE) synth
 	@test -n "$(PLACE_TARGET)" || { echo "ci: tools/layout.mk names no PLACE_TARGET"; exit 1; }
 	$(MAKE) $(PLACE_TARGET)
@@ -170,3 +171,30 @@ signoff:
 	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop revb_eq spare_map
 	$(MAKE) handoff_revb
 	signoff run signoff/$(TOP)_revb.toml --release -j $(THREADS)
+	$(MAKE) production_test
+
+# ============================================================================
+# Production test
+# ============================================================================
+
+# Scan patterns of both revisions from their routed netlists, each simulated
+# through the real chains on that netlist and checked with planted faults,
+# and written beside the hand-off views. A revision below the coverage
+# target still gets its patterns checked and written, and the target then
+# fails at the end.
+ATPG_NETLIST_reva := $(LAYOUT_DIR)/6_final.v
+ATPG_NETLIST_revb := build/revb/6_final.v
+
+.PHONY: production_test
+production_test:
+	status=0; \
+	for revision in reva revb; do \
+	    netlist=$$(case $$revision in reva) echo $(ATPG_NETLIST_reva);; revb) echo $(ATPG_NETLIST_revb);; esac); \
+	    $(MAKE) atpg NETLIST=$$netlist OUT=build/atpg/$$revision || status=1; \
+	    test -f build/atpg/$$revision/$(TOP).stil || exit 1; \
+	    $(MAKE) atpg_sim atpg_check NETLIST=$$netlist OUT=build/atpg/$$revision || exit 1; \
+	    mkdir -p build/handoff/$$revision; \
+	    cp build/atpg/$$revision/$(TOP).stil build/handoff/$$revision/; \
+	    cp build/atpg/$$revision/report.txt build/handoff/$$revision/$(TOP)_patterns.txt; \
+	done; \
+	exit $$status
