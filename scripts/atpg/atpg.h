@@ -127,6 +127,7 @@ struct Settings {
     std::string scan_in = "scan_in", scan_out = "scan_out";
     std::string scan_enable;                    // 1 in shift, 0 in capture
     std::map<std::string, int> hold;            // ports held in shift and capture
+    std::vector<std::string> pulse;             // active-low resets pulsed in place of a clock
     std::string spare_prefix = "spare_";
 };
 
@@ -142,7 +143,8 @@ struct Model {
     std::vector<Flop> flops;
     std::map<int, int> flop_of_instance;
     std::vector<Chain> chains;
-    std::vector<std::string> clock_roots;       // clock port names
+    std::vector<std::string> clock_roots;       // clock port names, then pulsed resets
+    std::vector<bool> root_pulse;               // per root, a pulsed reset
     std::vector<int> clock_root_net;
     std::vector<int> root_select;   // pseudo input per clock root
     std::vector<int> clock_gate_instances, clock_gate_enable;
@@ -152,6 +154,7 @@ struct Model {
     std::vector<std::string> input_names;
     std::vector<int> outputs;       // observed output port nets
     std::vector<std::string> output_names;
+    std::vector<int> output_watch;  // per output, the signal compared at the strobe
     std::map<std::string, int> held; // port name -> value in capture
     std::map<std::string, int> shift_held; // port name -> value in shift
     std::vector<int> sources;       // data inputs, chained flop states, root selects
@@ -258,23 +261,31 @@ struct ChainTest {
 
 struct Structure {
     std::vector<bool> reach_observed, reach_macro, controllable;
-    std::vector<int> shift_effects;             // heads settled by the chain test
+    std::map<int, std::vector<int>> shift_flops;    // head -> flops that do not shift with it
+    std::vector<int> shift_caught;
     int chain_checked = 0;
     int constant_proofs = 0;
+    int shift_simulated = 0, shift_detected = 0;
+    double shift_seconds = 0;
 };
 
 void classify_structure(const Model &model, FaultList &list, Simulator &simulator, const ChainTest &chain_test,
                         Structure &structure);
+
+// Sequential simulation of the chain test with the faults that upset the shift
+void simulate_shift(const Model &model, FaultList &list, const ChainTest &chain_test, Structure &structure,
+                    int threads);
 
 struct Generator {
     const Model &model;
     FaultList &list;
     int threads = 4;
     uint64_t seed = 1;
-    double sat_timeout = 20.0;
+    double sat_timeout = 600.0;
     std::string scratch_dir;
-    std::string solver = "yices-sat";
-    long sat_conflicts = 200000;
+    std::string solver = "z3";
+    long sat_conflicts = 20000;
+    int wall_stops = 0;
     std::vector<Pattern> patterns;
     // figures for the report
     int random_blocks = 0, random_kept = 0, sat_calls = 0, sat_patterns = 0, sat_missed = 0;
@@ -298,7 +309,8 @@ struct Outputs {
     const ChainTest &chain_test;
     std::string directory, netlist_path;
     uint64_t seed = 1;
-    int checks = 200, chain_checks = 40;
+    int checks = 200, chain_checks = 40, shift_checks = 20;
+    std::vector<int> shift_caught;                  // heads caught by the shift simulation
     double shift_ns = 40.0;
 
     void write_all(double seconds, const Structure &structure);

@@ -10,19 +10,22 @@ NETLIST     ?= build/layout/6_final.v
 OUT         ?= $(ATPG_DIR)/reva
 ATPG_SEED   ?= 1
 ATPG_TARGET ?= 98.0
-ATPG_SAT_S  ?= 20
+ATPG_CONFLICTS ?= 20000
+ATPG_SAT_S     ?= 600
 
 ATPG_LIBS := --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              --macro-lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
              --macro-lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
 
-# Ports as the integration notes give them for production test
-ATPG_PORTS := --scan-enable scan_en --hold test_mode=1 --hold rst_n=1 --hold ring_rst_n=1
+# Ports as the integration notes give them for production test. The two
+# resets are held high in shift and may be pulsed low in place of a capture
+# clock, since test_mode takes them straight to the flip-flops.
+ATPG_PORTS := --scan-enable scan_en --hold test_mode=1 --pulse rst_n --pulse ring_rst_n
 
 ATPG_CASE     := tests/cases/atpg
 ATPG_CASE_OUT := $(ATPG_DIR)/case
 
-.PHONY: atpg atpg_case
+.PHONY: atpg atpg_case atpg_repeat
 
 $(ATPG_TOOL): $(ATPG_SRC)
 	@mkdir -p $(@D)
@@ -36,12 +39,34 @@ $(ATPG_TOOL): $(ATPG_SRC)
 atpg: $(ATPG_TOOL)
 	@test -f $(NETLIST) || { echo "FAIL: $(NETLIST) not found"; exit 1; }
 	$(ATPG_TOOL) --netlist $(NETLIST) $(ATPG_LIBS) $(ATPG_PORTS) --out $(OUT) \
-	    --threads $(THREADS) --seed $(ATPG_SEED) --sat-timeout $(ATPG_SAT_S) 2> $(OUT).log || { tail -n 5 $(OUT).log; exit 1; }
+	    --threads $(THREADS) --seed $(ATPG_SEED) --solver z3 --conflicts $(ATPG_CONFLICTS) --sat-timeout $(ATPG_SAT_S) \
+	    2> $(OUT).log || { tail -n 5 $(OUT).log; exit 1; }
 	@sed -n '/^Faults/,$$p' $(OUT)/report.txt
 	@awk -v target=$(ATPG_TARGET) '/^  test coverage/ { found = 1; if ($$3 + 0 < target + 0) bad = 1 } \
 	    END { if (!found) { print "FAIL: no test coverage in $(OUT)/report.txt"; exit 1 } \
 	          if (bad) { print "FAIL: test coverage below " target " %"; exit 1 } \
 	          print "ATPG COVERAGE PASS" }' $(OUT)/report.txt
+
+# ============================================================================
+# Repeatability
+# ============================================================================
+
+# A second run on ATPG_REPEAT_THREADS threads must give the same bytes, run
+# times aside. A copy with one fault class turned must be refused.
+ATPG_REPEAT_THREADS ?= 2
+
+atpg_repeat: $(ATPG_TOOL)
+	@test -f $(OUT)/report.txt || { echo "FAIL: no run in $(OUT), run make atpg first"; exit 1; }
+	@mkdir -p $(OUT)_repeat
+	$(ATPG_TOOL) --netlist $(NETLIST) $(ATPG_LIBS) $(ATPG_PORTS) --out $(OUT)_repeat \
+	    --threads $(ATPG_REPEAT_THREADS) --seed $(ATPG_SEED) --solver z3 --conflicts $(ATPG_CONFLICTS) \
+	    --sat-timeout $(ATPG_SAT_S) 2> $(OUT)_repeat.log || { tail -n 5 $(OUT)_repeat.log; exit 1; }
+	python3 scripts/atpg/compare_runs.py $(OUT) $(OUT)_repeat
+	@rm -rf $(OUT)_turned && cp -r $(OUT)_repeat $(OUT)_turned
+	@sed -i '0,/^detected /s//undecided /' $(OUT)_turned/faults.txt
+	@! python3 scripts/atpg/compare_runs.py $(OUT) $(OUT)_turned > $(OUT)_turned.log \
+	    || { echo "FAIL: a turned fault class went unseen"; exit 1; }
+	@echo "ATPG REPEAT PASS"
 
 # ============================================================================
 # Small case
@@ -59,4 +84,9 @@ atpg_case: $(ATPG_TOOL)
 	@! python3 scripts/atpg/check_classes.py --faults $(ATPG_CASE_OUT)/faults.txt \
 	    --report $(ATPG_CASE_OUT)/report.txt --expect $(ATPG_CASE_OUT)/turned.txt \
 	    || { echo "FAIL: a turned expectation went unseen"; exit 1; }
+	@mkdir -p $(ATPG_CASE_OUT)_pulse
+	$(ATPG_TOOL) --netlist $(ATPG_CASE)/tiny.v $(ATPG_LIBS) --scan-enable scan_en --pulse rst_n \
+	    --out $(ATPG_CASE_OUT)_pulse --threads $(THREADS) --seed $(ATPG_SEED) 2> $(ATPG_CASE_OUT)_pulse.log
+	python3 scripts/atpg/check_classes.py --faults $(ATPG_CASE_OUT)_pulse/faults.txt \
+	    --report $(ATPG_CASE_OUT)_pulse/report.txt --expect $(ATPG_CASE)/expected_pulse.txt
 	@echo "ATPG CASE PASS"

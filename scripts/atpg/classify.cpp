@@ -144,6 +144,8 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
         if (found != model.shift_held.end())
             shift.source[model.inputs[i]] = found->second ? Value{1, 0} : Value{0, 1};
     }
+    for (size_t r = 0; r < model.clock_roots.size(); r++)
+        if (model.root_pulse[r]) shift.source[model.root_select[r]] = Value{0, 1};
     simulator.simulate(shift);
 
     // Pins whose value matters in shift: scan enables, clears and presets of
@@ -421,6 +423,11 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
             if (found == worst.end() || flop.position > found->second.first)
                 worst[flop.chain] = {flop.position, state};
         };
+        std::set<int> touched_flops;
+        for (auto [f, state] : flop_effect)
+            if (state >= 0) touched_flops.insert(f);
+        for (int g : gates_closed)
+            for (int f : group_of_gate[g]) touched_flops.insert(f);
         for (auto [f, state] : flop_effect) consider(f, state);
         for (int g : gates_closed)
             for (int f : group_of_gate[g]) consider(f, 2);
@@ -430,6 +437,6 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
             if (effect.second != 2 && chain_test.detects(model, chain, effect.first, effect.second)) caught = true;
         fault.cls = caught ? FaultClass::ChainDetected : FaultClass::ShiftOnly;
         structure.chain_checked++;
-        if (!caught) structure.shift_effects.push_back(h);
+        if (!caught) structure.shift_flops[h].assign(touched_flops.begin(), touched_flops.end());
     }
 }

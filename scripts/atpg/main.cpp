@@ -23,7 +23,7 @@ namespace {
 
 void usage() {
     std::cerr << "usage: atpg --netlist V --lib LIB [--lib LIB] [--macro-lib LIB] --out DIR\n"
-                 "            [--scan-in BASE] [--scan-out BASE] [--scan-enable PORT] [--hold PORT=V]\n"
+                 "            [--scan-in BASE] [--scan-out BASE] [--scan-enable PORT] [--hold PORT=V] [--pulse PORT]\n"
                  "            [--threads N] [--seed N] [--solver z3|yices-sat] [--conflicts N] [--sat-timeout S]\n"
                  "            [--random-blocks N] [--checks N]\n";
     std::exit(2);
@@ -49,9 +49,9 @@ int run(int argc, char **argv) {
     Settings settings;
     int threads = 4, random_blocks = 64, checks = 200;
     uint64_t seed = 1;
-    double sat_timeout = 20.0;
-    std::string solver = "yices-sat";
-    long conflicts = 200000;
+    double sat_timeout = 600.0;
+    std::string solver = "z3";
+    long conflicts = 20000;
 
     for (int i = 1; i < argc; i++) {
         std::string arg = argv[i];
@@ -66,6 +66,7 @@ int run(int argc, char **argv) {
         else if (arg == "--scan-in") settings.scan_in = value();
         else if (arg == "--scan-out") settings.scan_out = value();
         else if (arg == "--scan-enable") settings.scan_enable = value();
+        else if (arg == "--pulse") settings.pulse.push_back(value());
         else if (arg == "--threads") threads = std::stoi(value());
         else if (arg == "--seed") seed = std::stoull(value());
         else if (arg == "--sat-timeout") sat_timeout = std::stod(value());
@@ -119,6 +120,9 @@ int run(int argc, char **argv) {
     Simulator simulator(model);
     Structure structure;
     classify_structure(model, list, simulator, chain_test, structure);
+    simulate_shift(model, list, chain_test, structure, threads);
+    note("chain test with shift faults: " + std::to_string(structure.shift_detected) + " of " +
+         std::to_string(structure.shift_simulated) + " detected");
     note(std::to_string(list.heads.size()) + " collapsed faults");
 
     // ========================================================================

@@ -166,6 +166,22 @@ void Model::build(const Library &lib, const Netlist &net, const Settings &option
     for (size_t i = 0; i < net.instances.size(); i++)
         if (clock_cell[i]) clock_cells.push_back(static_cast<int>(i));
 
+    // Resets pulsed low in place of a clock, with every clock held
+    root_pulse.assign(clock_roots.size(), false);
+    for (const auto &name : settings.pulse) {
+        int found = -1;
+        for (size_t p = 0; p < net.ports.size(); p++)
+            if (net.ports[p].name == name && !net.ports[p].output) found = static_cast<int>(p);
+        if (found < 0) fail("pulsed reset " + name + " is no input port");
+        int id = net.ports[found].net;
+        if (root_of_port.count(id)) fail("pulsed reset " + name + " is a clock");
+        if (settings.hold.count(name)) fail("pulsed reset " + name + " is also held");
+        root_of_port[id] = static_cast<int>(clock_roots.size());
+        clock_roots.push_back(name);
+        clock_root_net.push_back(id);
+        root_pulse.push_back(true);
+    }
+
     // Clock nets may reach clock pins and the clock network alone.
     for (int id = 0; id < nets; id++) {
         if (!clock_net[id]) continue;
@@ -335,6 +351,8 @@ void Model::build(const Library &lib, const Netlist &net, const Settings &option
 
     root_select.clear();
     for (size_t r = 0; r < clock_roots.size(); r++) root_select.push_back(add_signal("capture " + clock_roots[r]));
+    for (size_t r = 0; r < clock_roots.size(); r++)
+        if (root_pulse[r]) add_gate(clock_root_net[r], {root_select[r]}, code_inverter, -1, {-1});
 
     std::vector<int> enable_of_gate(net.instances.size(), -1);
     std::map<std::vector<int>, int> arrival;
@@ -458,6 +476,12 @@ void Model::build(const Library &lib, const Netlist &net, const Settings &option
         inputs.push_back(port.net);
         input_names.push_back(port.name);
     }
+    // The bench and the STIL drive every free input low in shift.
+    for (size_t i = 0; i < inputs.size(); i++) {
+        bool scan_in_port = false;
+        for (auto [bit, p] : scan_ins) scan_in_port = scan_in_port || net.ports[p].net == inputs[i];
+        if (!scan_in_port && !shift_held.count(input_names[i])) shift_held[input_names[i]] = 0;
+    }
     scan_out_net.assign(nets, false);
     for (auto [bit, p] : scan_outs) scan_out_net[net.ports[p].net] = true;
     for (size_t p = 0; p < net.ports.size(); p++) {
@@ -466,6 +490,35 @@ void Model::build(const Library &lib, const Netlist &net, const Settings &option
         if (clock_net[port.net]) fail("output " + port.name + " carries a clock");
         outputs.push_back(port.net);
         output_names.push_back(port.name);
+    }
+
+    // A pulsed reset clears flops before the outputs settle, so no output
+    // is compared in its capture.
+    output_watch = outputs;
+    std::vector<int> pulse_selects;
+    for (size_t r = 0; r < clock_roots.size(); r++)
+        if (root_pulse[r]) pulse_selects.push_back(root_select[r]);
+    if (!pulse_selects.empty()) {
+        Code any;
+        for (size_t k = 0; k < pulse_selects.size(); k++) {
+            any.push_back({Term::Var, static_cast<uint16_t>(k + 1)});
+            if (k > 0) any.push_back({Term::Or, 0});
+        }
+        Code code = {{Term::Var, 0}};
+        code.insert(code.end(), any.begin(), any.end());
+        code.push_back({Term::Not, 0});
+        code.push_back({Term::And, 0});
+        code.push_back({Term::Unknown, 0});
+        code.insert(code.end(), any.begin(), any.end());
+        code.push_back({Term::And, 0});
+        code.push_back({Term::Or, 0});
+        const Code *watch = code_of(code);
+        for (size_t j = 0; j < outputs.size(); j++) {
+            std::vector<int> in = {outputs[j]};
+            in.insert(in.end(), pulse_selects.begin(), pulse_selects.end());
+            output_watch[j] = add_signal("strobe " + output_names[j]);
+            add_gate(output_watch[j], in, watch, -1, std::vector<int>(in.size(), -1));
+        }
     }
 
     // ========================================================================
@@ -550,5 +603,5 @@ void Model::build(const Library &lib, const Netlist &net, const Settings &option
     observed.assign(signal_count, false);
     for (const Flop &flop : flops)
         if (flop.chain >= 0) observed[flop.next] = true;
-    for (int id : outputs) observed[id] = true;
+    for (int id : output_watch) observed[id] = true;
 }

@@ -85,7 +85,7 @@ void Outputs::expect() {
             flops.resize(model.flops.size(), 2);
             for (size_t f = 0; f < model.flops.size(); f++)
                 if (model.flops[f].chain >= 0) flops[f] = value(model.flops[f].next);
-            for (int id : model.outputs) observed[start + b].push_back(value(id));
+            for (int id : model.output_watch) observed[start + b].push_back(value(id));
         }
     }
 }
@@ -165,7 +165,9 @@ void Outputs::write_stil(const std::string &path) const {
         for (const auto &name : names) text += (text.empty() ? "" : " + ") + quoted(name);
         return "'" + text + "'";
     };
-    std::vector<std::string> all_inputs, all_outputs, scan_ins, scan_outs, clocks = model.clock_roots;
+    std::vector<std::string> all_inputs, all_outputs, scan_ins, scan_outs, clocks, pulses;
+    for (size_t r = 0; r < model.clock_roots.size(); r++)
+        (model.root_pulse[r] ? pulses : clocks).push_back(model.clock_roots[r]);
     for (const Port &port : net.ports) (port.output ? all_outputs : all_inputs).push_back(port.name);
     for (const Chain &chain : model.chains) scan_ins.push_back(chain.scan_in), scan_outs.push_back(chain.scan_out);
     out << "SignalGroups {\n";
@@ -179,6 +181,7 @@ void Outputs::write_stil(const std::string &path) const {
     out << "    \"_si\" = " << group(scan_ins) << " { ScanIn; }\n";
     out << "    \"_so\" = " << group(scan_outs) << " { ScanOut; }\n";
     out << "    \"_clocks\" = " << group(clocks) << ";\n";
+    if (!pulses.empty()) out << "    \"_pulses\" = " << group(pulses) << ";\n";
     out << "}\n\n";
 
     out << "ScanStructures {\n";
@@ -204,6 +207,7 @@ void Outputs::write_stil(const std::string &path) const {
     out << "            \"all_inputs\" { 01 { '0ns' D/U; } }\n";
     out << "            \"all_outputs\" { LHX { '0ns' X; '" << period / 4 << "ns' L/H/X; } }\n";
     out << "            \"_clocks\" { P { '0ns' D; '" << period / 2 << "ns' U; } }\n";
+    if (!pulses.empty()) out << "            \"_pulses\" { 1N { '0ns' U; '" << period / 2 << "ns' U/D; } }\n";
     out << "        }\n    }\n}\n\n";
 
     // Held ports in shift and capture
@@ -213,22 +217,31 @@ void Outputs::write_stil(const std::string &path) const {
         for (const auto &[name, value] : held) text += " " + quoted(name) + " = " + std::to_string(value) + ";";
         return text;
     };
+    // A pulsed reset falls at the clock edge time and rises with the next vector.
+    auto roots = [&](int active) {
+        std::string text;
+        for (size_t r = 0; r < model.clock_roots.size(); r++) {
+            const char *value = model.root_pulse[r] ? (static_cast<int>(r) == active ? "N" : "1")
+                                                     : (static_cast<int>(r) == active ? "P" : "0");
+            text += " " + quoted(model.clock_roots[r]) + " = " + value + ";";
+        }
+        return text;
+    };
     out << "Procedures {\n";
-    out << "    \"load_unload\" {\n        W \"_shift_\";\n        C {" << held_values(model.shift_held);
-    for (const auto &c : clocks) out << " " << quoted(c) << " = 0;";
+    out << "    \"load_unload\" {\n        W \"_shift_\";\n        C {" << held_values(model.shift_held) << roots(-1);
     out << " }\n        Shift { V { \"_si\" = #; \"_so\" = #;";
     for (const auto &c : clocks) out << " " << quoted(c) << " = P;";
     out << " } }\n    }\n";
     for (size_t r = 0; r < model.clock_roots.size(); r++) {
         out << "    \"capture_" << model.clock_roots[r] << "\" {\n        W \"_shift_\";\n        V {"
-            << held_values(model.held) << " \"_pi\" = #; \"_po\" = #;";
-        for (size_t s = 0; s < clocks.size(); s++) out << " " << quoted(clocks[s]) << " = " << (s == r ? "P" : "0") << ";";
+            << held_values(model.held) << " \"_pi\" = #;" << (model.root_pulse[r] ? "" : " \"_po\" = #;")
+            << roots(static_cast<int>(r));
         out << " }\n    }\n";
     }
     out << "}\n\n";
 
-    out << "MacroDefs {\n    \"test_setup\" {\n        W \"_shift_\";\n        V {" << held_values(model.shift_held);
-    for (const auto &c : clocks) out << " " << quoted(c) << " = 0;";
+    out << "MacroDefs {\n    \"test_setup\" {\n        W \"_shift_\";\n        V {" << held_values(model.shift_held)
+        << roots(-1);
     out << " }\n    }\n}\n\n";
 
     // Each load_unload unloads the state the pattern before it left behind.
@@ -260,8 +273,9 @@ void Outputs::write_stil(const std::string &path) const {
             if (!model.held.count(model.input_names[i]))
                 pi += static_cast<char>('0' + pattern.value[model.source_index[model.inputs[i]]]);
         for (uint8_t v : observed[p - 1]) po += v == 2 ? 'X' : v ? 'H' : 'L';
-        out << "    Call \"capture_" << model.clock_roots[pattern.root] << "\" { \"_pi\" = " << pi << "; \"_po\" = " << po
-            << "; }\n";
+        out << "    Call \"capture_" << model.clock_roots[pattern.root] << "\" { \"_pi\" = " << pi << ";";
+        if (!model.root_pulse[pattern.root]) out << " \"_po\" = " << po << ";";
+        out << " }\n";
     }
     out << "}\n";
 }
@@ -340,6 +354,10 @@ void Outputs::write_vectors() const {
         bench << (k ? ", " : "") << bit;
     }
     bench << "};\n";
+    std::vector<uint8_t> shift_clocks(model.clock_roots.size(), 0);
+    for (size_t r = 0; r < model.clock_roots.size(); r++) shift_clocks[r] = !model.root_pulse[r];
+    bench << "localparam logic [ROOTS-1:0] SHIFT_CLOCKS = " << model.clock_roots.size() << "'h" << hex_of(shift_clocks)
+          << ";\n";
     bench << "localparam string ROOT_NAME [ROOTS] = '{";
     for (size_t r = 0; r < model.clock_roots.size(); r++) bench << (r ? ", " : "") << "\"" << model.clock_roots[r] << "\"";
     bench << "};\n\n";
@@ -364,7 +382,8 @@ void Outputs::write_vectors() const {
                 source = "pi_value[" + std::to_string(at - model.input_names.begin()) + "]";
             } else {
                 for (size_t r = 0; r < model.clock_roots.size(); r++)
-                    if (model.clock_roots[r] == port.name) source = "clock_drive[" + std::to_string(r) + "]";
+                    if (model.clock_roots[r] == port.name)
+                        source = (model.root_pulse[r] ? "~clock_drive[" : "clock_drive[") + std::to_string(r) + "]";
             }
         }
         if (source.empty()) fail("port " + port.name + " has no place in the bench");
@@ -416,11 +435,14 @@ void Outputs::write_checks() const {
     if (static_cast<int>(picked.size()) > checks) picked.resize(checks);
     std::vector<int> picked_chain = unique_pins(draw(chain, chain_checks * 2, 2));
     if (static_cast<int>(picked_chain.size()) > chain_checks) picked_chain.resize(chain_checks);
+    std::vector<int> picked_shift = unique_pins(draw(shift_caught, shift_checks * 2, 3));
+    if (static_cast<int>(picked_shift.size()) > shift_checks) picked_shift.resize(shift_checks);
     std::set<std::pair<int, int>> used;
     std::vector<std::pair<int, int>> entries;   // fault, bench pattern
     for (int h : picked) entries.push_back({h, list.faults[h].detected_by + 1}), used.insert({list.faults[h].instance, list.faults[h].pin});
-    for (int h : picked_chain)
-        if (!used.count({list.faults[h].instance, list.faults[h].pin})) entries.push_back({h, 0});
+    for (const auto *pool : {&picked_shift, &picked_chain})
+        for (int h : *pool)
+            if (used.insert({list.faults[h].instance, list.faults[h].pin}).second) entries.push_back({h, 0});
 
     // The faults are planted by netlist_plant.py in a copy of the netlist,
     // each behind bit i of a new input port atpg_plant. A force on a cell's
@@ -532,7 +554,7 @@ void Outputs::write_report(const std::string &path, double seconds, const Struct
                                 FaultClass::ShiftOnly, FaultClass::Undecided, FaultClass::Open};
     const char *label[] = {"detected in capture", "detected by the chain test", "redundant (proved)",
                            "tied", "unused", "blocked by macros", "untestable in the protocol",
-                           "shift effect not simulated", "undecided", "left open"};
+                           "shift effect not detected", "undecided", "left open"};
     for (size_t i = 0; i < sizeof order / sizeof order[0]; i++) {
         snprintf(line, sizeof line, "  %-30s %9lld %13lld\n", label[i], collapsed[order[i]], full[order[i]]);
         out << line;
@@ -568,9 +590,12 @@ void Outputs::write_report(const std::string &path, double seconds, const Struct
     snprintf(line, sizeof line, "  %-28s %.1f s, %d blocks of 64\n", "random patterns", generator.random_seconds,
              generator.random_blocks);
     out << line;
-    snprintf(line, sizeof line, "  %-28s %.1f s, %s, %d faults targeted, %d solver calls, %d left at %ld conflicts or %.0f s\n",
+    snprintf(line, sizeof line, "  %-28s %.1f s, %s, %d faults targeted, %d solver calls, %d left at %ld conflicts\n",
              "SAT", generator.sat_seconds, generator.solver.c_str(), generator.targeted, generator.sat_calls,
-             generator.timeouts, generator.sat_conflicts, generator.sat_timeout);
+             generator.timeouts, generator.sat_conflicts);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %d calls stopped by the %.0f s wall-clock limit\n", "SAT time limit",
+             generator.wall_stops, generator.sat_timeout);
     out << line;
     snprintf(line, sizeof line, "  %-28s %.1f s\n", "compaction and grading", generator.final_seconds);
     out << line;
@@ -583,9 +608,13 @@ void Outputs::write_report(const std::string &path, double seconds, const Struct
     snprintf(line, sizeof line, "  %-28s %d faults stuck at a constant of the logic or the protocol\n",
              "ternary proofs", structure.constant_proofs);
     out << line;
+    snprintf(line, sizeof line, "  %-28s %.1f s, %d faults that upset the shift, %d detected\n",
+             "chain test simulation", structure.shift_seconds, structure.shift_simulated, structure.shift_detected);
+    out << line;
 }
 
 void Outputs::write_all(double seconds, const Structure &structure) {
+    shift_caught = structure.shift_caught;
     expect();
     write_stil(directory + "/" + model.netlist->top + ".stil");
     write_vectors();

@@ -6,6 +6,7 @@
 #include "atpg.h"
 
 #include <algorithm>
+#include <atomic>
 #include <chrono>
 #include <cstdio>
 #include <fstream>
@@ -103,6 +104,9 @@ Rail encode(Cnf &cnf, const Code &code, const std::vector<Rail> &in) {
 
 enum class Outcome { Sat, Unsat, Unknown };
 
+// Calls stopped by the wall-clock limit rather than the conflict budget
+std::atomic<int> expired_calls{0};
+
 struct Mode {
     bool three_valued;      // macro outputs and unchained flops unknown
     bool protocol;          // held ports at their capture values
@@ -174,7 +178,10 @@ struct Solver {
         }
         if (first == "unsat") return Outcome::Unsat;
         if (first != "sat") {
-            if (WIFEXITED(status) && WEXITSTATUS(status) == 124) return Outcome::Unknown;
+            if (WIFEXITED(status) && WEXITSTATUS(status) == 124) {
+                expired_calls++;
+                return Outcome::Unknown;
+            }
             fail(solver + " answered '" + output.substr(0, 200) + "'");
         }
         assignment.assign(cnf.variables + 1, false);
@@ -498,7 +505,10 @@ void Generator::sat_phase() {
                 if (useful[p]) patterns.push_back(built[p]), sat_patterns++;
         }
         note("SAT batch up to " + std::to_string(next) + " of " + std::to_string(open.size()) + ": " +
-             std::to_string(built.size()) + " patterns, " + std::to_string(patterns.size()) + " in all");
+             std::to_string(built.size()) + " patterns, " + std::to_string(patterns.size()) + " in all, " +
+             std::to_string(static_cast<int>(std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count())) +
+             " s");
     }
+    wall_stops = expired_calls.load();
     sat_seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 }

@@ -21,6 +21,7 @@ module atpg_tb;
     logic [PI_BITS-1:0] pi_value    = SHIFT_PI;
     wire  [PO_BITS-1:0] po_value;
     wire  [CHAINS-1:0]  so_value;
+    // A pulsed reset port is the inverse of its clock_drive bit.
     logic [ROOTS-1:0]   clock_drive = '0;
 
 `ifdef ATPG_CHECK
@@ -99,7 +100,7 @@ module atpg_tb;
                 end
             end
             #(SHIFT_NS / 4);
-            clock_drive = '1;
+            clock_drive = SHIFT_CLOCKS;
             #(SHIFT_NS / 2);
             clock_drive = '0;
         end
