@@ -166,35 +166,41 @@ signoff:
 	$(MAKE) check_floorplan
 	$(MAKE) scan_sim xprop_sim reset_reach eq-routed
 	$(MAKE) reset_reach RESET_REACH_NETLIST=$(LAYOUT_DIR)/6_final.v RESET_REACH_OUT=build/reset_reach_final.txt
+	$(MAKE) patterns_reva
 	signoff run $(SIGNOFF) --release -j $(THREADS)
 	$(MAKE) clock_report exceptions
 	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop revb_eq spare_map
-	$(MAKE) handoff_revb
+	$(MAKE) handoff_revb patterns_revb
 	signoff run signoff/$(TOP)_revb.toml --release -j $(THREADS)
-	$(MAKE) production_test
+	$(MAKE) atpg_target
 
 # ============================================================================
 # Production test
 # ============================================================================
 
-# Scan patterns of both revisions from their routed netlists, each simulated
-# through the real chains on that netlist and checked with planted faults,
-# and written beside the hand-off views. A revision below the coverage
-# target still gets its patterns checked and written, and the target then
-# fails at the end.
+# Scan patterns of one revision from its routed netlist, simulated through the
+# real chains on that netlist, checked with planted faults, and written beside
+# the hand-off views. A coverage below the target is left to atpg_target, so
+# that the sign-off runs still judge the rest.
 ATPG_NETLIST_reva := $(LAYOUT_DIR)/6_final.v
 ATPG_NETLIST_revb := build/revb/6_final.v
 
-.PHONY: production_test
-production_test:
-	status=0; \
+.PHONY: patterns_reva patterns_revb atpg_target
+patterns_reva patterns_revb: patterns_%:
+	rm -f build/atpg/$*/$(TOP).stil
+	$(MAKE) atpg NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$* || test -f build/atpg/$*/$(TOP).stil
+	$(MAKE) atpg_sim atpg_check NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$*
+	mkdir -p build/handoff/$*
+	cp build/atpg/$*/$(TOP).stil build/handoff/$*/
+	cp build/atpg/$*/report.txt build/handoff/$*/$(TOP)_patterns.txt
+
+# Both revisions' test coverage against the target
+atpg_target:
+	@status=0; \
 	for revision in reva revb; do \
-	    netlist=$$(case $$revision in reva) echo $(ATPG_NETLIST_reva);; revb) echo $(ATPG_NETLIST_revb);; esac); \
-	    $(MAKE) atpg NETLIST=$$netlist OUT=build/atpg/$$revision || status=1; \
-	    test -f build/atpg/$$revision/$(TOP).stil || exit 1; \
-	    $(MAKE) atpg_sim atpg_check NETLIST=$$netlist OUT=build/atpg/$$revision || exit 1; \
-	    mkdir -p build/handoff/$$revision; \
-	    cp build/atpg/$$revision/$(TOP).stil build/handoff/$$revision/; \
-	    cp build/atpg/$$revision/report.txt build/handoff/$$revision/$(TOP)_patterns.txt; \
+	    awk -v target=$(ATPG_TARGET) -v name=$$revision '/^  test coverage/ { found = 1; value = $$3 } \
+	        END { if (!found) { print "FAIL: " name ": no test coverage"; exit 1 } \
+	              if (value + 0 < target + 0) { print "FAIL: " name ": test coverage " value " % below " target " %"; exit 1 } \
+	              print name ": test coverage " value " %" }' build/atpg/$$revision/report.txt || status=1; \
 	done; \
 	exit $$status

@@ -302,11 +302,14 @@ STIL (IEEE 1450) by ``make handoff`` to ``build/handoff/<rev>/sfn_echo.stil``
 from the generator's run on that revision's routed netlist
 (*SFN Echo Analyzer: Verification*, section 6). Each pattern is loaded through
 the eight chains at 40 ns with ``test_mode``, ``scan_en``, ``rst_n`` and
-``ring_rst_n`` high, and then gets one capture cycle with ``scan_en`` low, in
-which exactly one of ``clk`` and ``ring_clk`` pulses. Inputs change at 0 ns,
-outputs are strobed at 10 ns and the clock rises at 20 ns of each 40 ns
-cycle. A chain test (0011 repeated) comes first. Expected values that an SRAM
-makes unknown are masked.
+``ring_rst_n`` high and the other inputs low, and then gets one capture cycle
+with ``scan_en`` low, in which exactly one of ``clk`` and ``ring_clk`` pulses.
+In 15 patterns the capture instead drives ``rst_n`` or ``ring_rst_n`` low for
+the cycle with both clocks held, which ``test_mode`` passes to the clears, and
+no output is compared in that cycle. Inputs change at 0 ns, outputs are
+strobed at 10 ns and the clock rises at 20 ns of each 40 ns cycle. A chain
+test (0011 repeated) comes first. Expected values that an SRAM makes unknown
+are masked.
 
 The memory self-test then runs in functional mode at the core clock. The
 tester sets ``test_mode`` and ``scan_en`` low, runs ``clk`` at 8.51 ns and
@@ -326,8 +329,10 @@ gives the time of each step at the tester's clocks.
 ==========================  ===============================================
 Step                        Time
 ==========================  ===============================================
-Scan, revision A            2,634 patterns, 3,252,824 shift and 2,634
-                            capture cycles at 40 ns, 130.2 ms
+Scan, revision A            2,597 patterns, 3,207,166 shift and 2,597
+                            capture cycles at 40 ns, 128.4 ms
+Scan, revision B            2,649 patterns, 3,273,985 shift and 2,649
+                            capture cycles at 40 ns, 131.1 ms
 Memory self-test            138,489 core cycles, 1.18 ms, plus the reset and
                             three ring accesses (about 10 us)
 ==========================  ===============================================
