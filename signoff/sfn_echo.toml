@@ -158,6 +158,19 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and the eight chains stitched in the layout, and the RTL ties scan_out low until then"
 
 # ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+
+# One net of the routed netlist stuck at the value that the first detected
+# check names: the stuck-at patterns must then fail their simulation.
+[[fault]]
+name    = "patterns_stuck_net"
+build   = "python3 scripts/atpg/netlist_plant.py stuck --netlist build/layout/6_final.v --checks build/atpg/reva/atpg_checks.txt --out build/layout/6_final.v"
+command = "make atpg_sim NETLIST=build/layout/6_final.v OUT=build/atpg/reva ATPG_SIM_ARGS=+first_fail"
+says    = "ATPG PATTERNS FAIL"
+needs   = ["build/layout/6_final.v", "build/atpg/reva/atpg_bench.svh", "build/atpg/reva/atpg_care.hex", "build/atpg/reva/atpg_checks.svh", "build/atpg/reva/atpg_checks.txt", "build/atpg/reva/atpg_clock.hex", "build/atpg/reva/atpg_expect.hex", "build/atpg/reva/atpg_load.hex", "build/atpg/reva/atpg_pi.hex", "build/atpg/reva/atpg_po.hex", "build/atpg/reva/atpg_po_care.hex"]
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 

@@ -176,6 +176,19 @@ keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order"
 reason = "revision B rewires spare cells in metal only, and every cell keeps its place"
 
 # ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+
+# One net of the routed netlist stuck at the value that the first detected
+# check names: the stuck-at patterns must then fail their simulation.
+[[fault]]
+name    = "patterns_stuck_net"
+build   = "python3 scripts/atpg/netlist_plant.py stuck --netlist build/revb/6_final.v --checks build/atpg/revb/atpg_checks.txt --out build/revb/6_final.v"
+command = "make atpg_sim NETLIST=build/revb/6_final.v OUT=build/atpg/revb ATPG_SIM_ARGS=+first_fail"
+says    = "ATPG PATTERNS FAIL"
+needs   = ["build/revb/6_final.v", "build/atpg/revb/atpg_bench.svh", "build/atpg/revb/atpg_care.hex", "build/atpg/revb/atpg_checks.svh", "build/atpg/revb/atpg_checks.txt", "build/atpg/revb/atpg_clock.hex", "build/atpg/revb/atpg_expect.hex", "build/atpg/revb/atpg_load.hex", "build/atpg/revb/atpg_pi.hex", "build/atpg/revb/atpg_po.hex", "build/atpg/revb/atpg_po_care.hex"]
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
