@@ -7,7 +7,84 @@ SFN Echo Analyzer: Release Notes
 .. What each release of sfn_echo holds and how it was checked
 .. ---------------------------------------------------------------------------
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 makes the block testable in production and is not made yet. Its
+RTL and layouts are at commit 2200c0c and later commits of scripts and
+documents, and were recorded with the sign-off command from the working
+checkout. Two of its conditions are unmet: the stuck-at test coverage is
+96.20% on both revisions against 98.0%, and no release run from a clean
+checkout was made. It holds:
+
+- Revision A: release 1.1's RTL with the memory self-test of *SFN Echo
+  Analyzer: Block Specification*, section 6.1 (``u_mbist``, registers
+  ``MBIST`` and ``MBIST_FAIL`` at 0x0C and 0x0D), laid out again from
+  synthesis at the frozen outline, with the same pins and pin order,
+  spare-cell rules and routing layers (run 17). The profile banks' test
+  clock pins get the SRAM clock advance in the tree.
+- Revision B: the metal-only change of eco/ applied again on release 1.2's
+  routed revision A (run 18). It is a new base-layer set, so release 1.2's
+  revision B is a metal-only change of release 1.2's revision A only.
+- Stuck-at scan patterns of both revisions in STIL, written beside the
+  hand-off views by ``make signoff`` (run 19).
+
+The RTL was changed after the freeze for one reason: none of the 16 SRAMs
+could be tested, since every macro's test port was tied off and no path
+wrote and read a bank from outside except through the function, so a defect
+in one of the 188,416 SRAM bits would ship (*sfn_echo: Run Table*, run 17).
+The self-test was read before layout by a reader who had no part in it
+(*SFN Echo Analyzer: Design Review*, section 5). The testbench gained a
+selftest run with faulty SRAM models, a release-edge check in the resets run
+and a settings check in the long run, and the RTL gained assertions of the
+gating plan, so that every surviving mutant of run 11 has a check or a
+proof (*SFN Echo Analyzer: Verification*, section 5).
+
+1.1 Recorded runs
+-----------------
+
+The table below gives the main figures of the recorded runs.
+
+=================================  ====================  ====================
+Figure                             Revision A (run 17)   Revision B (run 18)
+=================================  ====================  ====================
+Verdict                            all run checks pass   all run checks pass
+Checks passed, main and drc/lvs    28 and 2              29 and 2
+Setup WNS, slow, func              +0.847 ns             +0.847 ns
+Hold WNS, fast                     +0.092 ns             +0.092 ns
+Power, workload                    22.89 mW              22.89 mW
+Synthesized cells                  64,620                64,954
+Stuck-at test coverage (run 19)    96.20%                96.20%
+Scan patterns, test time           2,597, 128.4 ms       2,649, 131.1 ms
+=================================  ====================  ====================
+
+1.2 What was run and what was not
+---------------------------------
+
+Every check of the sign-off command was run on both revisions, drc and lvs
+in runs of their own while the extra DRC runs held the memory, together with
+the project's own checks: scan shift, reset X, reset reach, the clock report,
+exception endpoints, equivalence of both routed netlists with their RTL, the
+spare map and the base-layer XOR. The stuck-at patterns were simulated on
+both routed netlists through the real chains, and 260 planted faults each
+failed their pattern. The kit's extra DRC rules were run on both GDS files
+(section 4). ``make mutant_tests`` passed on the final RTL and testbench, and
+the sign-off's faults check passed with the stuck-net fault of the pattern
+simulation on revision A; on revision B that fault was not run. Not run: ``make signoff`` from a clean checkout, a drop analysis on
+the self-test's activity, and transition-delay patterns, which need the
+chip's at-speed clocking.
+
+1.3 Open items
+--------------
+
+The stuck-at test coverage misses 98.0% by 1.8 points on both revisions. The
+SRAMs block 2.0% of the faults and the chain test's simulation leaves 1.5%
+unknown (*SFN Echo Analyzer: Verification*, section 6). The row stands in
+signoff/pending. The known weaknesses W2 to W4, W7 and W8 stay open, each for
+the reason given in *SFN Echo Analyzer: Design Review*, section 3. Metal
+density is not checked.
+
+2 Release 1.1
 =============
 
 Release 1.1 is commit d137cc5. It holds both revisions of ``sfn_echo``
@@ -35,7 +112,7 @@ configurations gained two goals: a workload power of at most 28.0 mW, and a
 static drop of at most 0.5%, the block's share of the 3% per rail
 (*SFN Echo Analyzer: Integration Notes*, section 5).
 
-1.1 Release runs
+2.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of d137cc5 through
@@ -62,19 +139,19 @@ The rebuilt DEF files of both revisions were byte-equal to those of runs 11
 and 12, and the rebuilt abstract and Liberty views equal the committed ones.
 The whole ``make signoff`` took 60 minutes with ``THREADS=8``.
 
-1.2 What was run and what was not
+2.2 What was run and what was not
 ---------------------------------
 
 The release runs include every check of the sign-off command in both modes
 at the slow, typical and fast corners and the project's own checks, as for
-release 1.0 (section 2.2). Beyond them, the gated RTL was run side by side
+release 1.0 (section 3.2). Beyond them, the gated RTL was run side by side
 with release 1.0's RTL through all testbench runs, comparing the ports and
 about 120 internal registers in every cycle, with no difference (*SFN Echo
 Analyzer: Design Review*, section 4). The kit's extra DRC rules are left out
 of the release runs; their own runs on the GDS files of both releases are
-given in section 3.
+given in section 4.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The known weaknesses W2 to W5 and W7 stay open, each for the reason given in
@@ -87,7 +164,7 @@ the slot between the west macro columns (163%, run 11), with no routing
 violation. Metal density is not checked. Nothing stands in signoff/pending
 or tb/pending.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is commit 28272cf. To rebuild it, check out that commit and run
@@ -107,7 +184,7 @@ signoff/sfn_echo_revb.toml --release``. The views that a chip team takes are
 built by ``make handoff`` and listed in *SFN Echo Analyzer: Integration
 Notes*, section 2.
 
-2.1 Release runs
+3.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of 28272cf through
@@ -134,7 +211,7 @@ spare map were byte-equal to those of runs 5 and 7, and the rebuilt abstract
 and Liberty views equal the committed ones. The whole ``make signoff`` took
 59 minutes with ``THREADS=8``.
 
-2.2 What was run
+3.2 What was run
 ----------------
 
 The release runs include every check of the sign-off command in both modes
@@ -145,7 +222,7 @@ proof of both routed netlists with no point left to simulation, the clock
 report, the exception endpoints, the spare map and the XOR of both
 revisions' GDS below Metal1.
 
-2.3 What was not run
+3.3 What was not run
 --------------------
 
 - The kit's extra DRC rules are left out of the release runs, as the sign-off
@@ -154,7 +231,7 @@ revisions' GDS below Metal1.
   (*sfn_echo: Run Table*, run 8). On the release's GDS (run 5's layout)
   eight of the nine groups ended without a marker, and the latch-up group
   LU.c and LU.c1 had not ended when release 1.0 was made. All nine groups
-  later ended without a marker on both GDS files of release 1.0 (section 3,
+  later ended without a marker on both GDS files of release 1.0 (section 4,
   run 13).
 - Metal density is not checked, since the block has no metal fill and the
   chip checks density after its own fill.
@@ -163,7 +240,7 @@ revisions' GDS below Metal1.
 - The static IR drop assumes the chip's TopMetal2 straps where the
   integration notes place them.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The known weaknesses below stay open, each for the reason given in *SFN Echo
@@ -183,13 +260,13 @@ W5      Surviving mutants, listed in the test plan.
 
 W1, a ring reset that could cut a register write, is fixed in release 1.0.
 
-3 Extra DRC rules
+4 Extra DRC rules
 =================
 
 The sign-off leaves the kit's extra DRC rules out of a release of over
 10,000 cells, so they are run on each released GDS file in a configuration
 of their own (``signoff/sfn_echo_drc.toml``). The table below gives the
-result for both releases.
+result for each release.
 
 =========  ========  =====================  ==========  =======
 Release    Revision  Run                    Time        Markers
@@ -198,12 +275,14 @@ Release    Revision  Run                    Time        Markers
 1.0        B         13 (rebuilt GDS)       1 h 57 min  0
 1.1        A         14                     2 h 0 min   0
 1.1        B         14                     2 h 18 min  0
+1.2        A         20                     2 h 31 min  0
+1.2        B         20                     2 h 27 min  0
 =========  ========  =====================  ==========  =======
 
 Every group ended on all four GDS files, the latch-up group LU.c and LU.c1
 included, and none found a marker.
 
-4 Tool versions
+5 Tool versions
 ===============
 
 The sign-off command is ``signoff 1.6d``. The flow's tools and their

@@ -180,7 +180,7 @@ which the router may still use. The table below lists the runs in order.
      - as run 11
      - 0
      - 1,218,077
-     - `release_notes.rst` (section 1.1)
+     - `release_notes.rst` (section 2.1)
    * - 16
      - d137cc5
      - release 1.1, revision B (make signoff)
@@ -190,4 +190,44 @@ which the router may still use. The table below lists the runs in order.
      - as run 11
      - 0
      - 1,218,077
-     - `release_notes.rst` (section 1.1)
+     - `release_notes.rst` (section 2.1)
+   * - 17
+     - 2200c0c
+     - sign-off (all checks, drc and lvs in their own run), release 1.2 revision A, recorded
+     - +0.847
+     - 0.000
+     - +0.092
+     - none; 471 edges over the adjusted capacity by 1,366 tracks
+     - 0
+     - 1,223,030
+     - `017_memory_self_test.rst`
+   * - 18
+     - 2200c0c
+     - revision B sign-off (all checks, drc and lvs in their own run), release 1.2, recorded
+     - +0.847
+     - 0.000
+     - +0.092
+     - as run 17
+     - 0
+     - 1,223,030
+     - `018_revision_b.rst`
+   * - 19
+     - e0b1d3b
+     - stuck-at patterns of runs 17 and 18, 96.20% test coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `019_scan_patterns.rst`
+   * - 20
+     - 2200c0c
+     - extra DRC rules on release 1.2's GDS files, A and B
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `020_extra_drc_release_1_2.rst`

@@ -16,16 +16,16 @@ sfn_echo,timed_endpoints,40454
 sfn_echo,wire_length_um,5.15601e+06
 sfn_echo_revb,bench_correlate_cycles,33948
 sfn_echo_revb,bench_frame_cycles,71682
-sfn_echo_revb,cell_area_um2,1.21808e+06
+sfn_echo_revb,cell_area_um2,1.22303e+06
 sfn_echo_revb,core_area_um2,4.14097e+06
 sfn_echo_revb,die_area_um2,4.17583e+06
-sfn_echo_revb,excepted_endpoints,4850
+sfn_echo_revb,excepted_endpoints,5174
 sfn_echo_revb,exceptions,16
-sfn_echo_revb,hold_slack_ns,0.073911
+sfn_echo_revb,hold_slack_ns,0.092112
 sfn_echo_revb,max_delays_ns,28
 sfn_echo_revb,period_ns,8.51
-sfn_echo_revb,power_mw,23.5055
-sfn_echo_revb,setup_slack_ns,1.10258
-sfn_echo_revb,synth_cells,63564
-sfn_echo_revb,timed_endpoints,39196
-sfn_echo_revb,wire_length_um,4.93016e+06
+sfn_echo_revb,power_mw,22.888
+sfn_echo_revb,setup_slack_ns,0.846618
+sfn_echo_revb,synth_cells,64954
+sfn_echo_revb,timed_endpoints,40460
+sfn_echo_revb,wire_length_um,5.16016e+06

@@ -10,156 +10,176 @@ valid/ready stream, and a 20 MHz register ring sets the block up. It is a flat
 hard block on IHP SG13G2 at 117.5 MHz with 16 SRAMs and spare-cell clusters for
 a metal-only revision B.
 
-<img src="runs/placement_units_run11.png" width="900" alt="Placed sfn_echo of run 11: standard cells coloured by unit, SRAM macros labelled">
+<img src="runs/placement_units_run17.png" width="900" alt="Placed sfn_echo of run 17: standard cells coloured by unit, SRAM macros labelled">
 
 ## Targets and results
 
-Release 1.1 adds clock gating to cut the workload power (specification,
-section 9.2). Revision A of release 1.1 signs off: `signoff run
-signoff/sfn_echo.toml --record` gave SIGNOFF PASS at commit 22892e0 (run 11
-of [runs/runs.rst](runs/runs.rst), record
-[runs/011_clock_gating.rst](runs/011_clock_gating.rst), excerpt in
-[runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)). The figures below
-come from run 11, and release 1.0's from run 6, unless the row names another
-source.
+Release 1.2 adds a memory self-test of all 16 SRAMs, started and read over
+the ring (specification, section 6.1), and stuck-at scan patterns for both
+revisions (verification, section 6). Both revisions were laid out again and
+recorded with `signoff run ... --record` from the working checkout at
+commit 2200c0c: every check passed for revision A (run 17 of
+[runs/runs.rst](runs/runs.rst), record
+[runs/017_memory_self_test.rst](runs/017_memory_self_test.rst), excerpt in
+[runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)) and revision B
+(run 18, [runs/018_revision_b.rst](runs/018_revision_b.rst)), with drc and
+lvs run on their own while the kit's extra rules held the memory. Release 1.2 is
+not signed off: the stuck-at test coverage misses its target, and the
+release run from a clean checkout was not made (see Status). The figures
+below come from run 17, the scan figures from run 19, and release 1.1's from
+run 11, unless the row names another source.
 
-| Target (specification) | Limit | Release 1.0 (run 6) | Release 1.1 (run 11) |
+| Target (specification) | Limit | Release 1.1 (run 11) | Release 1.2 (run 17) |
 |---|---|---|---|
-| Power, workload at 8.51 ns, typical corner | at most 28.0 mW (sign-off goal of release 1.1) | 38.2 mW | 23.5 mW |
-| Setup, slow corner, func (8.51 ns) | slack >= 0 (release 1.1 keeps +0.70 ns) | +0.870 ns | +1.111 ns |
-| Hold, fast corner, func | slack >= 0 (release 1.1 keeps +0.05 ns) | +0.060 ns | +0.074 ns |
-| Setup and hold, shift (40 ns) | slack >= 0 | +2.127 ns, +0.060 ns | +2.177 ns, +0.074 ns |
+| Power, workload at 8.51 ns, typical corner | at most 28.0 mW (sign-off goal) | 23.5 mW | 22.9 mW |
+| Setup, slow corner, func (8.51 ns) | slack >= 0 (kept: +0.70 ns) | +1.111 ns | +0.847 ns |
+| Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.074 ns | +0.092 ns |
+| Setup and hold, shift (40 ns) | slack >= 0 | +2.177 ns, +0.074 ns | +1.766 ns, +0.092 ns |
 | Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC | in the SDC, sign-off sdc check passes |
 | Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met | met (slack and sdc checks) |
-| Port registers from the mean clock arrival | 0.5 ns (with macros) | 0.042 ns | 0.066 ns |
+| Port registers from the mean clock arrival | 0.5 ns (with macros) | 0.066 ns | 0.034 ns |
 | Frame time, marker to last result word | 73,400 cycles | 71,682 cycles | 71,682 cycles (workload run) |
-| Size | planned: the estimate of 31,000 cells, corrected at RTL freeze to the measured 63,458 because 32 lanes are the fewest that meet the frame budget (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 63,436 cells | 63,602 cells synthesized, 60,788 of them logic cells |
+| Size | planned: the estimate of 31,000 cells, corrected at RTL freeze to the measured 63,458 because 32 lanes are the fewest that meet the frame budget (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 63,602 cells synthesized | 64,620 cells synthesized |
 | Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 2,499.36 x 1,670.76 um | same, 4,175,831 um2 |
-| Starting utilization | 52% | 51.9% | 51.9% at the floorplan, 55.6% final |
-| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.43%, 71.6 um | 2.43%, farthest cell 71.0 um (floorplan check) |
+| Starting utilization | 52%, release 1.2 at most 52.4% | 51.9% at the floorplan, 55.6% final | 52.2% at the floorplan, 55.7% final |
+| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.43%, 71.0 um | 2.41%, farthest cell 71.6 um (floorplan check) |
 | Routing layers | signals Metal1 to Metal5, grid to TopMetal1 | Metal2 to Metal5 | Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 |
-| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.077% | 0.058% VDD, 0.051% VSS |
-| DRC, LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes |
-| Kit's extra DRC rules | clean | 0 markers on both GDS files (run 13) | 0 markers on both GDS files (run 14) |
+| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.058% VDD, 0.051% VSS | 0.048% VDD, 0.052% VSS |
+| DRC, LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes (drc and lvs in a run of their own) |
+| Kit's extra DRC rules | clean | 0 markers on both GDS files (run 14) | 0 markers on both GDS files (run 20) |
 | Slew, capacitance, fanout | Liberty, fanout 8 | no violation | no violation |
-| Coverage | 90% of lines and branches | 99.7%, 99.2% | 99.7%, 99.0% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | 99.7%, 99.0% | 99.7%, 99.0% |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 |
+| Stuck-at test coverage, revision A | at least 98.0% | no patterns | 96.20% (missed), fault coverage 89.99% |
+| Stuck-at test coverage, revision B | at least 98.0% | no patterns | 96.20% (missed), fault coverage 90.02% |
+| Scan patterns and test time at 25 MHz | none | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms |
+| Memory self-test | every address and bit of all 16 SRAMs | none | March C-, 7 data backgrounds, 16 macros, 138,489 cycles (1.18 ms) |
 
-Power by class and by unit, summed from the sign-off's power table by
+Power by class, summed from the sign-off's power table by
 `scripts/power_breakdown.py`
-([runs/power_release_1_0.txt](runs/power_release_1_0.txt),
-[runs/power_release_1_1.txt](runs/power_release_1_1.txt)):
+([runs/power_release_1_1.txt](runs/power_release_1_1.txt),
+[runs/power_release_1_2.txt](runs/power_release_1_2.txt)):
 
-| Class | Release 1.0 | Release 1.1 |
+| Class | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Flip-flops | 8,795 cells, 22.76 mW | 8,797 cells, 12.26 mW |
-| Clock tree buffers | 1,575, 11.99 mW | 1,710, 8.12 mW |
-| Clock gates | 3, 0.01 mW | 25, 0.06 mW |
-| Logic | 2.83 mW | 2.79 mW |
-| SRAMs | 16, 0.61 mW | 16, 0.28 mW |
-| Free-running `clk` tree with its registers | 554 buffers, 2,888 flip-flops, 20.98 mW | 146 buffers, 268 flip-flops, 4.22 mW |
-| Correlator lanes behind `u_cg_lanes` | 13.49 mW | 13.55 mW |
-| Total | 38.20 mW | 23.51 mW |
+| Flip-flops | 8,797 cells, 12.26 mW | 8,850 cells, 12.18 mW |
+| Clock tree buffers | 1,710, 8.12 mW | 1,872, 7.58 mW |
+| Clock gates | 25, 0.06 mW | 26, 0.06 mW |
+| Logic | 2.79 mW | 2.79 mW |
+| SRAMs | 16, 0.28 mW | 16, 0.28 mW |
+| Self-test controller `u_mbist` | none | 53 flip-flops, 0.00 mW |
+| Total | 23.51 mW | 22.89 mW |
 
-The clock trees of run 11, measured by `make clock_report` with the
+The clock trees of run 17, measured by `make clock_report` with the
 sign-off's parasitics, one corner a session:
 
 | Figure | clk, slow | clk, fast | ring_clk, slow |
 |---|---|---|---|
-| Insertion to flip-flops, min / max / mean | 1.625 / 1.797 / 1.698 ns | 0.706 / 0.799 / 0.747 ns | 0.859 / 0.866 / 0.862 ns |
-| Skew, all flip-flops / largest clock-gate group | 0.172 / 0.057 ns | 0.093 / 0.031 ns | 0.007 ns, no gate |
-| SRAM clock pins, mean insertion / advance | 1.222 / 0.476 ns | 0.556 / 0.191 ns | none |
-| Tree buffers, clock gates, largest leaf fanout | 1,689, 25, 7 | same | 21, 0, 7 |
-| Worst clock gate enable slack | setup +1.712 ns | hold +0.379 ns | none |
+| Insertion to flip-flops, min / max / mean | 2.067 / 2.242 / 2.124 ns | 0.893 / 0.988 / 0.924 ns | 0.779 / 0.784 / 0.781 ns |
+| Skew, all flip-flops / largest clock-gate group | 0.176 / 0.081 ns | 0.095 / 0.042 ns | 0.004 ns, no gate |
+| SRAM clock pins, mean insertion / advance | 1.651 / 0.473 ns | 0.730 / 0.195 ns | none |
+| Profile banks' test clock pins, largest difference from A_CLK | 0.002 ns | 0.000 ns | none |
+| Tree buffers, clock gates, largest leaf fanout | 1,853, 26, 7 | same | 19, 0, 7 |
+| Worst clock gate enable slack | setup +1.385 ns | hold +0.434 ns | none |
 
-## Reading the layout (run 11)
+## Reading the layout (run 17)
 
-<img src="runs/congestion_run11.png" width="900" alt="Global-route congestion of run 11 with the fullest tiles marked">
+<img src="runs/congestion_run17.png" width="900" alt="Global-route congestion of run 17 with the fullest tiles marked">
 
 The correlator lanes fill the west of the south band, the MER unit its east,
 and the cancellation engine the spine between the west macro columns and the
-east banks. The clk tree with its 25 gates is drawn in
-[runs/clock_tree_run11.png](runs/clock_tree_run11.png); each gate stands at
-the centre of the registers it clocks.
+east banks. The self-test controller (337 cells) stands in the centre above
+the frame control. The clk tree with its 26 gates is drawn in
+[runs/clock_tree_run17.png](runs/clock_tree_run17.png).
 
-- The worst setup path (+1.111 ns) is the accumulation's scale and add, from
-  `u_frame_ctrl.work_log2n[3]` into `u_profile_mem.u_ram1.din_q[17]`. It is
-  limited by logic depth.
-- The worst hold path (+0.074 ns) is the data input of reference SRAM 0,
-  `u_ref_mem.u_ram0.din_q[10]` to `A_DIN[10]`. With the wrapper registers
-  behind their gates, an SRAM is clocked only 0.09 to 0.17 ns ahead of them
-  at the fast corner, so the routing repair keeps a hold margin of 0.08 ns.
-- The fullest global-route tile (163%, at 673.2, 738.0 um) is still in the
-  slot between the west macro columns. Run 5's 40 nets through it asked for
-  16.8 um in place of 9.6, but the router then sent 75 nets through the
-  wider slot, the capture memory's shared write data and address on their
-  shortest way between the south band and channel B. Closing the slot
-  instead pushed them into channel A (171%). Detailed routing ends with no
-  violation (floorplan description, section 4.1).
-- The correlator lanes (58% of the power) are clocked for the whole
-  correlation; a finer gate there is the next thing to try.
+- The worst setup path (+0.847 ns) runs from the read register of profile
+  bank 0 into the cancellation search's magnitude,
+  `u_profile_mem.u_ram0.rdata[9]` to `u_cancel.u_search.bank_mag[0][23]`,
+  and is limited by logic depth. It is 0.26 ns worse than run 11's worst,
+  because synthesis of the whole block maps the cancellation and accumulate
+  logic differently once the self-test is in it (run 17, section 2).
+- The worst hold path (+0.092 ns) is the data input of reference SRAM 0, as
+  in run 11.
+- The self-test's worst path is the compare of profile bank 3 into
+  `u_mbist.fail[9]`, +1.040 ns at the slow corner. Its lines into the profile
+  banks' test ports keep +3.2 ns.
+- The fullest global-route tile is still the one in the slot between the
+  west macro columns (168%, against 163% in run 11), and 211 tiles are over
+  100% (374 in run 11). The self-test adds no wire there: its capture and
+  reference paths reuse the existing write buses, and only the profile banks'
+  address, three controls, eight data lines and fail lines run in channels
+  A and B. Detailed routing ends with no violation (floorplan description,
+  section 4.1).
 
 ## Status
 
 Closed:
-- Release 1.1 revision A: gated RTL, layout to GDS at the frozen outline,
-  hand-off views, and SIGNOFF PASS in both modes at every corner with the
-  power goal (23.5 of at most 28.0 mW), the drop-share goal, the die area
-  and frame time goals (run 11).
-- Release 1.1 revision B (spare-cell ECO, [eco/](eco/)) on run 11's layout:
-  SIGNOFF PASS with the same limits and goals and the testbench's revision B
-  mode (run 12, [runs/012_revision_b.rst](runs/012_revision_b.rst)). 14 and
-  3 spare cells are rewired, none added or moved, 53 nets rerouted, the flag
-  flip-flop on a free-running clk leaf, and the XOR of both GDS files below
-  Metal1 is clean; the spare map is in
-  [runs/spare_map_revb.txt](runs/spare_map_revb.txt). It is a new
-  base-layer set, not a metal-only change of release 1.0.
-- Equivalence of both routed netlists with their RTL is proved with no
-  compare point left to simulation (`make eq-routed`, 29,410 points;
-  `make revb_eq`, 29,413 points).
-- The IR budget between levels: the block takes 0.5% of the 3% per rail from
-  its TopMetal1 pins to the cells and leaves 2.5% to the chip's grid
-  (specification, section 9.1; integration notes, section 5).
+- Release 1.2 revision A: the memory self-test in the RTL (reviewed before
+  layout, findings M1 to M7 in [doc/design_review.rst](doc/design_review.rst)),
+  layout again from synthesis at the frozen outline, hand-off views, and every
+  sign-off check passed in both modes at every corner with release 1.1's
+  margins and goals (run 17; drc and lvs in their own run).
+- Release 1.2 revision B, the spare-cell ECO of [eco/](eco/) on run 17's
+  routed database: every sign-off check passed with the same limits and
+  goals and the testbench's revision B mode (run 18), the frozen check
+  finding no change. 14 and 3 spare cells are rewired, none added or
+  moved, 58 nets rerouted, the flag flip-flop on a free-running clk leaf,
+  and the XOR of both GDS files below Metal1 is clean; the spare map is in
+  [runs/spare_map_revb.txt](runs/spare_map_revb.txt). It is a metal-only
+  change of release 1.2's revision A alone.
 - The kit's extra DRC rules ended without a marker on both GDS files of
-  release 1.0 (1 h 57 min each, run 13) and of release 1.1 (2 h 0 min and
-  2 h 18 min, run 14), latch-up LU.c and LU.c1 included.
-- Every timing exception in each mode is listed with the endpoints it
-  covers and its reason in
-  [doc/timing_exceptions.rst](doc/timing_exceptions.rst).
+  release 1.2 (2 h 31 min and 2 h 27 min, run 20), as on those of releases
+  1.0 and 1.1 (runs 13 and 14).
+- CI (`make ci`) passes on a clean checkout with an empty HOME, now with the
+  SRAM model check and the generator's small case: 25 minutes on 4 threads on
+  a loaded machine at commit 11f0cf8.
+- The memory self-test: every address and bit of all 16 SRAMs, March C- with
+  seven data backgrounds, in 138,489 cycles. The testbench's selftest run
+  finds a stuck-at cell, a transition fault, a coupling fault and an address
+  decoder fault in 256x48 and in 512x16 macros, each at its own macro alone,
+  in RTL and in every gate-level run of the sign-off.
+- Every surviving mutant of run 11 has a check that fails with it or a proof
+  (verification, section 5, `make mutant_tests`).
+- Both routed netlists are proved equal to their RTL with no compare point
+  left to simulation (`make eq-routed`, 29,572 points; `make revb_eq`,
+  29,575 points).
+- Stuck-at patterns of both revisions pass gate-level simulation through the
+  real chains, and 260 planted faults each fail their pattern (run 19).
 - The project's own checks, each seen to fail on a bad input: floorplan and
-  scan targets, scan shift through all chains and the reset X check of both
-  revisions, reset reach, clock report, exception endpoints, spare map, the
-  base-layer XOR, the GDS digest.
-- CI (`make ci`) passes on a clean checkout with an empty HOME: in 14 minutes
-  on 4 threads at commit 90b4544.
+  scan targets, scan shift and reset X of both revisions, reset reach, clock
+  report (now also the test clock pins), exception endpoints, spare map, the
+  base-layer XOR, the GDS digest, the SRAM model check, the mutant checks,
+  the pattern simulation and the generator's small case.
 
 Open:
+- Stuck-at test coverage is 96.20% on both revisions against 98.0%
+  (signoff/pending). The SRAMs block 2.0% of the faults, and the chain
+  test's simulation leaves 1.5% unknown (verification, section 6).
+- The release run of 1.2 from a clean checkout (`make signoff`) was not
+  made, so release 1.2 has no commit of its own yet.
+- One mutant of the self-test survives: `~test_write` stuck at 1 in a
+  profile wrapper's `A_BIST_REN`, which only adds reads whose data nothing
+  uses. The sign-off reads the RTL without assertions, so the two gating
+  mutants and the decoupling clip still count as survivors there.
+- No drop analysis was run on the self-test's activity, which draws up to
+  about 57 mW in the SRAMs (integration notes, section 7.4).
 - Metal density is not checked: the block has no metal fill, and the chip
   checks density after its own fill.
-- The sign-off's own rtl check still rests compare points on random cycles;
-  the project's routed-netlist proof covers them.
-- Known weaknesses W2 to W5 and W7 are listed in
-  [doc/design_review.rst](doc/design_review.rst). W5 now holds three
-  surviving mutants from the gating: two change only power, and one (the
-  working copies reloaded at every frame start) needs a testbench run that
-  leaves a changed setting across a frame start, which the fixed testbench
-  of this release does not have.
-- Nothing stands in signoff/pending or tb/pending.
+- Known weaknesses W2 to W4, W7 and W8 are listed in
+  [doc/design_review.rst](doc/design_review.rst).
 
 ## Releases
 
-Release 1.1 is commit d137cc5. From a clean checkout of that commit,
-`make signoff THREADS=8` rebuilt both revisions from the RTL to GDS and
-views in 60 minutes, ran the project's own checks, and gave SIGNOFF PASS
-with `--release` for revision A (31 checks) and revision B (32 checks), the
-record check comparing runs/signoff.csv (runs 15 and 16). The rebuilt DEF
-files were byte-equal to those of runs 11 and 12, and the views equal the
-committed ones. The release notes are in
-[doc/release_notes.rst](doc/release_notes.rst).
+Release 1.2 is not made: its target for stuck-at test coverage is missed,
+and its release run from a clean checkout was not made. The recorded runs 17
+and 18 are from the working checkout of commit 2200c0c and later commits
+that changed only scripts and documents.
 
-Release 1.0 is commit 28272cf (runs 6 to 10, 13). To rebuild it:
-`git checkout 28272cf && make signoff THREADS=8`, with the tools listed
-below.
+Release 1.1 is commit d137cc5 (runs 11 to 16). To rebuild it:
+`git checkout d137cc5 && make signoff THREADS=8`. Release 1.0 is commit
+28272cf (runs 6 to 10, 13): `git checkout 28272cf && make signoff
+THREADS=8`. The release notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Building and testing
 
@@ -167,7 +187,8 @@ The test command is `make ci`, which CI runs through `.ci/run` on a clean
 checkout. It runs the sign-off command's lock, design, bench, coverage and
 mutant checks, the reference model's self-test, synthesis, the layout through
 placement, the equivalence proof of the placed netlist, the early sign-off
-checks on the placed design and the floorplan check.
+checks on the placed design, the floorplan check, the SRAM model check and
+the pattern generator's small case.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and
 hand-off views, runs the project's own checks, and runs
@@ -175,8 +196,11 @@ hand-off views, runs the project's own checks, and runs
 `make route`, `make final`, `make gds`, `make handoff`, `make views`,
 `make scan_sim`, `make xprop_sim`, `make reset_reach`, `make eq-routed`,
 `make clock_report`, `make exceptions`, `make layout_figures RUN=N`,
-`make spare_map`, and `make revb_rtl revb_synth revb_layout revb_gds
-revb_scan revb_eq` for revision B. Two scripts read a sign-off run's
+`make spare_map`, `make mem_model_check`, `make mutant_tests`,
+`make patterns_reva` and `make patterns_revb` (stuck-at patterns with their
+simulation and planted-fault check), `make atpg_target`, and
+`make revb_rtl revb_synth revb_layout revb_gds revb_scan revb_eq` for
+revision B. Two scripts read a sign-off run's
 output: `scripts/power_breakdown.py` sums its power table by class, unit and
 clock gate, and `scripts/gds_digest.py` sums a GDS without its time stamps,
 so that a rebuilt GDS can be compared with a released one.
@@ -184,7 +208,8 @@ so that a rebuilt GDS can be compared with a released one.
 The project needs the machine's `signoff` command, which is its sign-off, the
 synthesis, layout, simulation and equivalence tools listed with their versions
 in [tools/README.rst](tools/README.rst), OpenROAD with OpenSTA, KLayout,
-Verilator, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+Verilator, Python 3 with NumPy, g++ and z3 for the pattern generator, sby
+with yices for the mutant proofs, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Documents
 
@@ -199,8 +224,10 @@ Verilator, Python 3 with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
   its endpoints and reason
 - [doc/integration.rst](doc/integration.rst): views and the chip's duties
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan
-  and in the clock gating, known weaknesses
+  in the clock gating and in the memory self-test, known weaknesses
 - [doc/model.rst](doc/model.rst) and [tb/README.rst](tb/README.rst): reference
   model, test cases and test plan
-- [doc/verification.rst](doc/verification.rst): netlist checks
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.1 and 1.0
+- [doc/verification.rst](doc/verification.rst): netlist checks, mutants,
+  stuck-at patterns and the memory self-test
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.2 (not made),
+  releases 1.1 and 1.0
