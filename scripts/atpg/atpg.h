@@ -163,6 +163,8 @@ struct Model {
     std::vector<bool> may_be_unknown;
     std::vector<bool> observed;     // next states of chained flops, outputs
     std::vector<int> macro_inputs;  // nets read by macros
+    int macro_unread_pins = 0;      // macro inputs that the macro's model leaves unread
+    std::vector<int> macro_unread_inputs;   // nets read by those pins alone
     std::vector<int> link_cells;    // buffers on scan data paths
     std::deque<Code> owned_codes;   // storage of frame gate codes
     std::vector<int> net_driver_instance, net_driver_pin;
@@ -180,7 +182,7 @@ struct Model {
 
 enum class FaultClass : uint8_t {
     Open, Detected, ChainDetected, Redundant, Constrained, Tied, Unused, Blocked,
-    ShiftOnly, Undecided
+    ShiftOnly, Undecided, MemoryDetected
 };
 const char *class_name(FaultClass value);
 
@@ -260,14 +262,32 @@ struct ChainTest {
 };
 
 struct Structure {
-    std::vector<bool> reach_observed, reach_macro, controllable;
+    std::vector<bool> reach_observed, reach_macro, reach_unread, controllable;
+    int unread_unused = 0;          // unused sites that reach macro pins the model leaves unread
+    int shift_contradicted = 0;     // shift faults proved detected by contradiction
+    int memory_listed = -1, memory_detected = 0, memory_flagged = 0;    // tie faults on SRAM pins run in the memory self-test
     std::map<int, std::vector<int>> shift_flops;    // head -> flops that do not shift with it
     std::vector<int> shift_caught;
+    std::vector<int> shift_proved;  // heads detected by the proof by contradiction
     int chain_checked = 0;
     int constant_proofs = 0;
     int shift_simulated = 0, shift_detected = 0;
     double shift_seconds = 0;
 };
+
+// Faults of tie cells whose one load is an SRAM pin that the memory
+// self-test reads: A_BM, A_BIST_BM (where A_BIST_EN is not tied low) and
+// A_BIST_EN. Each is (tie instance, output pin, stuck value, macro
+// instance, macro pin name with its bit).
+struct MemoryPinFault {
+    int tie, pin, stuck;
+    std::string macro, macro_pin;
+};
+std::vector<MemoryPinFault> memory_pin_faults(const Model &model);
+void write_memory_pins(const Model &model, const std::string &path);
+// Reads the memory self-test's results and classes the blocked faults that
+// it flagged; returns the number classed.
+int read_memory_test(const Model &model, FaultList &list, const std::string &path, int *flagged);
 
 void classify_structure(const Model &model, FaultList &list, Simulator &simulator, const ChainTest &chain_test,
                         Structure &structure);
@@ -311,6 +331,8 @@ struct Outputs {
     uint64_t seed = 1;
     int checks = 200, chain_checks = 40, shift_checks = 20;
     std::vector<int> shift_caught;                  // heads caught by the shift simulation
+    std::vector<int> shift_proved;                  // of them, by the proof by contradiction
+    int proof_checks = 40;
     double shift_ns = 40.0;
 
     void write_all(double seconds, const Structure &structure);
@@ -321,6 +343,7 @@ struct Outputs {
     void write_stil(const std::string &path) const;
     void write_vectors() const;
     void write_checks() const;
+    void write_check_files(const std::string &folder, const std::vector<std::pair<int, int>> &entries) const;
     void write_faults(const std::string &path) const;
     void write_report(const std::string &path, double seconds, const Structure &structure) const;
 };

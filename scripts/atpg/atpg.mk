@@ -12,6 +12,9 @@ ATPG_SEED   ?= 1
 ATPG_TARGET ?= 98.0
 ATPG_CONFLICTS ?= 20000
 ATPG_SAT_S     ?= 600
+# Results of the memory self-test with the tie cells' faults on SRAM pins,
+# when given
+MEMORY_TEST    ?=
 
 ATPG_LIBS := --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              --macro-lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
@@ -40,7 +43,7 @@ atpg: $(ATPG_TOOL)
 	@test -f $(NETLIST) || { echo "FAIL: $(NETLIST) not found"; exit 1; }
 	$(ATPG_TOOL) --netlist $(NETLIST) $(ATPG_LIBS) $(ATPG_PORTS) --out $(OUT) \
 	    --threads $(THREADS) --seed $(ATPG_SEED) --solver z3 --conflicts $(ATPG_CONFLICTS) --sat-timeout $(ATPG_SAT_S) \
-	    2> $(OUT).log || { tail -n 5 $(OUT).log; exit 1; }
+	    $(if $(MEMORY_TEST),--memory-test $(MEMORY_TEST)) 2> $(OUT).log || { tail -n 5 $(OUT).log; exit 1; }
 	@sed -n '/^Faults/,$$p' $(OUT)/report.txt
 	@awk -v target=$(ATPG_TARGET) '/^  test coverage/ { found = 1; if ($$3 + 0 < target + 0) bad = 1 } \
 	    END { if (!found) { print "FAIL: no test coverage in $(OUT)/report.txt"; exit 1 } \
@@ -60,7 +63,8 @@ atpg_repeat: $(ATPG_TOOL)
 	@mkdir -p $(OUT)_repeat
 	$(ATPG_TOOL) --netlist $(NETLIST) $(ATPG_LIBS) $(ATPG_PORTS) --out $(OUT)_repeat \
 	    --threads $(ATPG_REPEAT_THREADS) --seed $(ATPG_SEED) --solver z3 --conflicts $(ATPG_CONFLICTS) \
-	    --sat-timeout $(ATPG_SAT_S) 2> $(OUT)_repeat.log || { tail -n 5 $(OUT)_repeat.log; exit 1; }
+	    --sat-timeout $(ATPG_SAT_S) $(if $(MEMORY_TEST),--memory-test $(MEMORY_TEST)) \
+	    2> $(OUT)_repeat.log || { tail -n 5 $(OUT)_repeat.log; exit 1; }
 	python3 scripts/atpg/compare_runs.py $(OUT) $(OUT)_repeat
 	@rm -rf $(OUT)_turned && cp -r $(OUT)_repeat $(OUT)_turned
 	@sed -i '0,/^detected /s//undecided /' $(OUT)_turned/faults.txt
@@ -89,4 +93,20 @@ atpg_case: $(ATPG_TOOL)
 	    --out $(ATPG_CASE_OUT)_pulse --threads $(THREADS) --seed $(ATPG_SEED) 2> $(ATPG_CASE_OUT)_pulse.log
 	python3 scripts/atpg/check_classes.py --faults $(ATPG_CASE_OUT)_pulse/faults.txt \
 	    --report $(ATPG_CASE_OUT)_pulse/report.txt --expect $(ATPG_CASE)/expected_pulse.txt
+	@mkdir -p $(ATPG_CASE_OUT)_shift
+	$(ATPG_TOOL) --netlist $(ATPG_CASE)/shift.v $(ATPG_LIBS) --scan-enable scan_en \
+	    --out $(ATPG_CASE_OUT)_shift --threads $(THREADS) --seed $(ATPG_SEED) 2> $(ATPG_CASE_OUT)_shift.log
+	python3 scripts/atpg/check_classes.py --faults $(ATPG_CASE_OUT)_shift/faults.txt \
+	    --report $(ATPG_CASE_OUT)_shift/report.txt --expect $(ATPG_CASE)/expected_shift.txt
+	@# A copy of the generator without the proof by contradiction must miss it.
+	@rm -rf $(ATPG_CASE_OUT)_noproof && mkdir -p $(ATPG_CASE_OUT)_noproof/src $(ATPG_CASE_OUT)_noproof/out
+	cp $(ATPG_SRC) $(ATPG_CASE_OUT)_noproof/src/
+	sed -i 's/^        if (!open_lanes) return;/        return;/' $(ATPG_CASE_OUT)_noproof/src/shift.cpp
+	@! cmp -s scripts/atpg/shift.cpp $(ATPG_CASE_OUT)_noproof/src/shift.cpp || { echo "FAIL: edit did not apply"; exit 1; }
+	g++ -std=c++17 -O2 -pthread -o $(ATPG_CASE_OUT)_noproof/atpg $(ATPG_CASE_OUT)_noproof/src/*.cpp
+	$(ATPG_CASE_OUT)_noproof/atpg --netlist $(ATPG_CASE)/shift.v $(ATPG_LIBS) --scan-enable scan_en \
+	    --out $(ATPG_CASE_OUT)_noproof/out --threads $(THREADS) --seed $(ATPG_SEED) 2> $(ATPG_CASE_OUT)_noproof.log
+	@! python3 scripts/atpg/check_classes.py --faults $(ATPG_CASE_OUT)_noproof/out/faults.txt \
+	    --report $(ATPG_CASE_OUT)_noproof/out/report.txt --expect $(ATPG_CASE)/expected_shift.txt \
+	    || { echo "FAIL: the case passed without the proof by contradiction"; exit 1; }
 	@echo "ATPG CASE PASS"

@@ -51,11 +51,14 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
     structure.reach_observed = model.observed;
     structure.reach_macro.assign(signals, false);
     for (int id : model.macro_inputs) structure.reach_macro[id] = true;
+    structure.reach_unread.assign(signals, false);
+    for (int id : model.macro_unread_inputs) structure.reach_unread[id] = true;
     for (size_t g = model.gates.size(); g-- > 0;) {
         const Gate &gate = model.gates[g];
         for (int id : gate.in) {
             if (structure.reach_observed[gate.out]) structure.reach_observed[id] = true;
             if (structure.reach_macro[gate.out]) structure.reach_macro[id] = true;
+            if (structure.reach_unread[gate.out]) structure.reach_unread[id] = true;
         }
     }
     structure.controllable.assign(signals, false);
@@ -339,16 +342,18 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
         }
 
         // Reach of the fault site in the frame
-        bool observed = false, to_macro = false, control = false, unknown = false;
+        bool observed = false, to_macro = false, to_unread = false, control = false, unknown = false;
         if (output) {
             if (id >= 0 && model.driver[id] >= 0) {
                 observed = structure.reach_observed[id];
                 to_macro = structure.reach_macro[id];
+                to_unread = structure.reach_unread[id];
             }
         } else {
             for (auto [g, input] : list.sites[global]) {
                 observed = observed || structure.reach_observed[model.gates[g].out];
                 to_macro = to_macro || structure.reach_macro[model.gates[g].out];
+                to_unread = to_unread || structure.reach_unread[model.gates[g].out];
             }
         }
         if (id >= 0) {
@@ -357,6 +362,7 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
         }
         if (!observed && !to_macro) {
             fault.cls = FaultClass::Unused;
+            if (to_unread) structure.unread_unused++;
             continue;
         }
 

@@ -19,6 +19,7 @@ const char *class_name(FaultClass value) {
     case FaultClass::Blocked: return "blocked";
     case FaultClass::ShiftOnly: return "shift";
     case FaultClass::Undecided: return "undecided";
+    case FaultClass::MemoryDetected: return "detected_memory";
     }
     return "?";
 }

@@ -25,7 +25,8 @@ void usage() {
     std::cerr << "usage: atpg --netlist V --lib LIB [--lib LIB] [--macro-lib LIB] --out DIR\n"
                  "            [--scan-in BASE] [--scan-out BASE] [--scan-enable PORT] [--hold PORT=V] [--pulse PORT]\n"
                  "            [--threads N] [--seed N] [--solver z3|yices-sat] [--conflicts N] [--sat-timeout S]\n"
-                 "            [--random-blocks N] [--checks N]\n";
+                 "            [--random-blocks N] [--checks N] [--memory-test RESULTS]\n"
+                 "       atpg --netlist V --lib LIB [--macro-lib LIB] --list-memory-pins FILE | --check-memory-test RESULTS\n";
     std::exit(2);
 }
 
@@ -52,6 +53,7 @@ int run(int argc, char **argv) {
     double sat_timeout = 600.0;
     std::string solver = "z3";
     long conflicts = 20000;
+    std::string list_memory_pins, memory_test, check_memory_test;
 
     for (int i = 1; i < argc; i++) {
         std::string arg = argv[i];
@@ -74,6 +76,9 @@ int run(int argc, char **argv) {
         else if (arg == "--checks") checks = std::stoi(value());
         else if (arg == "--solver") solver = value();
         else if (arg == "--conflicts") conflicts = std::stol(value());
+        else if (arg == "--list-memory-pins") list_memory_pins = value();
+        else if (arg == "--memory-test") memory_test = value();
+        else if (arg == "--check-memory-test") check_memory_test = value();
         else if (arg == "--hold") {
             std::string text = value();
             size_t equal = text.find('=');
@@ -83,11 +88,8 @@ int run(int argc, char **argv) {
             usage();
         }
     }
-    if (netlist_path.empty() || libs.empty() || out.empty()) usage();
+    if (netlist_path.empty() || libs.empty() || (out.empty() && list_memory_pins.empty() && check_memory_test.empty())) usage();
     if (threads < 1) fail("thread count below 1");
-    mkdir(out.c_str(), 0755);
-    std::string scratch = out + "/scratch";
-    mkdir(scratch.c_str(), 0755);
 
     // ========================================================================
     // Design
@@ -103,6 +105,26 @@ int run(int argc, char **argv) {
     note(netlist.top + ": " + std::to_string(netlist.instances.size()) + " cells, " +
          std::to_string(model.gates.size()) + " frame gates, " + std::to_string(model.flops.size()) + " flops, " +
          std::to_string(model.chains.size()) + " chains");
+
+    // The tie cell faults for the memory self-test's simulation, alone
+    if (!list_memory_pins.empty()) {
+        write_memory_pins(model, list_memory_pins);
+        note("memory pin faults in " + list_memory_pins);
+        return 0;
+    }
+    // The memory self-test's results read and checked against the netlist, alone
+    if (!check_memory_test.empty()) {
+        FaultList list;
+        list.build(model);
+        int flagged = 0;
+        read_memory_test(model, list, check_memory_test, &flagged);
+        note(check_memory_test + ": " + std::to_string(memory_pin_faults(model).size()) + " tie faults run, " +
+             std::to_string(flagged) + " flagged");
+        return 0;
+    }
+    mkdir(out.c_str(), 0755);
+    std::string scratch = out + "/scratch";
+    mkdir(scratch.c_str(), 0755);
 
     ChainTest chain_test;
     for (const Chain &chain : model.chains) {
@@ -124,6 +146,12 @@ int run(int argc, char **argv) {
     note("chain test with shift faults: " + std::to_string(structure.shift_detected) + " of " +
          std::to_string(structure.shift_simulated) + " detected");
     note(std::to_string(list.heads.size()) + " collapsed faults");
+    if (!memory_test.empty()) {
+        structure.memory_detected = read_memory_test(model, list, memory_test, &structure.memory_flagged);
+        structure.memory_listed = static_cast<int>(memory_pin_faults(model).size());
+        note("memory self-test: " + std::to_string(structure.memory_detected) + " of " +
+             std::to_string(structure.memory_listed) + " tie faults on SRAM pins detected");
+    }
 
     // ========================================================================
     // Patterns

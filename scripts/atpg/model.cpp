@@ -40,6 +40,17 @@ int port_bit(const std::string &port) {
     return bracket == std::string::npos ? 0 : std::stoi(port.substr(bracket + 1));
 }
 
+// Whether the SRAM's model leaves an input pin unread, given the tied value
+// of its port select A_BIST_EN (-1 when not tied).
+bool macro_pin_unread(const std::string &pin, int select) {
+    std::string base = base_name(pin);
+    if (base == "A_DLY") return true;
+    if (base == "A_BIST_EN") return false;
+    if (base.rfind("A_BIST_", 0) == 0) return select == 0;
+    if (base.rfind("A_", 0) == 0) return select == 1;
+    return false;
+}
+
 }  // namespace
 
 int Model::add_signal(const std::string &name) {
@@ -322,6 +333,23 @@ void Model::build(const Library &lib, const Netlist &net, const Settings &option
     const Code *code_inverter = code_of({{Term::Var, 0}, {Term::Not, 0}});
     const Code *code_either = code_of({{Term::Var, 0}, {Term::Var, 1}, {Term::Or, 0}});
 
+    // Value of a tied input pin: a constant net or a tie cell's output, -1
+    // otherwise.
+    auto tied_value = [&](const Instance &inst, const std::string &pin_name) -> int {
+        const CellType &cell = lib.cells[inst.type];
+        auto found = cell.pin_index.find(pin_name);
+        if (found == cell.pin_index.end()) return -1;
+        int id = inst.nets[found->second];
+        if (id < 0) return -1;
+        if (id == net.zero) return 0;
+        if (id == net.one) return 1;
+        int d = net_driver_instance[id];
+        if (d < 0) return -1;
+        const CellType &dcell = lib.cells[net.instances[d].type];
+        if (dcell.kind != Kind::Tie) return -1;
+        return eval_code(dcell.function[net_driver_pin[id]], {}) ? 1 : 0;
+    };
+
     std::map<std::pair<int, int>, const Code *> cell_codes;
     auto remapped = [&](const Code &code, const std::vector<int> &position) {
         Code copy = code;
@@ -386,12 +414,22 @@ void Model::build(const Library &lib, const Netlist &net, const Settings &option
             clock_gate_enable.push_back(enable);
             add_gate(enable, {gate, test}, code_either, instance, {cell.gate_pin, cell.test_pin});
         } else if (cell.kind == Kind::Macro) {
+            // The SRAM's model reads its port select A_BIST_EN and then only
+            // the selected port's pins, and never reads the delay select
+            // A_DLY. With A_BIST_EN tied, the other port's pins are read by
+            // nothing, and the sites that reach only them are unused.
+            int select = tied_value(inst, "A_BIST_EN");
             for (size_t pin = 0; pin < cell.pins.size(); pin++) {
                 if (inst.nets[pin] < 0) continue;
                 if (cell.output[pin]) {
                     add_gate(inst.nets[pin], {}, code_unknown, instance, {});
                     unknown_sources.push_back(inst.nets[pin]);
                 } else if (!cell.clock[pin]) {
+                    if (macro_pin_unread(cell.pins[pin], select)) {
+                        macro_unread_pins++;
+                        macro_unread_inputs.push_back(inst.nets[pin]);
+                        continue;
+                    }
                     macro_inputs.push_back(inst.nets[pin]);
                 }
             }
