@@ -17,7 +17,8 @@ package mem_fault_pkg;
         FAULT_STUCK      = 1,
         FAULT_TRANSITION = 2,
         FAULT_COUPLING   = 3,
-        FAULT_ADDRESS    = 4
+        FAULT_ADDRESS    = 4,
+        FAULT_PIN        = 5
     } fault_kind_t;
 
     typedef enum int {
@@ -33,10 +34,13 @@ package mem_fault_pkg;
     // The victim cell is (fault_address, fault_bit). fault_value is the
     // stuck value, the value that a transition fault cannot reach, or the
     // value that a coupling fault forces. An address fault sends every
-    // access of fault_address to the word at aggressor_address.
+    // access of fault_address to the word at aggressor_address. A pin fault
+    // holds input fault_pin (bit fault_bit) of the macro at fault_value,
+    // as a stuck tie cell in front of it would.
     fault_kind_t    fault_kind        = FAULT_NONE;
     coupling_kind_t coupling_kind     = COUPLE_INVERSION;
     string          fault_target      = "";
+    string          fault_pin         = "";
     int             fault_address     = 0;
     int             fault_bit         = 0;
     bit             fault_value       = 1'b0;
@@ -108,6 +112,18 @@ package mem_fault_pkg;
     function automatic void clear_fault();
         fault_kind   = FAULT_NONE;
         fault_target = "";
+        fault_pin    = "";
+        fault_serial++;
+    endfunction
+
+    function automatic void set_pin_fault(input string target, input string pin, input int bit_index,
+                                          input bit value);
+        fault_kind   = FAULT_PIN;
+        fault_target = target;
+        fault_pin    = pin;
+        fault_bit    = bit_index;
+        fault_value  = value;
+        fault_events = 0;
         fault_serial++;
     endfunction
 

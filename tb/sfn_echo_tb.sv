@@ -2572,6 +2572,7 @@ module sfn_echo_tb;
     endtask
 
 `include "selftest.svh"
+`include "memory_pins.svh"
 
     // ========================================================================
     // Run selection
@@ -2591,6 +2592,7 @@ module sfn_echo_tb;
             "long":         budget = 3_600_000;
             "ratio":        budget = 1_000_000;
             "selftest":     budget = 1_700_000;
+            "memory_pins":  budget = 2_000_000_000;
             default:        budget = 1000;
         endcase
         fork
@@ -2613,6 +2615,7 @@ module sfn_echo_tb;
             "long":         test_long();
             "ratio":        test_ratio();
             "selftest":     test_selftest();
+            "memory_pins":  test_memory_pins();
             default:        fatal({"unknown test ", test_name});
         endcase
         finish_run();

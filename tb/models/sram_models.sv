@@ -51,13 +51,22 @@ module sram_fault_core #(
     // Port selection
     // ========================================================================
 
-    wire [ADDR_BITS-1:0] address = (A_BIST_EN == 1'b1) ? A_BIST_ADDR : A_ADDR;
-    wire [DATA_BITS-1:0] data_in = (A_BIST_EN == 1'b1) ? A_BIST_DIN  : A_DIN;
-    wire [DATA_BITS-1:0] mask    = (A_BIST_EN == 1'b1) ? A_BIST_BM   : A_BM;
-    wire                 enable  = (A_BIST_EN == 1'b1) ? A_BIST_MEN  : A_MEN;
-    wire                 write   = (A_BIST_EN == 1'b1) ? A_BIST_WEN  : A_WEN;
-    wire                 read    = (A_BIST_EN == 1'b1) ? A_BIST_REN  : A_REN;
-    wire                 clock   = (A_BIST_EN == 1'b1) ? A_BIST_CLK  : A_CLK;
+    // A pin fault holds one bit of A_BM, A_BIST_BM or A_BIST_EN: each bit
+    // is kept where its keep bit is 1 and set where its set bit is 1.
+    logic [DATA_BITS-1:0] bm_keep = '1, bm_set = '0, bist_bm_keep = '1, bist_bm_set = '0;
+    logic                 select_keep = 1'b1, select_set = 1'b0;
+
+    wire                 select     = (A_BIST_EN & select_keep) | select_set;
+    wire [DATA_BITS-1:0] port_bm    = (A_BM & bm_keep) | bm_set;
+    wire [DATA_BITS-1:0] port_bist_bm = (A_BIST_BM & bist_bm_keep) | bist_bm_set;
+
+    wire [ADDR_BITS-1:0] address = (select == 1'b1) ? A_BIST_ADDR : A_ADDR;
+    wire [DATA_BITS-1:0] data_in = (select == 1'b1) ? A_BIST_DIN  : A_DIN;
+    wire [DATA_BITS-1:0] mask    = (select == 1'b1) ? port_bist_bm : port_bm;
+    wire                 enable  = (select == 1'b1) ? A_BIST_MEN  : A_MEN;
+    wire                 write   = (select == 1'b1) ? A_BIST_WEN  : A_WEN;
+    wire                 read    = (select == 1'b1) ? A_BIST_REN  : A_REN;
+    wire                 clock   = (select == 1'b1) ? A_BIST_CLK  : A_CLK;
 
     // ========================================================================
     // Array and output
@@ -86,12 +95,40 @@ module sram_fault_core #(
     end
 
     function automatic void refresh_fault();
+        bit pin_here;
         seen_serial = fault_serial;
-        targeted = fault_kind != FAULT_NONE && name_matches(name, fault_target)
+        targeted = fault_kind != FAULT_NONE && fault_kind != FAULT_PIN && name_matches(name, fault_target)
                 && fault_address < WORDS && fault_bit < DATA_BITS
                 && (fault_kind != FAULT_COUPLING || (aggressor_address < WORDS && aggressor_bit < DATA_BITS))
                 && (fault_kind != FAULT_ADDRESS || aggressor_address < WORDS);
+        pin_here = fault_kind == FAULT_PIN && name_matches(name, fault_target) && fault_bit < DATA_BITS;
+        bm_keep      = '1;
+        bm_set       = '0;
+        bist_bm_keep = '1;
+        bist_bm_set  = '0;
+        select_keep  = 1'b1;
+        select_set   = 1'b0;
+        if (pin_here && fault_pin == "A_BM") begin
+            bm_keep[fault_bit] = 1'b0;
+            bm_set[fault_bit]  = fault_value;
+        end else if (pin_here && fault_pin == "A_BIST_BM") begin
+            bist_bm_keep[fault_bit] = 1'b0;
+            bist_bm_set[fault_bit]  = fault_value;
+        end else if (pin_here && fault_pin == "A_BIST_EN" && fault_bit == 0) begin
+            select_keep = 1'b0;
+            select_set  = fault_value;
+        end
     endfunction
+
+    // A pin fault acts from the moment it is set, before any clock edge.
+    always @(fault_serial)
+        refresh_fault();
+
+    // A pin fault counts an event at each edge of either clock at which it
+    // changes what the macro sees.
+    always @(posedge A_CLK or posedge A_BIST_CLK)
+        if (select !== A_BIST_EN || port_bm !== A_BM || port_bist_bm !== A_BIST_BM)
+            fault_events++;
 
     // ========================================================================
     // Faulty access

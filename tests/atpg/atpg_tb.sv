@@ -152,9 +152,19 @@ module atpg_tb;
 `else
     // Each planted fault is present from the load of the pattern that is to
     // catch it to the end of that pattern's unload.
+    // The chain test runs first with no fault planted and must match, so
+    // that a start without unknown values cannot pass every fault as caught.
     initial begin
         int caught = 0;
         #1;
+        shift(0, -1);
+        capture(0);
+        shift(-1, 0);
+        $display("atpg: chain test with no fault planted: %0d mismatches", mismatches);
+        if (mismatches != 0) begin
+            $display("ATPG CHECK FAIL");
+            $fatal(1, "the chain test mismatched with no fault planted");
+        end
         for (int index = 0; index < CHECKS; index++) begin
             int pattern;
             longint previous;
