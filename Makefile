@@ -184,11 +184,18 @@ signoff:
 # that the sign-off runs still judge the rest.
 ATPG_NETLIST_reva := $(LAYOUT_DIR)/6_final.v
 ATPG_NETLIST_revb := build/revb/6_final.v
+MEMORY_RTL_reva    = $(RTL_FILES)
+MEMORY_RTL_revb    = $(REVB_RTL)
+MEMORY_REVISION_reva := A
+MEMORY_REVISION_revb := B
 
 .PHONY: patterns_reva patterns_revb atpg_target
 patterns_reva patterns_revb: patterns_%:
-	rm -f build/atpg/$*/$(TOP).stil
-	$(MAKE) atpg NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$* || test -f build/atpg/$*/$(TOP).stil
+	rm -f build/atpg/$*/$(TOP).stil build/atpg/$*/memory_test.txt
+	$(MAKE) memory_pins memory_pins_faults NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$* \
+	    MEMORY_RTL="$(MEMORY_RTL_$*)" MEMORY_REVISION=$(MEMORY_REVISION_$*)
+	$(MAKE) atpg NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$* MEMORY_TEST=build/atpg/$*/memory_test.txt \
+	    || test -f build/atpg/$*/$(TOP).stil
 	$(MAKE) atpg_sim atpg_check NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$*
 	mkdir -p build/handoff/$*
 	cp build/atpg/$*/$(TOP).stil build/handoff/$*/
