@@ -196,7 +196,7 @@ patterns_reva patterns_revb: patterns_%:
 	    MEMORY_RTL="$(MEMORY_RTL_$*)" MEMORY_REVISION=$(MEMORY_REVISION_$*)
 	$(MAKE) atpg NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$* MEMORY_TEST=build/atpg/$*/memory_test.txt \
 	    || test -f build/atpg/$*/$(TOP).stil
-	$(MAKE) atpg_sim atpg_check NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$*
+	$(MAKE) atpg_sim atpg_check atpg_check_proof NETLIST=$(ATPG_NETLIST_$*) OUT=build/atpg/$*
 	mkdir -p build/handoff/$*
 	cp build/atpg/$*/$(TOP).stil build/handoff/$*/
 	cp build/atpg/$*/report.txt build/handoff/$*/$(TOP)_patterns.txt

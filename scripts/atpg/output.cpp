@@ -592,7 +592,7 @@ void Outputs::write_report(const std::string &path, double seconds, const Struct
     scan_full[FaultClass::MemoryDetected] = 0;
     auto [scan_test_collapsed, scan_fault_collapsed] = coverage(scan_collapsed, all_collapsed);
     auto [scan_test_full, scan_fault_full] = coverage(scan_full, all_full);
-    snprintf(line, sizeof line, "  %-30s %9s %13s\n", "test coverage, scan alone", scan_test_collapsed.c_str(),
+    snprintf(line, sizeof line, "  %-30s %9s %13s\n", "scan alone, test coverage", scan_test_collapsed.c_str(),
              scan_test_full.c_str());
     out << line << "\n";
 
