@@ -244,7 +244,16 @@ grading counts a fault as detected. Faults that upset the shift, such as a
 scan enable stuck at 0, are simulated through the chain test's load and
 unload, 63 at a time beside a fault-free lane, with every flip-flop starting
 unknown. A fault that upsets one flip-flop counts only if it shows with that
-flip-flop starting at 0 and at 1. A capture may also drive ``rst_n`` or
+flip-flop starting at 0 and at 1. A fault left open there is run once more
+under the supposition that it goes unseen. Past the last upset flip-flop of
+a chain every cell shifts, so each bit that the chain unloads is a value
+that this flip-flop held, and the supposition fixes those values to the
+expected bits. Where the flip-flop's next value then comes out definite and
+other than the supposed bit, the supposition is false for every start and
+every unload input, and the fault is detected. Where the next value is
+unknown, up to ten unknown inputs of its cone are split into every case,
+and all cases must give one definite value for the step to count. A capture
+may also drive ``rst_n`` or
 ``ring_rst_n`` low for one cycle, which ``test_mode`` passes to the clears.
 The output is the same at 2 and 4 threads (``make atpg_repeat``, which
 compares the STIL, the fault list, the vectors and the report, and refused a
@@ -254,21 +263,32 @@ The fault list holds a stuck-at 0 and a stuck-at 1 on every pin of every
 standard cell. Faults are collapsed on a net with one driver and one reader,
 through buffers and inverters, and at a gate input held at its controlling
 value, found from each cell's truth table. The pins of the SRAM macros are
-left out of the list, since the memory self-test covers them. Test coverage
-is the detected faults over all faults less the redundant, tied and unused
-ones, and faults blocked by the macros or left undecided count as not
-detected. The classes are listed below.
+left out of the list, since the memory self-test covers them. The SRAM's
+model (the kit's behavioural model) reads ``A_BIST_EN`` and then only the
+selected port's pins, and never reads ``A_DLY``. Where ``A_BIST_EN`` is tied
+low, the test port's pins are read by nothing, and the sites that reach only
+such pins are unused. Test coverage is the detected faults over all faults
+less the redundant, tied and unused ones, and faults blocked by the macros
+or left undecided count as not detected. It is given on the collapsed list,
+and the uncollapsed figure beside it. The classes are listed below.
 
 ==============================  ===================================================
 Class                           Meaning
 ==============================  ===================================================
 detected                        by the final grading, in capture or in the chain
-                                test
+                                test, or by the chain test's proof by
+                                contradiction
+detected by the memory test     a tie cell whose one load is an SRAM pin that the
+                                memory self-test reads, stuck at the opposite
+                                value, and flagged by the self-test's
+                                simulation (below)
 redundant                       no test exists with every port free (SAT), or the
                                 net is constant under three-valued simulation with
                                 every input unknown
 tied                            a pin of a tie cell stuck at its own value
-unused                          a pin of a spare cell that nothing reads
+unused                          a pin of a spare cell that nothing reads, or a
+                                site that reaches only SRAM pins that the
+                                SRAM's model leaves unread
 blocked by macros               observable only through an SRAM input or
                                 controllable only through an SRAM output
 untestable in the protocol      needs a port held by the protocol (35 faults)
@@ -286,6 +306,34 @@ fail. ``make atpg_sim_fault`` requires a copy with one stuck net to fail the
 patterns, and ``make atpg_case`` runs the generator on a small netlist in
 ``tests/cases/atpg`` with a known redundant fault and known detected, tied,
 unused, untestable and shift-only faults, and refuses a turned expectation.
+A second small case holds a scan enable fault that only the proof by
+contradiction settles, and a copy of the generator without the proof must
+fail it.
+
+The faults settled by contradiction are checked by simulation as well:
+``make atpg_check_proof`` plants 40 of them, drawn with a fixed seed, in a
+copy of the netlist and runs the chain test with each from a random start of
+every flip-flop and register (seed 1), so that no unknown value can stand in
+for a mismatch. The chain test must first match with nothing planted, and
+each planted fault must then make it fail.
+
+The tie cells on SRAM pins are run in the memory self-test, since the scan
+patterns cannot see behind a macro. The generator lists each tie cell whose
+one load is ``A_BM``, ``A_BIST_BM`` (where ``A_BIST_EN`` is not tied low) or
+``A_BIST_EN``, stuck at the value opposite to its tie. The testbench's
+memory_pins run (``make memory_pins``) sets each as a stuck pin of the
+macro's own model, in the revision's RTL, starts the self-test over the
+register ring and reads ``MBIST`` and ``MBIST_FAIL`` until a memory is
+flagged or the test is done. The routed netlist drives each such pin from
+its tie cell alone, and the equivalence of the routed netlist with the RTL
+compares the 16 macros at their pins (section 2), so the stuck pin in the
+RTL is the tie cell's fault. The generator then reads the results, refuses them unless
+they hold exactly the faults that the netlist lists, a fault-free run that
+flags nothing, and an effect of every fault, and classes the flagged faults
+as detected by the memory test. A copy of the results with one fault left
+out, and the results of models that ignore pin faults, were each refused
+(``make memory_pins_faults``). The report gives the scan patterns' own
+coverage beside the total.
 
 7 Memory self-test
 ==================
