@@ -12,10 +12,11 @@
     // macro, the pin, its bit and the stuck value. Each is set in the macro's
     // model, the self-test is started over the ring and MBIST and MBIST_FAIL
     // are read until a memory is flagged or the test is done; a core reset
-    // then ends the test. +results=FILE gets one line a fault:
+    // then ends the test. Each fault gives one line on the log, after the
+    // prefix "memory_pins result: ":
     //   tie target pin bit value fail_bits done events cycles
     // A run without a fault comes first and must end with DONE and no
-    // memory flagged.
+    // memory flagged. The bench writes no file.
     task automatic memory_pin_test(input string what, output logic [15:0] fail_bits, output bit done,
                                    output longint cycles);
         logic [15:0] status;
@@ -39,22 +40,17 @@
     endtask
 
     task automatic test_memory_pins();
-        string       list_path, result_path, line, tie, target, pin;
-        int          list, results, bit_index, value, count, fields;
+        string       list_path, line, tie, target, pin;
+        int          list, bit_index, value, count, fields;
         logic [15:0] fail_bits;
         bit          done;
         longint      cycles;
 
         if (!$value$plusargs("pins=%s", list_path))
             fatal("memory_pins: no +pins=FILE");
-        if (!$value$plusargs("results=%s", result_path))
-            fatal("memory_pins: no +results=FILE");
         list = $fopen(list_path, "r");
         if (list == 0)
             fatal({"memory_pins: cannot read ", list_path});
-        results = $fopen(result_path, "w");
-        if (results == 0)
-            fatal({"memory_pins: cannot write ", result_path});
 
         load_case("image");
         power_on_reset();
@@ -66,7 +62,7 @@
         memory_pin_test("no fault", fail_bits, done, cycles);
         if (!done || fail_bits != 16'h0000)
             fatal($sformatf("memory_pins: the test without a fault ends with MBIST_FAIL %h, done %0d", fail_bits, done));
-        $fdisplay(results, "# run without a fault: done after %0d cycles, MBIST_FAIL %h", cycles, fail_bits);
+        $display("memory_pins result: # run without a fault: done after %0d cycles, MBIST_FAIL %h", cycles, fail_bits);
 
         count = 0;
         while ($fgets(line, list) != 0) begin
@@ -82,12 +78,11 @@
             mem_fault_pkg::set_pin_fault(target, pin, bit_index, value[0]);
             memory_pin_test($sformatf("%s[%0d] stuck at %0d in %s", pin, bit_index, value, target),
                             fail_bits, done, cycles);
-            $fdisplay(results, "%s %s %s %0d %0d %h %0d %0d %0d", tie, target, pin, bit_index, value, fail_bits,
+            $display("memory_pins result: %s %s %s %0d %0d %h %0d %0d %0d", tie, target, pin, bit_index, value, fail_bits,
                       done, mem_fault_pkg::fault_events, cycles);
             mem_fault_pkg::clear_fault();
             count++;
         end
         $fclose(list);
-        $fclose(results);
         $display("memory_pins: %0d pin faults run", count);
     endtask
