@@ -78,8 +78,9 @@ define memory_run
 	    $(addprefix -v ,$(SELFTEST_CELLS)) > $(4:.log=.f)
 	@start=$$(date +%s); status=0; \
 	poppy sim -f $(4:.log=.f) --top sfn_echo_tb --seed $(SIM_SEED) -nospecify +define+FUNCTIONAL \
-	    --threads 1 --build-threads 2 $(MEMORY_ARGS) +pins=$(2) +results=$(3) > $(4) 2>&1 || status=$$?; \
-	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(4)
+	    --threads 1 --build-threads 2 $(MEMORY_ARGS) +pins=$(2) > $(4) 2>&1 || status=$$?; \
+	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(4); \
+	sed -n 's/^memory_pins result: //p' $(4) > $(3)
 endef
 
 memory_pins: $(ATPG_TOOL)
