@@ -323,8 +323,13 @@ releases them, and then over the ring:
    and ``MBIST_FAIL`` (0x0D), which must read 0. A set bit names the failing
    SRAM (interface, section 4).
 
-The reference must be loaded again after the self-test. The table below
-gives the time of each step at the tester's clocks.
+The reference must be loaded again after the self-test. The stuck-at test
+coverage of 98.15% (revision A) and 98.16% (revision B) counts both steps:
+712 faults of tie cells on SRAM pins are found only by the self-test, and
+the scan patterns alone reach 97.95% and 97.96% (*SFN Echo Analyzer:
+Verification*, section 6.1). A tester that skips the self-test therefore
+has the lower figure. The table below gives the time of each step at the
+tester's clocks.
 
 ==========================  ===============================================
 Step                        Time

@@ -10,12 +10,8 @@ SFN Echo Analyzer: Release Notes
 1 Release 1.2
 =============
 
-Release 1.2 makes the block testable in production and is not made yet. Its
-RTL and layouts are at commit 2200c0c and later commits of scripts and
-documents, and were recorded with the sign-off command from the working
-checkout. Two of its conditions are unmet: the stuck-at test coverage is
-96.20% on both revisions against 98.0%, and no release run from a clean
-checkout was made. It holds:
+Release 1.2 is commit a1bff7f. To rebuild it: ``git checkout a1bff7f && make
+signoff THREADS=8``. It makes the block testable in production and holds:
 
 - Revision A: release 1.1's RTL with the memory self-test of *SFN Echo
   Analyzer: Block Specification*, section 6.1 (``u_mbist``, registers
@@ -27,7 +23,8 @@ checkout was made. It holds:
   routed revision A (run 18). It is a new base-layer set, so release 1.2's
   revision B is a metal-only change of release 1.2's revision A only.
 - Stuck-at scan patterns of both revisions in STIL, written beside the
-  hand-off views by ``make signoff`` (run 19).
+  hand-off views by ``make signoff``, with a stuck-at test coverage of 98.15%
+  and 98.16% of the collapsed faults (run 21).
 
 The RTL was changed after the freeze for one reason: none of the 16 SRAMs
 could be tested, since every macro's test port was tied off and no path
@@ -38,51 +35,70 @@ The self-test was read before layout by a reader who had no part in it
 selftest run with faulty SRAM models, a release-edge check in the resets run
 and a settings check in the long run, and the RTL gained assertions of the
 gating plan, so that every surviving mutant of run 11 has a check or a
-proof (*SFN Echo Analyzer: Verification*, section 5).
+proof (*SFN Echo Analyzer: Verification*, section 5). For the patterns, the
+testbench's SRAM models also take a stuck pin, and a memory_pins run
+simulates the self-test with each tie fault on an SRAM pin.
 
-1.1 Recorded runs
------------------
+1.1 Release runs
+----------------
 
-The table below gives the main figures of the recorded runs.
+The release runs were made from a clean checkout of a1bff7f through ``make
+signoff THREADS=8``, without ``--record``, so that the record check compared
+their figures with the recorded runs 17 and 18. The table below gives their
+main figures (*sfn_echo: Run Table*, runs 21 and 22).
 
 =================================  ====================  ====================
-Figure                             Revision A (run 17)   Revision B (run 18)
+Figure                             Revision A (run 21)   Revision B (run 22)
 =================================  ====================  ====================
-Verdict                            all run checks pass   all run checks pass
-Checks passed, main and drc/lvs    28 and 2              29 and 2
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Checks passed                      31                    32
 Setup WNS, slow, func              +0.847 ns             +0.847 ns
 Hold WNS, fast                     +0.092 ns             +0.092 ns
+Shift setup and hold               +1.766 ns, +0.092 ns  +1.765 ns, +0.092 ns
 Power, workload                    22.89 mW              22.89 mW
+Static drop                        0.052%                0.052%
 Synthesized cells                  64,620                64,954
-Stuck-at test coverage (run 19)    96.20%                96.20%
+Record check against               run 17                run 18
+Stuck-at test coverage             98.15%                98.16%
+Scan alone, uncollapsed            97.95%, 97.38%        97.96%, 97.39%
 Scan patterns, test time           2,597, 128.4 ms       2,649, 131.1 ms
 =================================  ====================  ====================
+
+Both rebuilt GDS files were equal to those of runs 17 and 18 by their
+date-free sums (``scripts/gds_digest.py``), so the extra DRC runs of run 20
+hold for them, and the rebuilt abstract and Liberty views equal the
+committed ones (the sign-off's rebuilt check). The whole ``make signoff``
+took 2 h 49 min at a1bff7f (after 13 minutes of stages at 44790a8) with ``THREADS=8``, beside a CI run.
 
 1.2 What was run and what was not
 ---------------------------------
 
-Every check of the sign-off command was run on both revisions, drc and lvs
-in runs of their own while the extra DRC runs held the memory, together with
-the project's own checks: scan shift, reset X, reset reach, the clock report,
-exception endpoints, equivalence of both routed netlists with their RTL, the
-spare map and the base-layer XOR. The stuck-at patterns were simulated on
-both routed netlists through the real chains, and 260 planted faults each
-failed their pattern. The kit's extra DRC rules were run on both GDS files
-(section 4). ``make mutant_tests`` passed on the final RTL and testbench, and
-the sign-off's faults check passed with the stuck-net fault of the pattern
-simulation on revision A; on revision B that fault was not run. Not run: ``make signoff`` from a clean checkout, a drop analysis on
-the self-test's activity, and transition-delay patterns, which need the
-chip's at-speed clocking.
+The release runs include every check of the sign-off command in both modes
+at the slow, typical and fast corners, among them the faults check with the
+stuck net of the pattern simulation on both revisions, and the project's
+own checks: scan shift, reset X, reset reach, the clock report, exception
+endpoints, equivalence of both routed netlists with their RTL, the spare
+map and the base-layer XOR. For each revision, the memory self-test was
+simulated with each of the 1,096 tie faults on SRAM pins, the stuck-at
+patterns were simulated on the routed netlist through the real chains, 260
+planted faults each failed their pattern, and 40 faults settled by the
+chain test's proof by contradiction each failed from a random start. The
+kit's extra DRC rules were run on both GDS files in run 20 (section 4).
+``make mutant_tests`` passed on the final RTL and testbench. Not run: a drop
+analysis on the self-test's activity, and transition-delay patterns, which
+need the chip's at-speed clocking.
 
 1.3 Open items
 --------------
 
-The stuck-at test coverage misses 98.0% by 1.8 points on both revisions. The
-SRAMs block 2.0% of the faults and the chain test's simulation leaves 1.5%
-unknown (*SFN Echo Analyzer: Verification*, section 6). The row stands in
-signoff/pending. The known weaknesses W2 to W4, W7 and W8 stay open, each for
-the reason given in *SFN Echo Analyzer: Design Review*, section 3. Metal
-density is not checked.
+The stuck-at target is met on the collapsed fault list, the project's stated
+measure. The uncollapsed test coverage (97.38% and 97.39%) and the scan
+patterns alone (97.95% and 97.96%) stay below 98.0%, and the SRAMs still
+block 1.6% of the collapsed faults (*SFN Echo Analyzer: Verification*,
+section 6.1). A tester that skips the memory self-test has the scan-alone
+figure. The known weaknesses W2 to W4, W7 and W8 stay open, each for the
+reason given in *SFN Echo Analyzer: Design Review*, section 3. Metal
+density is not checked. Nothing stands in signoff/pending or tb/pending.
 
 2 Release 1.1
 =============

@@ -335,6 +335,63 @@ out, and the results of models that ignore pin faults, were each refused
 (``make memory_pins_faults``). The report gives the scan patterns' own
 coverage beside the total.
 
+6.1 Figures
+-----------
+
+The figures of release 1.2's routed netlists from the release run from a
+clean checkout (run 21) are given below, in collapsed faults, with the
+uncollapsed test coverage beside them.
+
+==============================  ============  ============
+Class                           Revision A    Revision B
+==============================  ============  ============
+detected in capture             277,176       277,246
+detected by the chain test      76,817        76,873
+detected by the memory test     712           712
+redundant                       9,080         9,077
+tied                            1,098         1,101
+unused                          15,532        15,427
+blocked by macros               6,233         6,233
+untestable in the protocol      35            35
+shift effect not detected       328           282
+undecided                       99            96
+all                             387,110       387,082
+test coverage                   98.15%        98.16%
+test coverage, uncollapsed      97.38%        97.39%
+scan patterns alone             97.95%        97.96%
+fault coverage                  91.63%        91.67%
+patterns                        2,597         2,649
+test time at 25 MHz             128.4 ms      131.1 ms
+==============================  ============  ============
+
+Both revisions meet the 98.0% target on the collapsed list, by 0.15 and
+0.16 points; the uncollapsed figure and the scan patterns alone stay below
+it. Of revision A's shift faults, 5,618 are settled by the proof by
+contradiction. The 328 left are scan enables stuck at 0 on 183 flip-flops
+and on the test enables of 23 clock gates, and 122 faults of buffers and
+inverters in the scan enable's tree; in each, the next value of the last
+upset flip-flop stays unknown at every step of the unload window, with more
+than ten unknown inputs in its cone, a cone of over 4,000 gates, or
+cases that differ. Of the 1,096 tie faults on SRAM pins, the memory
+self-test flags 712: the functional bit masks of the capture and reference
+SRAMs (320), the test port bit masks of the profile banks (384) and the
+eight tied port selects. It cannot flag the 384 functional bit masks of the
+profile banks, whose self-test runs through the test port; they stay
+blocked. The blocked class holds the rest of the logic seen only through an
+SRAM input or driven only from an SRAM output, which only patterns with more
+than one capture pulse could reach.
+
+Run 19 had read 96.20% on both revisions with the first two versions of the
+generator; the same netlists, patterns and STIL stand, and the change is in
+the classes alone (746 unread SRAM pins, the proof by contradiction and the
+memory self-test's simulation). Every pattern passed the gate-level
+simulation of its routed netlist, the 260 planted faults and the 40 faults
+settled by contradiction each failed their pattern, and the run without a
+fault matched first (run 21). Revision B's 17 rewired spare cells carry 73
+collapsed faults: 63 are detected in capture, 8 by the chain test (the flag
+flip-flop's scan enable stuck at 0 among them, by contradiction), and 2 are
+tied inputs of a NOR4.
+
 7 Memory self-test
 ==================
 
@@ -348,36 +405,3 @@ run of the sign-off. ``make mem_model_check`` runs the models in lock step
 with the kit's models on both ports with random and directed operations and
 requires no difference, and it fails on four broken copies of the models.
 
-The figures of release 1.2's routed netlists (run 19) are given below, in
-collapsed faults.
-
-==============================  ============  ============
-Class                           Revision A    Revision B
-==============================  ============  ============
-detected in capture             277,176       277,246
-detected by the chain test      71,199        71,219
-redundant                       9,080         9,077
-tied                            1,844         1,847
-unused                          14,040        13,935
-blocked by macros               7,691         7,691
-untestable in the protocol      35            35
-shift effect not detected       5,946         5,936
-undecided                       99            96
-all                             387,110       387,082
-test coverage                   96.20%        96.20%
-fault coverage                  89.99%        90.02%
-patterns                        2,597         2,649
-test time at 25 MHz             128.4 ms      131.1 ms
-==============================  ============  ============
-
-The 98.0% target is missed by 1.8 points on both revisions. The SRAMs block
-2.0% of the faults: 1,842 are tie cells on macro pins stuck at the opposite
-value, and the rest is logic seen only through an SRAM input or driven only
-from an SRAM output, which only tests that write and read through the SRAMs
-would reach. The chain test's simulation leaves 1.5% unknown, mostly scan
-enables stuck at 0 on flip-flops without reset whose data input depends on
-flip-flops behind them in the same chain. A proof over the unrolled shift
-would settle them. In both revisions every pattern passed the gate-level
-simulation (21,993,600 bits compared on revision A, 0 mismatched) and all
-260 planted faults failed their patterns. ``make atpg_sim_fault`` was not run
-on release 1.2's netlists.

@@ -231,3 +231,23 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - n/a
      - `020_extra_drc_release_1_2.rst`
+   * - 21
+     - a1bff7f
+     - release 1.2, revision A (make signoff), patterns at 98.15%
+     - +0.847
+     - 0.000
+     - +0.092
+     - as run 17
+     - 0
+     - 1,223,034
+     - `021_release_1_2.rst`
+   * - 22
+     - a1bff7f
+     - release 1.2, revision B (make signoff), patterns at 98.16%
+     - +0.847
+     - 0.000
+     - +0.092
+     - as run 17
+     - 0
+     - 1,223,034
+     - `021_release_1_2.rst`

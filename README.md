@@ -14,20 +14,18 @@ a metal-only revision B.
 
 ## Targets and results
 
-Release 1.2 adds a memory self-test of all 16 SRAMs, started and read over
-the ring (specification, section 6.1), and stuck-at scan patterns for both
-revisions (verification, section 6). Both revisions were laid out again and
-recorded with `signoff run ... --record` from the working checkout at
-commit 2200c0c: every check passed for revision A (run 17 of
-[runs/runs.rst](runs/runs.rst), record
-[runs/017_memory_self_test.rst](runs/017_memory_self_test.rst), excerpt in
-[runs/signoff_excerpt.txt](runs/signoff_excerpt.txt)) and revision B
-(run 18, [runs/018_revision_b.rst](runs/018_revision_b.rst)), with drc and
-lvs run on their own while the kit's extra rules held the memory. Release 1.2 is
-not signed off: the stuck-at test coverage misses its target, and the
-release run from a clean checkout was not made (see Status). The figures
-below come from run 17, the scan figures from run 19, and release 1.1's from
-run 11, unless the row names another source.
+Release 1.2 is commit a1bff7f. It adds a memory self-test of all 16 SRAMs,
+started and read over the ring (specification, section 6.1), and stuck-at
+scan patterns for both revisions (verification, section 6). Both revisions
+were laid out again and recorded as runs 17 and 18 of
+[runs/runs.rst](runs/runs.rst); the release run from a clean checkout of
+a1bff7f (`make signoff THREADS=8`, runs 21 and 22, record
+[runs/021_release_1_2.rst](runs/021_release_1_2.rst), excerpt in
+[runs/signoff_excerpt_release_1_2.txt](runs/signoff_excerpt_release_1_2.txt))
+gave SIGNOFF PASS with `--release` on both revisions, rebuilt both GDS files
+equal to those of runs 17 and 18, and met the stuck-at target on both. The
+figures below come from run 17 (equal in run 21), the scan figures from
+run 21, and release 1.1's from run 11, unless the row names another source.
 
 | Target (specification) | Limit | Release 1.1 (run 11) | Release 1.2 (run 17) |
 |---|---|---|---|
@@ -50,8 +48,8 @@ run 11, unless the row names another source.
 | Slew, capacitance, fanout | Liberty, fanout 8 | no violation | no violation |
 | Coverage | 90% of lines and branches | 99.7%, 99.0% | 99.7%, 99.0% |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 |
-| Stuck-at test coverage, revision A | at least 98.0% | no patterns | 96.20% (missed), fault coverage 89.99% |
-| Stuck-at test coverage, revision B | at least 98.0% | no patterns | 96.20% (missed), fault coverage 90.02% |
+| Stuck-at test coverage, revision A | at least 98.0% | no patterns | 98.15% of collapsed faults (97.38% uncollapsed); scan patterns alone 97.95%, the memory self-test finding 712 tie faults on SRAM pins; fault coverage 91.63% |
+| Stuck-at test coverage, revision B | at least 98.0% | no patterns | 98.16% of collapsed faults (97.39% uncollapsed); scan patterns alone 97.96%; fault coverage 91.67%; all 71 testable faults of the 17 rewired spare cells detected |
 | Scan patterns and test time at 25 MHz | none | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms |
 | Memory self-test | every address and bit of all 16 SRAMs | none | March C-, 7 data backgrounds, 16 macros, 138,489 cycles (1.18 ms) |
 
@@ -114,6 +112,11 @@ the frame control. The clk tree with its 26 gates is drawn in
 ## Status
 
 Closed:
+- Release 1.2 is made: from a clean checkout of a1bff7f, `make signoff
+  THREADS=8` gave SIGNOFF PASS with `--release` on revision A (31 checks,
+  run 21) and revision B (32 checks, run 22), the record check equal to runs 17 and 18,
+  both GDS files equal to those of runs 17 and 18 by `scripts/gds_digest.py`,
+  and the stuck-at target met on both revisions (`make atpg_target`).
 - Release 1.2 revision A: the memory self-test in the RTL (reviewed before
   layout, findings M1 to M7 in [doc/design_review.rst](doc/design_review.rst)),
   layout again from synthesis at the frozen outline, hand-off views, and every
@@ -130,9 +133,9 @@ Closed:
 - The kit's extra DRC rules ended without a marker on both GDS files of
   release 1.2 (2 h 31 min and 2 h 27 min, run 20), as on those of releases
   1.0 and 1.1 (runs 13 and 14).
-- CI (`make ci`) passes on a clean checkout with an empty HOME, now with the
-  SRAM model check and the generator's small case: 25 minutes on 4 threads on
-  a loaded machine at commit 11f0cf8.
+- CI (`make ci`) passes on a clean checkout with an empty HOME, with the
+  SRAM model check and the generator's small cases: 31 minutes on 4 threads
+  beside the release run, at commit a1bff7f.
 - The memory self-test: every address and bit of all 16 SRAMs, March C- with
   seven data backgrounds, in 138,489 cycles. The testbench's selftest run
   finds a stuck-at cell, a transition fault, a coupling fault and an address
@@ -143,20 +146,31 @@ Closed:
 - Both routed netlists are proved equal to their RTL with no compare point
   left to simulation (`make eq-routed`, 29,572 points; `make revb_eq`,
   29,575 points).
-- Stuck-at patterns of both revisions pass gate-level simulation through the
-  real chains, and 260 planted faults each fail their pattern (run 19).
+- Stuck-at test coverage of 98.15% (revision A) and 98.16% (revision B) of
+  the collapsed faults, against 98.0% (run 21; verification, section 6.1).
+  It counts the chain test's proof by contradiction for shift faults,
+  SRAM pins that the macro's model leaves unread as unused, and 712 tie
+  faults on SRAM pins found by the memory self-test in simulation; the scan
+  patterns alone reach 97.95% and 97.96%. Every pattern passes gate-level
+  simulation of its routed netlist through the real chains, 260 planted
+  faults each fail their pattern, and 40 faults settled by contradiction
+  each fail the chain test from a random start with no unknown value.
 - The project's own checks, each seen to fail on a bad input: floorplan and
   scan targets, scan shift and reset X of both revisions, reset reach, clock
   report (now also the test clock pins), exception endpoints, spare map, the
   base-layer XOR, the GDS digest, the SRAM model check, the mutant checks,
-  the pattern simulation and the generator's small case.
+  the pattern simulation, the generator's small cases (one of them needing
+  the proof by contradiction), and the memory self-test's results, refused
+  with a fault left out and from models that ignore pin faults.
 
 Open:
-- Stuck-at test coverage is 96.20% on both revisions against 98.0%
-  (signoff/pending). The SRAMs block 2.0% of the faults, and the chain
-  test's simulation leaves 1.5% unknown (verification, section 6).
-- The release run of 1.2 from a clean checkout (`make signoff`) was not
-  made, so release 1.2 has no commit of its own yet.
+- The stuck-at target is met on the collapsed fault list, which is the
+  project's stated measure; the uncollapsed figures (97.38% and 97.39%) and
+  the scan patterns alone (97.95% and 97.96%) stay below 98.0%. The SRAMs
+  still block 1.6% of the collapsed faults, among them the 384 functional
+  bit masks of the profile banks, whose self-test runs through the test
+  port. Transition-delay patterns are not made; they need the chip's
+  at-speed clocking.
 - One mutant of the self-test survives: `~test_write` stuck at 1 in a
   profile wrapper's `A_BIST_REN`, which only adds reads whose data nothing
   uses. The sign-off reads the RTL without assertions, so the two gating
@@ -170,12 +184,8 @@ Open:
 
 ## Releases
 
-Release 1.2 is not made: its target for stuck-at test coverage is missed,
-and its release run from a clean checkout was not made. The recorded runs 17
-and 18 are from the working checkout of commit 2200c0c and later commits
-that changed only scripts and documents.
-
-Release 1.1 is commit d137cc5 (runs 11 to 16). To rebuild it:
+Release 1.2 is commit a1bff7f (runs 17 to 22): `git checkout a1bff7f &&
+make signoff THREADS=8`. Release 1.1 is commit d137cc5 (runs 11 to 16). To rebuild it:
 `git checkout d137cc5 && make signoff THREADS=8`. Release 1.0 is commit
 28272cf (runs 6 to 10, 13): `git checkout 28272cf && make signoff
 THREADS=8`. The release notes are in
@@ -197,8 +207,9 @@ hand-off views, runs the project's own checks, and runs
 `make scan_sim`, `make xprop_sim`, `make reset_reach`, `make eq-routed`,
 `make clock_report`, `make exceptions`, `make layout_figures RUN=N`,
 `make spare_map`, `make mem_model_check`, `make mutant_tests`,
-`make patterns_reva` and `make patterns_revb` (stuck-at patterns with their
-simulation and planted-fault check), `make atpg_target`, and
+`make patterns_reva` and `make patterns_revb` (stuck-at patterns with the
+memory self-test's simulation of the tie faults on SRAM pins, the pattern
+simulation and the planted-fault checks), `make atpg_target`, and
 `make revb_rtl revb_synth revb_layout revb_gds revb_scan revb_eq` for
 revision B. Two scripts read a sign-off run's
 output: `scripts/power_breakdown.py` sums its power table by class, unit and
@@ -229,5 +240,4 @@ with yices for the mutant proofs, and the IHP SG13G2 PDK in `$PDK_ROOT`.
   model, test cases and test plan
 - [doc/verification.rst](doc/verification.rst): netlist checks, mutants,
   stuck-at patterns and the memory self-test
-- [doc/release_notes.rst](doc/release_notes.rst): release 1.2 (not made),
-  releases 1.1 and 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0
