@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.4,
+      "target_ns": 7.4
     },
     {
       "port": "ring_clk",
@@ -68,18 +68,22 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=2",
-      "+test=resets +seed=3",
-      "+test=ring +seed=4",
-      "+test=ring +seed=9",
-      "+test=markers +seed=5",
-      "+test=image +seed=6",
-      "+test=saturate +seed=7",
-      "+test=long +seed=8",
-      "+test=ratio +seed=10",
-      "+test=ring_reset +seed=11",
-      "+test=selftest +seed=12"
+      "+test=workload +period_ns=7.40",
+      "+test=backpressure +seed=2 +period_ns=7.40",
+      "+test=resets +seed=3 +period_ns=7.40",
+      "+test=ring +seed=4 +period_ns=7.40",
+      "+test=ring +seed=9 +period_ns=7.40",
+      "+test=markers +seed=5 +period_ns=7.40",
+      "+test=image +seed=6 +period_ns=7.40",
+      "+test=saturate +seed=7 +period_ns=7.40",
+      "+test=long +seed=8 +period_ns=7.40",
+      "+test=ratio +seed=10 +period_ns=7.40",
+      "+test=ring_reset +seed=11 +period_ns=7.40",
+      "+test=selftest +seed=12 +period_ns=7.40",
+      "+test=resets +seed=3 +period_ns=8.51",
+      "+test=ring +seed=4 +period_ns=8.51",
+      "+test=ring +seed=9 +period_ns=8.51",
+      "+test=ring_reset +seed=11 +period_ns=8.51"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk      -period 8.51 [get_ports clk]
+create_clock -name clk      -period 7.40 [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
@@ -111,7 +111,7 @@ set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 # here. Bound the raw reset to a core period, so that both domains leave reset
 # within a known number of cycles, and so that a reset reaches the other
 # domain's synchronizer within one core cycle of its own flip-flops.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # Removal is covered by the synchronizers, so the raw reset has no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
@@ -124,13 +124,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # synchronizer. The held address and write data are launched no later than
 # the toggle and are read at least two core cycles after it. Bound both to a
 # core period, so that the held words have settled when the toggle is seen.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The receiving synchronizer decides the sampling cycle, so no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Acknowledge and read data return the same way, from held core registers.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # As above, the ring-side synchronizer decides the sampling cycle.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 7.4,
+      "target_ns": 7.4
     },
     {
       "port": "ring_clk",
@@ -68,18 +68,22 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=B",
-      "+test=backpressure +seed=2 +revision=B",
-      "+test=resets +seed=3 +revision=B",
-      "+test=ring +seed=4 +revision=B",
-      "+test=ring +seed=9 +revision=B",
-      "+test=markers +seed=5 +revision=B",
-      "+test=image +seed=6 +revision=B",
-      "+test=saturate +seed=7 +revision=B",
-      "+test=long +seed=8 +revision=B",
-      "+test=ratio +seed=10 +revision=B",
-      "+test=ring_reset +seed=11 +revision=B",
-      "+test=selftest +seed=12 +revision=B"
+      "+test=workload +period_ns=7.40 +revision=B",
+      "+test=backpressure +seed=2 +period_ns=7.40 +revision=B",
+      "+test=resets +seed=3 +period_ns=7.40 +revision=B",
+      "+test=ring +seed=4 +period_ns=7.40 +revision=B",
+      "+test=ring +seed=9 +period_ns=7.40 +revision=B",
+      "+test=markers +seed=5 +period_ns=7.40 +revision=B",
+      "+test=image +seed=6 +period_ns=7.40 +revision=B",
+      "+test=saturate +seed=7 +period_ns=7.40 +revision=B",
+      "+test=long +seed=8 +period_ns=7.40 +revision=B",
+      "+test=ratio +seed=10 +period_ns=7.40 +revision=B",
+      "+test=ring_reset +seed=11 +period_ns=7.40 +revision=B",
+      "+test=selftest +seed=12 +period_ns=7.40 +revision=B",
+      "+test=resets +seed=3 +period_ns=8.51 +revision=B",
+      "+test=ring +seed=4 +period_ns=8.51 +revision=B",
+      "+test=ring +seed=9 +period_ns=8.51 +revision=B",
+      "+test=ring_reset +seed=11 +period_ns=8.51 +revision=B"
     ]
   },
   "spec": "doc/specification.rst",

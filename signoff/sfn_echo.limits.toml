@@ -21,10 +21,11 @@ top_supply_layer = "TopMetal1"
 # Clocks
 # ============================================================================
 
+# Core clock of the 135 MHz grade; 7.40 ns meets the 117.5 MHz (8.51 ns) part too
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 8.51
+period_ns      = 7.40
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

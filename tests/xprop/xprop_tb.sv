@@ -11,7 +11,7 @@ module xprop_tb;
     // Constants
     // ========================================================================
 
-    localparam real CLK_NS        = 8.51;
+    localparam real CLK_NS        = 7.40;
     localparam real RING_NS       = 50.0;
     localparam int  RESET_CYCLES  = 8;
     localparam int  SYNC_DEPTH    = 2;
