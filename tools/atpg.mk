@@ -68,7 +68,7 @@ MEMORY_RTL      ?= $(RTL_FILES)
 MEMORY_REVISION ?= A
 MEMORY_JOBS     ?= 4
 MEMORY_DIR       = $(OUT)/memory
-MEMORY_ARGS      = +test=memory_pins +seed=12 +period_ns=8.51 +revision=$(MEMORY_REVISION)
+MEMORY_ARGS      = +test=memory_pins +seed=12 +period_ns=7.40 +revision=$(MEMORY_REVISION)
 
 .PHONY: memory_pins memory_pins_faults
 

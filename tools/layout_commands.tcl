@@ -46,11 +46,12 @@ proc extract_timing_parasitics {args} {
     extract_parasitics -for_timing {*}$args
 }
 
-# Slew, load and hold repair on extracted wires, with the touched nets routed
-# again. The trailing arguments go to repair_design.
-proc repair_routed_paths {rules hold_margin args} {
-    repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -hold_margin $hold_margin -design_args $args
+# Setup, slew, load and hold repair on extracted wires, with the touched nets
+# routed again. Every net is priced exactly, not only those near the worst
+# slack. The trailing arguments go to repair_design.
+proc repair_routed_paths {rules setup_margin hold_margin args} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules -exact] \
+        -setup_margin $setup_margin -hold_margin $hold_margin -design_args $args
 }
 
 # Writes the router's violations to the report and routes nothing.

@@ -67,7 +67,7 @@ mem_model_check:
 # ============================================================================
 
 SELFTEST_DIR    ?= build/selftest_sim
-SELFTEST_ARGS   := +test=selftest +seed=12 +period_ns=8.51
+SELFTEST_ARGS   := +test=selftest +seed=12 +period_ns=7.40
 SELFTEST_BENCH  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 SELFTEST_CELLS  := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SELFTEST_KIT    := $(MEM_KIT)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(MEM_KIT)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \

@@ -6,15 +6,21 @@
 MUTANT_DIR      := build/mutant_tests
 MUTANT_PATCHES  := tests/mutants
 MUTANT_BENCH    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-MUTANT_PERIOD   := 8.51
+MUTANT_PERIOD   := 7.40
 MUTANT_SBY_TIME := 1200
 
 # Each copy of the RTL holds every source that design.json names.
-MUTANT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                 $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+MUTANT_CELLS  := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MUTANT_MODELS := $(MUTANT_CELLS) \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The selftest run refuses the kit's SRAM models, so it takes the
+# testbench's own, and binds the test port check into the design.
+MUTANT_SELFTEST_MODELS := tb/models/sram_models.sv
+MUTANT_PORT_CHECK      := $(MUTANT_PATCHES)/bist_port_check.sv
 
 .PHONY: mutant_tests mutant_runs mutant_proof
 
@@ -33,16 +39,21 @@ $(MUTANT_DIR)/%/files.f: FORCE
 	@if [ "$*" != clean ]; then patch -s -p1 -d $(@D) < $(MUTANT_PATCHES)/$*.patch; fi
 	@printf '%s\n' $(addprefix $(@D)/,$(RTL_FILES)) $(MUTANT_BENCH) $(addprefix -v ,$(MUTANT_MODELS)) > $@
 
+$(MUTANT_DIR)/%/selftest.f: $(MUTANT_DIR)/%/files.f
+	@printf '%s\n' $(addprefix $(@D)/,$(RTL_FILES)) $(MUTANT_BENCH) $(MUTANT_SELFTEST_MODELS) $(MUTANT_PORT_CHECK) \
+	    $(addprefix -v ,$(MUTANT_CELLS)) > $@
+
 # ============================================================================
 # Bench runs
 # ============================================================================
 
-# Four states with the kit's cell models and no specify blocks.
-# Usage: $(call mutant_run,COPY,TEST,SEED)
+# Four states with the kit's cell models and no specify blocks. LIST names
+# the file list of the copy, files unless given.
+# Usage: $(call mutant_run,COPY,TEST,SEED[,LIST])
 define mutant_run
 	@echo "$(POPPY_VERSION): +test=$(2) +seed=$(3) on $(1)"
 	@start=$$(date +%s); status=0; \
-	poppy sim -f $(MUTANT_DIR)/$(1)/files.f --top sfn_echo_tb --seed 1 -nospecify +define+FUNCTIONAL \
+	poppy sim -f $(MUTANT_DIR)/$(1)/$(or $(4),files).f --top sfn_echo_tb --seed 1 -nospecify +define+FUNCTIONAL \
 	    +incdir+tb --timescale 1ns/1ps --threads 1 --build-threads 2 \
 	    +test=$(2) +seed=$(3) +period_ns=$(MUTANT_PERIOD) > $(MUTANT_DIR)/$(1)/$(2).log 2>&1 || status=$$?; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(MUTANT_DIR)/$(1)/$(2).log
@@ -67,7 +78,12 @@ define mutant_caught
 	echo "$(1) caught by +test=$(2): $$(grep -m1 '$(3)' $$log)"
 endef
 
+# The clean selftest run must also show that the port check saw whole
+# tests.
 mutant_runs: $(MUTANT_DIR)/clean/files.f \
+             $(MUTANT_DIR)/clean/selftest.f \
+             $(MUTANT_DIR)/17_bist_read_on_write/files.f \
+             $(MUTANT_DIR)/17_bist_read_on_write/selftest.f \
              $(MUTANT_DIR)/22_core_reset_early/files.f \
              $(MUTANT_DIR)/26_corr_gate_reset_term/files.f \
              $(MUTANT_DIR)/94_work_taps_every_frame/files.f \
@@ -76,10 +92,15 @@ mutant_runs: $(MUTANT_DIR)/clean/files.f \
 	$(call mutant_run,clean,ring_reset,11)
 	$(call mutant_run,clean,long,8)
 	$(call mutant_run,clean,image,6)
+	$(call mutant_run,clean,selftest,12,selftest)
 	$(call mutant_pass,resets)
 	$(call mutant_pass,ring_reset)
 	$(call mutant_pass,long)
 	$(call mutant_pass,image)
+	$(call mutant_pass,selftest)
+	@grep -q '^test port check: [0-9]* reads and [0-9]* writes at every profile bank$$' $(MUTANT_DIR)/clean/selftest.log \
+	    || { echo "FAIL: the test port check saw no whole test, see $(MUTANT_DIR)/clean/selftest.log"; exit 1; }
+	@echo "clean design passes the test port check in $$(grep -c '^test port check:' $(MUTANT_DIR)/clean/selftest.log) whole tests:$$(grep -m1 '^test port check:' $(MUTANT_DIR)/clean/selftest.log | cut -d: -f2)"
 	$(call mutant_run,22_core_reset_early,resets,3)
 	$(call mutant_caught,22_core_reset_early,resets,^BENCH FAIL.*the core left reset early)
 	$(call mutant_run,26_corr_gate_reset_term,image,6)
@@ -88,6 +109,8 @@ mutant_runs: $(MUTANT_DIR)/clean/files.f \
 	$(call mutant_caught,94_work_taps_every_frame,long,^BENCH FAIL.*result word)
 	$(call mutant_run,103_corr_busy_always,ring_reset,11)
 	$(call mutant_caught,103_corr_busy_always,ring_reset,corr_busy rose without corr_start)
+	$(call mutant_run,17_bist_read_on_write,selftest,12,selftest)
+	$(call mutant_caught,17_bist_read_on_write,selftest,test port read enable outside a March read)
 
 # ============================================================================
 # Proof for the decoupling clip

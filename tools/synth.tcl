@@ -84,7 +84,10 @@ foreach {net width} $eco_nets {
 # Synthesis
 # ============================================================================
 
-synthesize -stages $out_dir/stages
+# At 7.40 ns the default effort spends 18,000 um2 more than at 8.51 ns and
+# breaks the starting utilization of the frozen outline. The highest effort
+# meets the same clock estimate with the area of the 8.51 ns build.
+synthesize -effort 4 -stages $out_dir/stages
 
 # ============================================================================
 # Reports
