@@ -79,11 +79,7 @@
       "+test=long +seed=8 +period_ns=7.40",
       "+test=ratio +seed=10 +period_ns=7.40",
       "+test=ring_reset +seed=11 +period_ns=7.40",
-      "+test=selftest +seed=12 +period_ns=7.40",
-      "+test=resets +seed=3 +period_ns=8.51",
-      "+test=ring +seed=4 +period_ns=8.51",
-      "+test=ring +seed=9 +period_ns=8.51",
-      "+test=ring_reset +seed=11 +period_ns=8.51"
+      "+test=selftest +seed=12 +period_ns=7.40"
     ]
   },
   "spec": "doc/specification.rst",

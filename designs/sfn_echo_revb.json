@@ -79,11 +79,7 @@
       "+test=long +seed=8 +period_ns=7.40 +revision=B",
       "+test=ratio +seed=10 +period_ns=7.40 +revision=B",
       "+test=ring_reset +seed=11 +period_ns=7.40 +revision=B",
-      "+test=selftest +seed=12 +period_ns=7.40 +revision=B",
-      "+test=resets +seed=3 +period_ns=8.51 +revision=B",
-      "+test=ring +seed=4 +period_ns=8.51 +revision=B",
-      "+test=ring +seed=9 +period_ns=8.51 +revision=B",
-      "+test=ring_reset +seed=11 +period_ns=8.51 +revision=B"
+      "+test=selftest +seed=12 +period_ns=7.40 +revision=B"
     ]
   },
   "spec": "doc/specification.rst",

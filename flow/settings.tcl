@@ -114,6 +114,7 @@ set ::clock(unbudgeted_ports)  {clk ring_clk rst_n ring_rst_n scan_en test_mode}
 # ----------------------------------------------------------------------------
 
 set ::route(fill_cells)        {sg13g2_fill_1 sg13g2_fill_2}
+set ::route(setup_margin)      0.4
 set ::route(hold_margin)       0.08
 set ::route(slew_margin)       15
 set ::route(cap_margin)        15
