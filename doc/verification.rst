@@ -192,12 +192,13 @@ differed at the moved cell, and the script ended with exit status 1.
 =========
 
 The sign-off's mutant run of release 1.1 caught 27 of 30 in its main draw and
-18 of 20 in control logic. Each of its five survivors now has a check that
-fails with it and passes without it. The table below lists them.
+18 of 20 in control logic. That of release 1.2 (run 17) left one more
+survivor, in the memory self-test. Each of these six survivors now has a check
+that fails with it and passes without it. The table below lists them.
 
-=========================================  ====================================
-Survivor                                   Caught by
-=========================================  ====================================
+==========================================  ====================================
+Survivor                                    Caught by
+==========================================  ====================================
 ``u_core_reset.meta`` stuck at 1, the core  ``resets`` run: a register access
 released one ``clk`` edge early             waiting at the release, with ``clk``
                                             held low across it, must be
@@ -211,7 +212,11 @@ copies reloaded at every frame start        after frame 10's marker and
 ``window_done`` stuck at 1 in the set of    assertions of the gating plan in
 ``corr_busy``                               ``rtl/frame_ctrl.v``
 the clip of the image decoupling removed    proved equivalent at the ports
-=========================================  ====================================
+``~test_write`` stuck at 1 in               ``selftest`` run: a checker bound to
+``A_BIST_REN`` of ``sram_256x48``, every    the design compares each profile
+test port write of a profile bank also a    bank's test port with the March
+read                                        operation of ``u_mbist``
+==========================================  ====================================
 
 The assertions check the gating plan of specification 9.2 from its own
 conditions: each busy level rises only with its start pulse, is high in that
@@ -225,10 +230,35 @@ clip, for every pair of bank words, and no unmasked bank write takes an
 operand loaded from the decoupling results. A wrong claim, that an unmasked
 lane writes the same word too, fails the first proof's harness at step 3.
 
+The self-test survivor adds a read to every write of the profile banks, which
+costs read energy and returns data that nothing compares, so the testbench
+cannot see it. The checker (``tests/mutants/bist_port_check.sv``) is kept out
+of the RTL and is bound to ``sfn_echo`` in simulation only. It takes the
+operation of each cycle from the element, phase and tail bit of ``u_mbist``,
+as the March C- list of specification 6.1 gives it, and requires at every
+profile bank's test port that
+
+- read and write enable are never high together,
+- read enable is high only in a March read, and write enable only in a March
+  write,
+- the port is selected and requested in every read and write of the first
+  pass below address 256, and in no other cycle,
+- a whole test gives 8,960 reads and 8,960 writes, one for each address,
+  background and operation of the five reads and five writes.
+
+The request and write lines are shared with the other memories and follow
+the operations of every pass, so the controls are checked only while
+``A_BIST_EN`` selects the port. Write enable is also high in the writes of the
+first pass's upper half, where ``A_BIST_MEN`` is low and the macro takes no
+access. The mutant fails the checker at the first write of the test, and the
+run then stops.
+
 ``make mutant_tests`` applies each patch of ``tests/mutants/`` to a copy of
 the RTL and requires the run named above to fail with the message of its own
-check, and the clean copy to pass. It also runs both proofs and requires the
-wrong claim to fail. It takes about 3 minutes and is not part of CI.
+check, and the clean copy to pass. The ``selftest`` runs use the testbench's
+own SRAM models, and the clean one must also report two whole tests from the
+checker. It also runs both proofs and requires the wrong claim to fail. It
+takes about 3.5 minutes and is not part of CI.
 
 6 Stuck-at scan patterns
 ========================

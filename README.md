@@ -171,10 +171,11 @@ Open:
   bit masks of the profile banks, whose self-test runs through the test
   port. Transition-delay patterns are not made; they need the chip's
   at-speed clocking.
-- One mutant of the self-test survives: `~test_write` stuck at 1 in a
-  profile wrapper's `A_BIST_REN`, which only adds reads whose data nothing
-  uses. The sign-off reads the RTL without assertions, so the two gating
-  mutants and the decoupling clip still count as survivors there.
+- The sign-off's mutant run reads the RTL without assertions or bound
+  checkers, so the two gating mutants, the decoupling clip and the
+  self-test's `~test_write` stuck at 1 in a profile wrapper's `A_BIST_REN`
+  (a read added to every test write) still count as survivors there.
+  `make mutant_tests` catches each of them (verification, section 5).
 - No drop analysis was run on the self-test's activity, which draws up to
   about 57 mW in the SRAMs (integration notes, section 7.4).
 - Metal density is not checked: the block has no metal fill, and the chip
