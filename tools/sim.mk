@@ -93,3 +93,48 @@ xprop_sim_faults:
 	python3 scripts/netlist_fault.py drop-reset --port $(FAULT_PORT) --netlist $(SIM_NETLIST) --out $(FAULT_DIR)/drop_reset.v
 	$(call poppy_run,xprop_tb,$(XPROP_BENCH),$(FAULT_DIR)/drop_reset.v,$(FAULT_DIR)/drop_reset.log)
 	$(call expect_fail,$(FAULT_DIR)/drop_reset.log,^xprop: $(FAULT_PORT) unknown in)
+
+# ============================================================================
+# Bench runs at the 117.5 MHz period
+# ============================================================================
+
+# The sign-off runs the testbench at 7.40 ns and takes at most twelve runs.
+# The runs that cross between clk and ring_clk or release the resets run
+# here at 8.51 ns as well, on the RTL and on the routed netlist, since the
+# crossings see another clock ratio there.
+GRADE_DIR     := $(SIM_DIR)/grade_851
+GRADE_PERIOD  := 8.51
+GRADE_RUNS    := resets:3 ring:4 ring:9 ring_reset:11
+GRADE_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+GRADE_RTL_reva     = $(RTL_FILES)
+GRADE_RTL_revb     = $(REVB_RTL)
+GRADE_NETLIST_reva = $(LAYOUT_DIR)/6_final.v
+GRADE_NETLIST_revb = build/revb/6_final.v
+GRADE_REVISION_reva := A
+GRADE_REVISION_revb := B
+
+.PHONY: bench_851_reva bench_851_revb
+
+# Each run must end with BENCH PASS as its last line and exit 0.
+bench_851_reva bench_851_revb: bench_851_%:
+	@test -n "$(GRADE_BENCH)" || { echo "FAIL: design.json names no bench files"; exit 1; }
+	@mkdir -p $(GRADE_DIR)/$*
+	@printf '%s\n' $(GRADE_RTL_$*) $(GRADE_BENCH) $(addprefix -v ,$(SIM_MODELS)) > $(GRADE_DIR)/$*/rtl.f
+	@printf '%s\n' $(GRADE_NETLIST_$*) $(GRADE_BENCH) $(addprefix -v ,$(SIM_MODELS)) > $(GRADE_DIR)/$*/netlist.f
+	@status=0; \
+	for source in rtl netlist; do \
+	    for run in $(GRADE_RUNS); do \
+	        test=$${run%%:*}; seed=$${run##*:}; log=$(GRADE_DIR)/$*/$$source.$$test.$$seed.log; \
+	        start=$$(date +%s); exit_code=0; \
+	        poppy sim -f $(GRADE_DIR)/$*/$$source.f --top sfn_echo_tb --seed 1 -nospecify +define+FUNCTIONAL \
+	            +incdir+tb --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	            +test=$$test +seed=$$seed +period_ns=$(GRADE_PERIOD) +revision=$(GRADE_REVISION_$*) > $$log 2>&1 || exit_code=$$?; \
+	        last=$$(grep -v '^- ' $$log | tail -n 1); \
+	        if [ $$exit_code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	            echo "$* $$source +test=$$test +seed=$$seed at $(GRADE_PERIOD) ns: BENCH PASS in $$(( $$(date +%s) - start )) s"; \
+	        else \
+	            echo "FAIL: $* $$source +test=$$test +seed=$$seed at $(GRADE_PERIOD) ns (exit $$exit_code), see $$log"; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
