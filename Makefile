@@ -164,12 +164,12 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) final gds handoff_reva
 	$(MAKE) check_floorplan
-	$(MAKE) scan_sim xprop_sim reset_reach eq-routed
+	$(MAKE) scan_sim xprop_sim reset_reach eq-routed bench_851_reva
 	$(MAKE) reset_reach RESET_REACH_NETLIST=$(LAYOUT_DIR)/6_final.v RESET_REACH_OUT=build/reset_reach_final.txt
 	$(MAKE) patterns_reva
 	signoff run $(SIGNOFF) --release -j $(THREADS)
 	$(MAKE) clock_report exceptions
-	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop revb_eq spare_map
+	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop revb_eq spare_map bench_851_revb
 	$(MAKE) handoff_revb patterns_revb
 	signoff run signoff/$(TOP)_revb.toml --release -j $(THREADS)
 	$(MAKE) atpg_target
