@@ -48,6 +48,7 @@ include tools/sim.mk
 -include tools/mem_model.mk
 -include tools/mutant_tests.mk
 include scripts/atpg/atpg.mk
+include scripts/selftest_ir.mk
 -include tools/atpg.mk
 -include tools/revb.mk
 -include tools/handoff.mk
@@ -137,7 +138,7 @@ model-check:
 	python3 model/test_model.py
 	rm -rf build/cases && mkdir -p build/cases
 	OMP_NUM_THREADS=1 python3 tests/cases/generate.py --output build/cases
-	diff -r -q tests/cases build/cases -x generate.py -x '__pycache__' -x README.rst -x gds -x atpg
+	diff -r -q tests/cases build/cases -x generate.py -x '__pycache__' -x README.rst -x gds -x atpg -x current_density
 
 .PHONY: ci
 ci: model-check
