@@ -241,6 +241,46 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - 1,223,034
      - `021_release_1_2.rst`
+   * - 23
+     - a351ab0
+     - sign-off slack check, release 1.2 RTL at 7.40 ns, synthesis at default effort (starting utilization 52.7%)
+     - +0.033
+     - 0.000
+     - +0.097
+     - none; 1,806 tracks over the adjusted capacity
+     - 0
+     - 1,239,350
+     - `023_grade_7_40.rst`
+   * - 24
+     - a351ab0 with synthesis at the highest effort
+     - sign-off slack check at 7.40 ns, starting utilization 52.3%
+     - -0.307
+     - -0.508 (4 endpoints)
+     - +0.087
+     - none; 1,656 tracks over the adjusted capacity
+     - 0
+     - 1,233,007
+     - `023_grade_7_40.rst`
+   * - 25
+     - f15682e
+     - sign-off slack, electrical and power checks at 7.40 ns, routed repair with a 0.4 ns setup margin, 27.68 mW
+     - +0.129
+     - 0.000
+     - +0.086
+     - as run 24
+     - 0
+     - 1,233,086
+     - `023_grade_7_40.rst`
+   * - 26
+     - f3ca6ea
+     - release 1.3 run, revision A (make signoff): 30 checks passed, record failed on release 1.2's figures; patterns at 98.21%
+     - +0.129
+     - 0.000
+     - +0.086
+     - as run 25
+     - 0
+     - 1,233,086
+     - `release_notes.rst` (section 6.1)
    * - 22
      - a1bff7f
      - release 1.2, revision B (make signoff), patterns at 98.16%

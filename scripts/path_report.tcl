@@ -153,7 +153,10 @@ foreach end $ends {
 # Histogram by unit
 # ----------------------------------------------------------------------------
 
+set source "Written by scripts/path_report.tcl from $layout_dir/$stage.odb, [expr {$spef eq "" ? "estimated wires" : "parasitics $spef"}], $sdc_file"
+
 set file [open $out_dir/histogram.txt w]
+puts $file $source
 puts $file "Setup slack of every endpoint at the slow corner, by unit (stage $stage, $endpoint_count endpoints)"
 set header [format "%-26s" unit]
 foreach edge $bins {
@@ -183,6 +186,7 @@ dict for {key entry} $families { lappend rows [concat $entry [list $key]] }
 set rows [lsort -real -index 1 $rows]
 
 set file [open $out_dir/families.txt w]
+puts $file $source
 puts $file "Path families with setup slack below $limit ns at the slow corner (stage $stage)"
 puts $file "Each family is one start register and one end register, bits merged. The figures are those of its worst path."
 puts $file [format "%6s %8s %5s %7s %7s %7s  %s" ends slack depth cell wire skew "start -> end (worst path)"]
