@@ -324,12 +324,84 @@ were found as specified. The table below lists the faults found.
        draw about 25 mW on average and up to about 57 mW over a
        256-address stretch, against 0.28 mW of SRAM power in the workload.
      - low
-     - The integration notes give the figures. No drop analysis was run on
-       the self-test's activity.
-     - none
+     - The integration notes give the figures, and the drop and supply
+       currents at the self-test's heaviest stretch (*SFN Echo Analyzer:
+       Integration Notes*, section 7.5).
+     - ``make selftest_ir``
    * - M7
      - The interface did not list the self-test start among the events
        that clear ``REF_READY``.
      - low
      - Wording corrected.
      - selftest run
+
+6 Closure at 135 MHz
+====================
+
+The 135 MHz grade of release 1.3 (*SFN Echo Analyzer: Block Specification*,
+section 12) was first timed on release 1.2's routed layout at 7.40 ns. The
+items found from there to sign-off are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Release 1.2's layout, timed at 7.40 ns with its sign-off parasitics,
+       fails 187 of 20,842 endpoints, worst -0.264 ns from profile bank 0's
+       read register ``rdata[9]`` into the search's ``bank_mag[0][23]``. The
+       failing paths run from the bank read registers into ``bank_mag``
+       (logic depth 33 to 41), from the image decoupling's ``upper_word``
+       into the subtraction's operand registers (34 to 35), from the
+       cancellation engine's ``state`` and ``held`` and the bank read
+       registers and ``rvalid`` into the profile banks' ``din_q``, and from
+       ``corr_ctrl``'s ``corr_q`` into ``accum``'s ``x_reg`` and ``y_reg``.
+     - serious
+     - None in RTL. Laid out again from synthesis at 7.40 ns with release
+       1.2's RTL (run 23), the clock tree stage had no path below +0.19 ns
+       (worst +0.499 ns by the placement estimate) and the sign-off read
+       +0.033 ns, so these paths close by synthesis and repair.
+     - sign-off setup at the slow corner (run 25)
+   * - T2
+     - At 7.40 ns the default synthesis effort takes the starting
+       utilization to 52.7% (run 23), over the 52.4% limit.
+     - moderate
+     - Synthesis at its highest effort, which gives 64,116 cells (64,620 in
+       release 1.2) and 52.3%, 2,163,979 um2 of cells and macros over
+       4,140,969 um2 of core.
+     - floorplan check (run 25)
+   * - T3
+     - Run 24's netlist reads -0.307 ns at sign-off where the flow's routed
+       timing reads +0.063 ns. The routed repair priced wires on a faster
+       extraction than the sign-off's and saw less load on long nets with
+       slow edges, the worst a NAND2 driving 163 fF into a profile bank's
+       ``din_q`` with a 1.5 ns edge.
+     - serious
+     - The routed repair prices every net exactly and aims at +0.4 ns of
+       setup slack.
+     - sign-off of run 25: setup +0.129 ns, hold +0.086 ns at the fast
+       corner
+   * - T4
+     - The raw-reset and ring-crossing bounds of 8.0 ns exceed the 7.40 ns
+       core period, so they no longer hold a reset or a crossing within one
+       core cycle.
+     - moderate
+     - Bounds of 7.0 ns, with the same reasons, proofs and endpoints
+       (*SFN Echo Analyzer: Timing Exceptions*, section 6).
+     - sign-off timing in functional mode, ``make exceptions``
+   * - T5
+     - The sign-off's bench takes at most twelve runs, all at 7.40 ns, so
+       the crossings between ``clk`` and ``ring_clk`` are not simulated at
+       the clock ratio of 8.51 ns.
+     - moderate
+     - ``make bench_851_reva`` and ``make bench_851_revb`` run the resets,
+       ring and ring_reset tests at 8.51 ns on the RTL and the routed
+       netlist of each revision, within ``make signoff``
+       (*SFN Echo Analyzer: Verification*, section 8).
+     - the eight runs on run 25 (all pass), and a copy with the core
+       released one edge early, which fails the resets run

@@ -32,7 +32,9 @@ L3      netlist ``build/synth/sfn_echo.v`` (sha256 2b949de6d346)      ``build/la
 ======  ============================================================  =========================
 
 The placed cells of L3 are drawn by unit in
-``runs/placement_units_run11.png``.
+``runs/placement_units_run11.png``. The layout of release 1.3 at 7.40 ns
+(run 25) keeps the outline, macro rows, pins and pin order, spare-cell rules
+and routing layers, and its own figures are given in sections 10 and 11.
 
 2 Outline
 =========
@@ -305,16 +307,28 @@ Repair, the clock tree and hold buffers add cells after the floorplan. The
 utilization of cells and macros over the core at each stage is given below
 (the design area in the stage logs over the core area of 4,140,969 um2).
 The memory self-test of L4 adds 0.3 points at the floorplan, within the
-52.4% that release 1.2 allows.
+52.4% that release 1.2 allows. Release 1.3 keeps that limit. At 7.40 ns the
+default synthesis effort took the floorplan to 52.7% (run 23), so synthesis
+runs at its highest effort, which gives 52.3% (2,163,979 um2 of cells and
+macros, run 25).
 
-==================  ============  ============
-Stage               L3 (run 11)   L4 (run 17)
-==================  ============  ============
-Floorplan           51.9%         52.2%
-Placement           54.2%         54.5%
-Clock tree          55.4%         55.6%
-Routing and final   55.6%         55.7%
-==================  ============  ============
+==================  ============  ============  ==============
+Stage               L3 (run 11)   L4 (run 17)   1.3 (run 25)
+==================  ============  ============  ==============
+Floorplan           51.9%         52.2%         52.3%
+Placement           54.2%         54.5%         54.5%
+Clock tree          55.4%         55.6%         55.8%
+Routing and final   55.6%         55.7%         55.9%
+==================  ============  ============  ==============
+
+The repair on the routed wires mends setup as well as slew and hold. At
+7.40 ns the flow's routed timing of run 24 read +0.063 ns where the sign-off
+read -0.307 ns, because the flow priced wires on a faster extraction than the
+sign-off's and saw less load on long nets with slow edges (the worst a NAND2
+driving 163 fF into a profile bank's ``din_q``, with a 1.5 ns edge). The
+repair now prices every net exactly and aims at +0.4 ns of setup slack
+rather than zero. Run 25 then signed off at +0.129 ns setup at the slow
+corner and +0.086 ns hold at the fast corner.
 
 11 Clock Trees
 ==============
@@ -361,3 +375,8 @@ data inputs carry the worst hold slack of the block (+0.074 ns in run 11,
 reference SRAM 0). The worst gate enable paths are the capture SRAM 2 gate's
 request from ``u_capture.in_valid`` (setup) and reference SRAM 1's own
 ``rvalid`` (hold).
+
+Release 1.3 keeps the -0.5 ns latency of the SRAM clock pins at 7.40 ns.
+The insertion, skew and SRAM advance of its tree at both corners were not
+measured for release 1.3, because the clock report was not run on its
+layout.

@@ -18,7 +18,11 @@ south-edge pin order follows the demodulator's output order and is given in
 
 Two revisions exist. Revision B is a metal-only change of revision A on its
 spare cells, so both have the same outline, pins, cells and placement, and
-either can be placed by the chip.
+either can be placed by the chip. Release 1.3, the 135 MHz grade, keeps the
+outline, pins and pin order of release 1.2. Its revision A is a new
+base-layer set, and its revision B is the same spare-cell change applied
+again on it, so it is a metal-only change of release 1.3's revision A, not
+of release 1.2's.
 
 2 Hand-off views
 ================
@@ -28,13 +32,14 @@ and GDS, revision A into ``build/handoff/reva`` and revision B into
 ``build/handoff/revb``. The abstract and the slow and fast timing views are
 also committed under ``views/reva`` and ``views/revb``. Each of these files
 starts with a comment line that names its revision, and sign-off checks that
-it equals a fresh build.
+it equals a fresh build. The committed views of release 1.3 are built from
+revision A's layout at 7.40 ns (run 25) and from its revision B.
 
 2.1 Layout
 ----------
 
 The GDS holds the whole layout of the block, with its cells and macros, and
-no metal fill (section 7.4). Its files are listed below.
+no metal fill (section 7.6). Its files are listed below.
 
 ======  ===================================  ===================================
 View    Revision A                           Revision B
@@ -165,20 +170,25 @@ Spare map  ``build/handoff/revb/spares_used.tsv``
 3 Clocks and resets
 ===================
 
-``clk`` (117.5 MHz) enters at the centre of the south edge and ``ring_clk``
-(20 MHz) on the west edge. The two are asynchronous. Both resets are
-asynchronous, active low, and must be held for at least 8 ring cycles (400 ns)
-with both clocks running. Either may be asserted at any time, also during a
-ring access: each half of the ring handshake is cleared by a reset that a
-synchronizer brings into its own clock domain for assertion and release, so
-an access in flight is performed once or not at all, and is reported done only
-if it was performed.
+``clk`` (135.1 MHz, 7.40 ns) enters at the centre of the south edge and
+``ring_clk`` (20 MHz, 50 ns) on the west edge. The two are asynchronous. The
+chip must deliver ``clk`` with a period of at least 7.40 ns, and a block that
+meets 7.40 ns also meets 117.5 MHz (8.51 ns). The block is timed with an
+uncertainty of 250 ps for setup and 50 ps for hold and with derates of 5%,
+as in release 1.2. Both resets are asynchronous, active low, and must be
+held for at least 8 ring cycles (400 ns) with both clocks running. Either
+may be asserted at any time, also during a ring access: each half of the
+ring handshake is cleared by a reset that a synchronizer brings into its own
+clock domain for assertion and release, so an access in flight is performed
+once or not at all, and is reported done only if it was performed.
 
 4 Port timing
 =============
 
 The port budgets are counted from the mean clock arrival at the port
-registers. The table below gives them for functional operation.
+registers. They are the same in ns as in release 1.2 and now stand against
+the 7.40 ns period of ``clk``. The table below gives them for functional
+operation.
 
 ==================================  ==========  ===========  ===============
 Ports                               Input (ns)  Output (ns)  Driver, load
@@ -300,7 +310,8 @@ A part is tested in two steps: the stuck-at scan patterns, then the memory
 self-test over the ring. The scan patterns of each revision are written in
 STIL (IEEE 1450) by ``make handoff`` to ``build/handoff/<rev>/sfn_echo.stil``
 from the generator's run on that revision's routed netlist
-(*SFN Echo Analyzer: Verification*, section 6). Each pattern is loaded through
+(*SFN Echo Analyzer: Verification*, section 6), and release 1.3's patterns
+are made again from its own routed netlists. Each pattern is loaded through
 the eight chains at 40 ns with ``test_mode``, ``scan_en``, ``rst_n`` and
 ``ring_rst_n`` high and the other inputs low, and then gets one capture cycle
 with ``scan_en`` low, in which exactly one of ``clk`` and ``ring_clk`` pulses.
@@ -312,43 +323,102 @@ test (0011 repeated) comes first. Expected values that an SRAM makes unknown
 are masked.
 
 The memory self-test then runs in functional mode at the core clock. The
-tester sets ``test_mode`` and ``scan_en`` low, runs ``clk`` at 8.51 ns and
+tester sets ``test_mode`` and ``scan_en`` low, runs ``clk`` at 7.40 ns and
 ``ring_clk`` at 50 ns, holds both resets low for at least 400 ns and
 releases them, and then over the ring:
 
 1. writes ``MBIST`` (0x0C) with bit 0 set, which is accepted because a reset
    leaves the analyzer disabled and idle,
-2. waits at least 138,489 core cycles (1.18 ms),
+2. waits at least 138,489 core cycles (1.025 ms at 7.40 ns),
 3. reads ``MBIST``, which must read 0x0002 (``DONE`` set, ``FAIL`` clear),
    and ``MBIST_FAIL`` (0x0D), which must read 0. A set bit names the failing
    SRAM (interface, section 4).
 
 The reference must be loaded again after the self-test. The stuck-at test
-coverage of 98.15% (revision A) and 98.16% (revision B) counts both steps:
-712 faults of tie cells on SRAM pins are found only by the self-test, and
-the scan patterns alone reach 97.95% and 97.96% (*SFN Echo Analyzer:
-Verification*, section 6.1). A tester that skips the self-test therefore
-has the lower figure. The table below gives the time of each step at the
-tester's clocks.
+coverage counts both steps, because the faults of tie cells on SRAM pins
+are found only by the self-test, so a tester that skips the self-test has
+the lower figure of the scan patterns alone. In release 1.2 this was 98.15%
+(revision A) and 98.16% (revision B) with both steps and 97.95% and 97.96%
+with the scan patterns alone (*SFN Echo Analyzer: Verification*, section
+6.1). Release 1.3's revision A reaches 98.21% with both steps and 98.02% with
+the scan patterns alone (run 26). Release 1.3's revision B patterns were
+not made. The table
+below gives the time of each step at the tester's clocks.
 
 ==========================  ===============================================
 Step                        Time
 ==========================  ===============================================
-Scan, revision A            2,597 patterns, 3,207,166 shift and 2,597
-                            capture cycles at 40 ns, 128.4 ms
-Scan, revision B            2,649 patterns, 3,273,985 shift and 2,649
-                            capture cycles at 40 ns, 131.1 ms
-Memory self-test            138,489 core cycles, 1.18 ms, plus the reset and
-                            three ring accesses (about 10 us)
+Scan, revision A            2,504 patterns at 40 ns, 123.8 ms (release
+                            1.2: 2,597 patterns, 128.4 ms)
+Scan, revision B            not made for release 1.3 (release 1.2: 2,649
+                            patterns, 131.1 ms)
+Memory self-test            138,489 core cycles, 1.025 ms at 7.40 ns, plus
+                            the reset and three ring accesses (about 10 us)
 ==========================  ===============================================
 
 The SRAMs draw far more current during the self-test than in the workload.
 By the kit's energies at the typical corner, the eleven macros of the first
 pass draw about 25 mW on average and up to about 57 mW over a 256-address
-stretch, against 0.28 mW of SRAM power in the workload. No drop analysis was
-run on the self-test's activity.
+stretch, against 0.28 mW of SRAM power in the workload. Section 7.5 gives
+the drop and the grid currents at that load.
 
-7.5 Metal fill
+7.5 Supply load of the memory self-test
+---------------------------------------
+
+The heaviest stretch of the self-test is the first element of its first
+background, in which each of the eleven SRAMs of the first pass writes in
+every cycle up to address 255. Its static drop was analyzed as the
+workload's is (section 5), from the same 363 feed points of each rail, with
+the activity of the testbench's selftest run (seed 12) at 7.40 ns between
+8,800 and 10,670 ns. The block then draws 84.2 mW, of which 65.2 mW is in
+the SRAMs. ``make selftest_ir`` runs this analysis on ``build/layout`` and
+stops if the run no longer starts the test at 8,788 ns, since the window
+must then be set again.
+
+The drop of each rail is given below for release 1.3's routed revision A
+(run 25), both workloads at 7.40 ns. The workload's figures are those of
+the sign-off run of that layout (run 26).
+
+=======  ==================  ==================  ===========  =========
+Rail     Self-test           Workload            Block share  Limit
+=======  ==================  ==================  ===========  =========
+``VDD``  0.107% (1.28 mV)    0.069% (0.83 mV)    0.5%         3%
+``VSS``  0.110% (1.32 mV)    0.064% (0.77 mV)    0.5%         3%
+=======  ==================  ==================  ===========  =========
+
+Every supply wire and via of both rails is also held to the DC current
+limit of the kit's technology LEF (``DCCURRENTDENSITY AVERAGE``), per um of
+width on metal and per um2 of cut area on vias. ``scripts/current_density.py``
+takes each segment's current from the sign-off's drop analysis, and its
+width or cut area from the DEF and the cell and SRAM LEFs. The worst segment
+of each layer is listed below with its current and the ratio of current to
+limit. The worst Metal1 segments lie where a rail enters the 0.26 um supply
+pin of a cell, and the worst vias are the five-cut stacks from the Metal1
+rails to the Metal5 straps.
+
+=========  ============  ==============================  ==============================
+Layer      Limit         Workload                        Self-test
+=========  ============  ==============================  ==============================
+Metal1     1 mA/um       0.054 mA, 0.207 at              0.078 mA, 0.299 at
+                         (1296.49, 1024.09) ``VSS``      (637.50, 1115.40) ``VSS``
+Via1-Via4  0.4 mA/um2    0.045 mA, 0.618 at              0.069 mA, 0.954 at
+                         (2172.57, 1443.96) ``VDD``      (1152.25, 1485.54) ``VSS``
+Metal4     2 mA/um       0.005 mA, 0.001 at              0.139 mA, 0.025 at
+                         (963.61, 921.62) ``VDD``        (1909.21, 1605.41) ``VSS``
+Metal5     2 mA/um       0.002 mA, 0.0005 at             0.162 mA, 0.041 at
+                         (963.40, 921.62) ``VDD``        (655.62, 1562.02) ``VDD``
+TopVia1    1.4 mA/um2    0.045 mA, 0.090 at              0.187 mA, 0.378 at
+                         (2173.00, 1443.96) ``VDD``      (2398.82, 1562.02) ``VDD``
+TopMetal1  15 mA/um      0.165 mA, 0.005 at              0.696 mA, 0.021 at
+                         (850.00, 109.62) ``VSS``        (207.40, 1534.68) ``VDD``
+=========  ============  ==============================  ==============================
+
+Metal4 carries the SRAMs' own supply pins. The self-test's worst via stack
+reaches 0.954 of its limit in the heaviest stretch of the test, which is
+judged here against an average limit. The self-test lasts 1.025 ms, so the
+stretch is no lasting load, but the margin is small.
+
+7.6 Metal fill
 --------------
 
 The block has filler cells in its rows but no metal fill on any layer. The

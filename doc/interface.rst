@@ -21,7 +21,7 @@ for that path. The table below lists every port.
 ==================  ===  =====  ==========  ===================================
 Port                Dir  Width  Clock       Function
 ==================  ===  =====  ==========  ===================================
-``clk``             in   1                  core clock, 117.5 MHz
+``clk``             in   1                  core clock, 135.1 MHz
 ``rst_n``           in   1      async       core reset, active low
 ``smp_valid``       in   1      clk         one sample this cycle
 ``smp_i``           in   12     clk         sample I, two's complement
@@ -48,7 +48,14 @@ Port                Dir  Width  Clock       Function
 A sample port value is taken in a cycle with ``smp_valid`` high. The marker
 and mode are read only with a valid sample. ``smp_valid`` may be high in any
 cycle, but the block is specified for the demodulator's average of one sample
-every 7.77 cycles.
+every 7.77 cycles at 117.5 MHz (8.94 at 135.1 MHz).
+
+The port budgets are given in *SFN Echo Analyzer: Integration Notes*,
+section 4, and are the same in ns at the 135 MHz grade as at 117.5 MHz. They
+count from the mean clock arrival at the port registers. Against the 7.40 ns
+period the 3.4 ns of the sample inputs and ``res_ready`` is 46% of the
+period (40% at 8.51 ns), and the 3.8 ns of the result stream is 51% (45% at
+8.51 ns). The 25 ns of the ring ports is half the ring period.
 
 2 Result stream
 ===============

@@ -303,3 +303,65 @@ included, and none found a marker.
 
 The sign-off command is ``signoff 1.6d``. The flow's tools and their
 versions are listed in tools/README.rst, section 1.
+
+6 Release 1.3, the 135 MHz grade (not made)
+==============================================
+
+Release 1.3 runs ``clk`` at 7.40 ns (135.1 MHz) with release 1.2's RTL,
+limits, outline, pins, spare-cell rules and routing layers. A part that
+meets 7.40 ns meets the 117.5 MHz requirement as well. No RTL was changed,
+and every latency and cycle count stays as in release 1.2. Its revision A
+is a new base-layer set, so its revision B, the same change of eco/ applied
+on 1.3's routed revision A, is a metal-only change of 1.3's revision A only.
+
+Release 1.2's layout, timed at 7.40 ns, failed 187 of 20,842 endpoints
+(worst -0.264 ns), all by logic depth. Laid out again from synthesis at the
+new period, the failing families closed without an RTL change (runs 23 to
+25 of *sfn_echo: Run Table*). Two flow settings changed for it: synthesis
+runs at its highest effort, so that the floorplan starts at 52.3% and not
+52.7%, and the routed repair prices every net exactly and aims at +0.4 ns
+of setup slack, because the sign-off read 0.30 to 0.37 ns less than the
+flow. The raw-reset and ring-crossing bounds moved from 8.0 to 7.0 ns, to
+stay within a core period. The testbench runs at 7.40 ns, and ``make
+bench_851_reva`` and ``bench_851_revb`` run its resets, ring and ring_reset
+tests at 8.51 ns too, since the sign-off takes at most twelve runs.
+
+6.1 Release run
+---------------
+
+From a clean checkout of f3ca6ea, ``make signoff THREADS=8`` (run 26) built
+revision A, its patterns and its own checks, and ran the sign-off with
+``--release`` in 79 minutes. 30 checks passed, three did not apply, and the
+record check failed. It compares the figures with runs/signoff.csv and found release
+1.2's (period 8.51 ns, setup +0.847 ns, 22.89 mW). The figures of run 26
+follow.
+
+==============================  ===================
+Figure                          Revision A, run 26
+==============================  ===================
+Setup, slow corner, func        +0.129 ns
+Hold, fast corner, func         +0.086 ns
+Setup and hold, shift           +2.244 ns, +0.086 ns
+Power, workload at 7.40 ns      27.68 mW
+Static drop, VDD / VSS          0.069% / 0.064%
+Stuck-at test coverage          98.21% (scan alone 98.02%)
+Scan patterns                   2,504, 123.8 ms at 40 ns
+==============================  ===================
+
+6.2 What was not run
+--------------------
+
+The run stopped at the record check, so revision B was not signed off at
+7.40 ns, and its patterns, ``make bench_851_revb`` and the clock report
+were not run. Revision B's layout and both revisions' views were built in
+the working build from the same inputs, and the views are committed. The
+kit's extra DRC rules were started on both GDS files and had not ended when
+this was written.
+
+6.3 Open items
+--------------
+
+runs/signoff.csv must be recorded again at 7.40 ns, by a sign-off with
+``--record`` on each revision, before the release run can pass. The
+self-test's worst via stack carries 0.954 of its DC limit in the test's
+heaviest stretch (*SFN Echo Analyzer: Integration Notes*, section 7.5).

@@ -20,7 +20,9 @@ subtraction, and compares the last header with one rebuilt from the paths
 valid/ready stream. A register ring at 20 MHz sets the block up.
 
 The block is implemented flat on IHP SG13G2. The core clock ``clk`` runs at
-117.5 MHz (8.51 ns) at the slow corner (1.08 V, 125 C). The ring clock
+135.1 MHz (7.40 ns) at the slow corner (1.08 V, 125 C), which is the 135 MHz
+grade of release 1.3. A part that meets 7.40 ns also meets the 117.5 MHz
+(8.51 ns) requirement of the earlier releases. The ring clock
 ``ring_clk`` runs at 20 MHz and is asynchronous to ``clk``. Revision A is the
 base layout with spare-cell clusters, and revision B is a metal-only change of
 revision A's routed database (section 11).
@@ -35,12 +37,13 @@ enough for the reference model, the RTL and the testbench to agree bit for bit.
 2.1 Frame and samples
 ---------------------
 
-A PN945 frame lasts 4,725 symbols at 7.56 Msym/s, which is 625 us or 73,437
-core cycles. The demodulator delivers samples at twice the symbol rate
-(15.12 MS/s), one every 7.77 core cycles on average, as 12-bit two's complement
-I and Q. The header marker ``smp_hdr`` is high with the first sample of a
-header, and ``smp_hdr_mode`` gives the header mode (0 PN420, 1 PN595, 2 PN945).
-Only PN945 headers are analyzed.
+A PN945 frame lasts 4,725 symbols at 7.56 Msym/s, which is 625 us, or 73,437
+core cycles at 117.5 MHz. The demodulator delivers samples at twice the symbol
+rate (15.12 MS/s), one every 7.77 core cycles on average at 117.5 MHz and one
+every 8.94 at 135.1 MHz, as 12-bit two's complement I and Q. The header
+marker ``smp_hdr`` is high with the first sample of a header, and
+``smp_hdr_mode`` gives the header mode (0 PN420, 1 PN595, 2 PN945). Only
+PN945 headers are analyzed.
 
 The PN945 header holds a 217-chip preamble, one period of the 511-chip
 m-sequence and a 217-chip postamble. The preamble repeats the last 217 chips of
@@ -302,6 +305,13 @@ Total                                      72,143
 The margin to 73,400 is 1,257 cycles. At 32 lanes no frame is skipped when
 results are taken without backpressure.
 
+The budget of 73,400 cycles is 624.6 us at 8.51 ns and 543.2 us at 7.40 ns,
+of the 625 us frame. The testbench paces its samples in core cycles at either
+period, and its worst workload frame of 71,682 cycles takes 530.4 us at
+7.40 ns. With the demodulator's rate the capture is paced by the samples and
+takes 203.1 us at either period, so the frame of the table takes
+203.1 us + 48,278 x 7.40 ns = 560.4 us at 7.40 ns, within the 625 us frame.
+
 6 Memories
 ==========
 
@@ -321,7 +331,7 @@ RM_IHPSG13_1P_512x16_c2_bm_bist            2      reference, even and odd
 =========================================  =====  ==========================
 
 At the slow corner the clock-to-output is 5.3 to 5.5 ns for the 256x48 macro
-and 6.3 to 6.6 ns for the 512x16 macro, of the 8.51 ns period, so no logic
+and 6.3 to 6.6 ns for the 512x16 macro, of the 7.40 ns period, so no logic
 lies between a macro output and its register. The input hold time is up to
 1.38 ns at the slow corner and 0.64 ns at the fast corner. At the slow corner
 the SRAM clock pins are clocked about 0.5 ns before the mean arrival at the
@@ -396,7 +406,8 @@ ends with two empty cycles, and a write takes one cycle. A background over N
 addresses thus takes 11N + 12 cycles, the first pass 7 x 5,644 = 39,508 and each
 later pass 7 x 2,828 = 19,796. The operations start in the cycle after the
 start is performed and follow each other with no other gap, so ``DONE`` first
-reads 1 in the 138,489th cycle after that of the start, 1.18 ms at 117.5 MHz.
+reads 1 in the 138,489th cycle after that of the start, 1.025 ms at 7.40 ns
+(1.18 ms at 8.51 ns).
 
 The controller counts the pass, the background, the element and the address,
 and a phase bit and a tail bit place each cycle within its address and the
@@ -437,7 +448,7 @@ operations. After the test the memory contents are undefined, and
 =============  ===========  ===========  ====================================
 Clock          Period (ns)  Mode         Source
 =============  ===========  ===========  ====================================
-``clk``        8.51         func         port, south edge centre
+``clk``        7.40         func         port, south edge centre
 ``ring_clk``   50.0         func         port, west edge
 both           40.0         shift        scan shift, ``scan_en`` = 1
 =============  ===========  ===========  ====================================
@@ -705,3 +716,16 @@ that were added, and the sign-off holds the workload power to at most
 28.0 mW. The testbench was not changed, and the frame time stays 71,682
 cycles.
 
+Release 1.3 is the 135 MHz grade of release 1.2's RTL, with no RTL change,
+so every latency and cycle count is unchanged. Release 1.2's routed layout,
+timed at 7.40 ns with its sign-off parasitics, failed 187 of 20,842
+endpoints (worst -0.264 ns), on paths from the bank read registers into the
+search, from the image decoupling into the subtraction, into the profile
+banks' write data and into the accumulate unit (*SFN Echo Analyzer: Design
+Review*, section 6). Laid out again from synthesis at 7.40 ns with the same
+RTL (run 23), the sign-off read +0.033 ns, so these paths close by synthesis
+and repair at the new period. Synthesis runs at its highest effort, because
+the default effort took the starting utilization to 52.7%, over the 52.4%
+limit. The highest effort gives 64,116 cells (64,620 in release 1.2) and a
+starting utilization of 52.3% (run 25). The workload power at 7.40 ns is
+27.68 mW at the typical corner (run 25), within the 28.0 mW limit.

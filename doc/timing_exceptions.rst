@@ -17,7 +17,7 @@ each present in both modes:
 - case analysis on the test inputs ``scan_en`` and ``test_mode``, which
   defines the mode,
 - a bound and a hold false path on the reset ports ``rst_n`` and
-  ``ring_rst_n`` (8 ns in functional mode, 20 ns in shift mode),
+  ``ring_rst_n`` (7 ns in functional mode, 20 ns in shift mode),
 - a bound and a hold false path in each direction of the ring crossing.
 
 Every bound is a ``set_max_delay -ignore_clock_latency`` paired with a
@@ -29,13 +29,15 @@ In functional mode each reset port has an input delay of 0 on its own clock
 (``rst_n`` on ``clk``, ``ring_rst_n`` on ``ring_clk``). The port then starts
 the paths into the other domain's ``sync_reset`` (``u_ring_bridge.u_ring_reset_core``
 and ``u_ring_bridge.u_core_reset_ring``), which takes the reset as data, so
-the 8 ns bound reaches them. In shift mode the reset ports have no input
+the 7 ns bound reaches them. In shift mode the reset ports have no input
 delay. They are unclocked there, and no path of the two reset lines starts in
 a clock.
 
 The figures below were taken from the final routed netlist of run 17
-(``6_final.v`` with sha256 ``1983d4ac7639...``) with the current constraints,
-at the slow corner. The figures of runs 3 and 5 are kept in section 6 only.
+(``6_final.v`` with sha256 ``1983d4ac7639...``) with the constraints of
+release 1.2, at the slow corner. The lower bounds of release 1.3 select the
+same paths, so every count stands (section 6). The figures of runs 3 and 5
+are kept in section 6 only.
 
 2 Counting
 ==========
@@ -82,8 +84,8 @@ total    16         5,172    3,824            40,454
 =======  =========  =======  =====  ========  ==============
 
 The sign-off of run 17 reports 16 exceptions, 5,172 excepted endpoints and
-40,454 timed endpoints with the current constraints, which agree with the
-totals above.
+40,454 timed endpoints with the constraints of release 1.2, which agree
+with the totals above.
 
 The distinct count takes each endpoint once per mode, so an endpoint that a
 bound and its hold false path, or two bounds, both cover is counted once. Two
@@ -126,7 +128,7 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
        reach the clears and the clock gate enables, which are timed from the
        synchronizers instead (section 5.2).
    * - 114
-     - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n
+     - ``set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n
        ring_rst_n}]``
      - 10
      - clk > clk 2, ring_clk > ring_clk 2, clk > ring_clk 1, ring_clk > clk
@@ -148,7 +150,7 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
        the two ``sync_reset`` first stages the synchronizer decides the
        sampling cycle.
    * - 127
-     - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk]
+     - ``set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk]
        -to [get_clocks clk]``
      - 598
      - ring_clk > clk 598
@@ -156,7 +158,7 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
        held address and write data are launched no later than the toggle and
        read at least two core cycles after it (specification, section 7.2).
        One endpoint is the first stage of ``u_ring_reset_core``, which line
-       114 bounds to the same 8 ns. Another is the enable of the clock gate
+       114 bounds to the same 7 ns. Another is the enable of the clock gate
        ``u_regs.u_cg``, which the held write bit reaches through the
        synchronized request. 54 are the registers and the clock gate
        enable of the self-test controller ``u_mbist``, which an accepted
@@ -168,7 +170,7 @@ The exceptions of ``constraints/func.sdc`` are given in the table below.
      - ring_clk > clk 598
      - The receiving synchronizer decides the sampling cycle.
    * - 133
-     - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to
+     - ``set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to
        [get_clocks ring_clk]``
      - 19
      - clk > ring_clk 19
@@ -237,7 +239,7 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
        -to [get_clocks clk]``
      - 597
      - ring_clk > clk 597
-     - As line 127 of functional mode.
+     - As line 127 of functional mode, with the bound of release 1.2.
    * - 119
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks
        clk]``
@@ -249,8 +251,9 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
        [get_clocks ring_clk]``
      - 18
      - clk > ring_clk 18
-     - As line 133 of functional mode. One endpoint is the data input of
-       ``u_ring_node.held_done``, also bounded by line 104.
+     - As line 133 of functional mode, with the bound of release 1.2. One
+       endpoint is the data input of ``u_ring_node.held_done``, also bounded
+       by line 104.
    * - 125
      - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks
        ring_clk]``
@@ -288,19 +291,19 @@ Line   Clock       Endpoint                                    Check
 These are the clears of the two flip-flops of each reset synchronizer
 (``reset_sync``). The ports are asynchronous, and the input delay of 0 only
 gives them a launch clock, which makes these paths start in the clock of the
-synchronizer. Line 114 times their recovery against 8 ns instead of the clock
+synchronizer. Line 114 times their recovery against 7 ns instead of the clock
 period, and line 117 removes their removal checks. Both are covered by the
 structure of the synchronizer, as follows.
 
 1. Assertion clears both stages asynchronously and needs no timing.
 2. At release the first stage (``meta``) can miss recovery or removal. It may
    then go metastable or release one cycle later, and it has a full clock
-   cycle (8.51 ns in ``clk``, 50 ns in ``ring_clk``) to resolve before the
+   cycle (7.40 ns in ``clk``, 50 ns in ``ring_clk``) to resolve before the
    second stage samples it.
 3. The second stage (``sync``) samples the first stage's reset value, 0, at
    the release edge. Its output is 0 whether or not its own recovery or
    removal is met, so its own removal timing cannot change its output.
-4. The 8 ns bound keeps the release at both synchronizers within one core
+4. The 7 ns bound keeps the release at both synchronizers within one core
    cycle of the port, so both domains leave reset within a known number of
    cycles.
 
@@ -341,7 +344,7 @@ their reasons.
      - clk 1,225, ring_clk 59
      - Proof by mode. The removed paths run from the synchronizer outputs
        into the clears and the clock gate enables, and functional mode times
-       the same checks at 8.51 ns and 50 ns.
+       the same checks at 7.40 ns and 50 ns.
 
 6 History
 =========
@@ -393,6 +396,11 @@ of shift mode. The enable of ``u_regs.u_cg`` is also reached from
 Line 104 also covers one more recovery check in ``clk`` than on run 5 (1,205
 against 1,204), and the ``test_mode`` constants cover 23 more endpoints in
 ``clk`` (1,225 against 1,202).
+
+Release 1.3 moved the functional reset bound (line 114) and both functional
+crossing bounds (lines 127 and 133) from 8.0 to 7.0 ns, so that they stay
+within one core period at 7.40 ns. Their reasons and proofs are unchanged,
+and they cover the same endpoints.
 
 7 Regenerating
 ==============

@@ -84,7 +84,7 @@ longest chain in cycles.
 ---------
 
 The testbench ``tests/xprop/xprop_tb.sv`` initializes nothing. Both clocks
-run at their functional periods (8.51 ns and 50 ns) from time 0, and both
+run at their functional periods (7.40 ns and 50 ns) from time 0, and both
 resets are held low for 8 ring cycles (400 ns) and then released together.
 ``test_mode`` and ``scan_en`` are held at 0.
 
@@ -351,8 +351,8 @@ The tie cells on SRAM pins are run in the memory self-test, since the scan
 patterns cannot see behind a macro. The generator lists each tie cell whose
 one load is ``A_BM``, ``A_BIST_BM`` (where ``A_BIST_EN`` is not tied low) or
 ``A_BIST_EN``, stuck at the value opposite to its tie. The testbench's
-memory_pins run (``make memory_pins``) sets each as a stuck pin of the
-macro's own model, in the revision's RTL, starts the self-test over the
+memory_pins run (``make memory_pins``, at 7.40 ns) sets each as a stuck pin
+of the macro's own model, in the revision's RTL, starts the self-test over the
 register ring and reads ``MBIST`` and ``MBIST_FAIL`` until a memory is
 flagged or the test is done. The routed netlist drives each such pin from
 its tie cell alone, and the equivalence of the routed netlist with the RTL
@@ -425,8 +425,8 @@ tied inputs of a NOR4.
 7 Memory self-test
 ==================
 
-The testbench's selftest run (test plan, section 6) checks the self-test of
-specification section 6.1 on good memories and with one fault at a time in
+The testbench's selftest run (test plan, section 6), at 7.40 ns, checks the
+self-test of specification section 6.1 on good memories and with one fault at a time in
 the testbench's own SRAM models: an address decoder fault, a stuck-at cell, a
 transition fault and a coupling fault in 256x48 macros (capture SRAMs 5 and 0,
 profile banks 5 and 1) and the same four in the 512x16 reference SRAMs. Each
@@ -435,3 +435,30 @@ run of the sign-off. ``make mem_model_check`` runs the models in lock step
 with the kit's models on both ports with random and directed operations and
 requires no difference, and it fails on four broken copies of the models.
 
+8 Testbench runs at two periods
+===============================
+
+The sign-off runs the testbench's twelve runs (test plan, section 3) on the
+RTL and on the routed netlist of each revision, and it takes at most twelve.
+All twelve run at the 7.40 ns of the 135 MHz grade (``+period_ns=7.40`` in
+the design files). The crossings between ``clk`` and ``ring_clk`` see
+another clock ratio at 8.51 ns, so the runs that cross them or release the
+resets are also run at 8.51 ns, outside the sign-off's bench. ``make
+bench_851_reva`` and ``make bench_851_revb`` run them on the RTL and on the
+routed netlist of each revision, and ``make signoff`` runs both. The netlist
+runs use the kit's cell models without specify blocks, so they check the
+function at that clock ratio and no timing. A run passes only when it exits
+with status 0 and its last line is BENCH PASS. The runs and their times on
+revision A's RTL and run 25's routed netlist are given below.
+
+==========  ====  ======  ===============  ======
+Test        Seed  RTL     Routed netlist   Result
+==========  ====  ======  ===============  ======
+resets      3     29 s    101 s            pass
+ring        4     2 s     3 s              pass
+ring        9     2 s     4 s              pass
+ring_reset  11    6 s     15 s             pass
+==========  ====  ======  ===============  ======
+
+A copy of the RTL in which the core leaves reset one ``clk`` edge early
+fails the resets run at 8.51 ns.
