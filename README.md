@@ -14,44 +14,44 @@ a metal-only revision B.
 
 ## Targets and results
 
-Release 1.2 is commit a1bff7f. It adds a memory self-test of all 16 SRAMs,
-started and read over the ring (specification, section 6.1), and stuck-at
-scan patterns for both revisions (verification, section 6). Both revisions
-were laid out again and recorded as runs 17 and 18 of
-[runs/runs.rst](runs/runs.rst); the release run from a clean checkout of
-a1bff7f (`make signoff THREADS=8`, runs 21 and 22, record
-[runs/021_release_1_2.rst](runs/021_release_1_2.rst), excerpt in
-[runs/signoff_excerpt_release_1_2.txt](runs/signoff_excerpt_release_1_2.txt))
-gave SIGNOFF PASS with `--release` on both revisions, rebuilt both GDS files
-equal to those of runs 17 and 18, and met the stuck-at target on both. The
-figures below come from run 17 (equal in run 21), the scan figures from
-run 21, and release 1.1's from run 11, unless the row names another source.
+Release 1.2 is commit a1bff7f (runs 21 and 22 of
+[runs/runs.rst](runs/runs.rst), record
+[runs/021_release_1_2.rst](runs/021_release_1_2.rst)); its figures below
+come from run 17 (equal in run 21).
 
-| Target (specification) | Limit | Release 1.1 (run 11) | Release 1.2 (run 17) |
+Release 1.3, the 135 MHz grade (clk at 7.40 ns, no RTL change), is not
+made. From a clean checkout of f3ca6ea, `make signoff THREADS=8` (run 26)
+passed 30 checks on revision A and failed only the record check, because
+runs/signoff.csv still held release 1.2's figures. The run then stopped,
+so revision B was not signed off at 7.40 ns and its patterns were not made.
+The 1.3 figures below are run 26's, from the layout of run 25
+([runs/023_grade_7_40.rst](runs/023_grade_7_40.rst)).
+
+| Target (specification) | Limit | Release 1.2 (run 17) | Release 1.3, revision A (run 26) |
 |---|---|---|---|
-| Power, workload at 8.51 ns, typical corner | at most 28.0 mW (sign-off goal) | 23.5 mW | 22.9 mW |
-| Setup, slow corner, func (8.51 ns) | slack >= 0 (kept: +0.70 ns) | +1.111 ns | +0.847 ns |
-| Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.074 ns | +0.092 ns |
-| Setup and hold, shift (40 ns) | slack >= 0 | +2.177 ns, +0.074 ns | +1.766 ns, +0.092 ns |
-| Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC | in the SDC, sign-off sdc check passes |
-| Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met | met (slack and sdc checks) |
-| Port registers from the mean clock arrival | 0.5 ns (with macros) | 0.066 ns | 0.034 ns |
-| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles | 71,682 cycles (workload run) |
-| Size | planned: the estimate of 31,000 cells, corrected at RTL freeze to the measured 63,458 because 32 lanes are the fewest that meet the frame budget (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 63,602 cells synthesized | 64,620 cells synthesized |
-| Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 2,499.36 x 1,670.76 um | same, 4,175,831 um2 |
-| Starting utilization | 52%, release 1.2 at most 52.4% | 51.9% at the floorplan, 55.6% final | 52.2% at the floorplan, 55.7% final |
-| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.43%, 71.0 um | 2.41%, farthest cell 71.6 um (floorplan check) |
-| Routing layers | signals Metal1 to Metal5, grid to TopMetal1 | Metal2 to Metal5 | Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 |
-| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.058% VDD, 0.051% VSS | 0.048% VDD, 0.052% VSS |
-| DRC, LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes (drc and lvs in a run of their own) |
-| Kit's extra DRC rules | clean | 0 markers on both GDS files (run 14) | 0 markers on both GDS files (run 20) |
+| Power, workload, typical corner (8.51 ns; 7.40 ns in 1.3) | at most 28.0 mW (sign-off goal) | 22.9 mW | 27.7 mW at 7.40 ns |
+| Setup, slow corner, func (8.51 ns; 7.40 ns in 1.3) | slack >= 0 (kept in 1.2: +0.70 ns) | +0.847 ns | +0.129 ns |
+| Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.092 ns | +0.086 ns |
+| Setup and hold, shift (40 ns) | slack >= 0 | +1.766 ns, +0.092 ns | +2.244 ns, +0.086 ns |
+| Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | in the SDC, sign-off sdc check passes |
+| Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack and sdc checks) |
+| Port registers from the mean clock arrival | 0.5 ns (with macros) | 0.034 ns | 0.053 ns |
+| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (workload run) | 71,682 cycles at 7.40 ns (530.4 us) |
+| Size | planned: the estimate of 31,000 cells, corrected at RTL freeze to the measured 63,458 because 32 lanes are the fewest that meet the frame budget (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,620 cells synthesized | 64,100 cells synthesized |
+| Outline | die frozen at RTL freeze, at most 4,176,000 um2 | same, 4,175,831 um2 | same |
+| Starting utilization | 52%, release 1.2 at most 52.4% | 52.2% at the floorplan, 55.7% final | 52.3% at the floorplan, 55.9% final |
+| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.41%, farthest cell 71.6 um (floorplan check) | floorplan check passes (run 26) |
+| Routing layers | signals Metal1 to Metal5, grid to TopMetal1 | Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | same |
+| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.048% VDD, 0.052% VSS | 0.069% VDD, 0.064% VSS; self-test 0.107% and 0.110% |
+| DRC, LVS | clean | 0 markers, LVS passes (drc and lvs in a run of their own) | 0 markers, LVS passes |
+| Kit's extra DRC rules | clean | 0 markers on both GDS files (run 20) | not ended at landing (started 10:36 UTC on both GDS files) |
 | Slew, capacitance, fanout | Liberty, fanout 8 | no violation | no violation |
 | Coverage | 90% of lines and branches | 99.7%, 99.0% | 99.7%, 99.0% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 |
-| Stuck-at test coverage, revision A | at least 98.0% | no patterns | 98.15% of collapsed faults (97.38% uncollapsed); scan patterns alone 97.95%, the memory self-test finding 712 tie faults on SRAM pins; fault coverage 91.63% |
-| Stuck-at test coverage, revision B | at least 98.0% | no patterns | 98.16% of collapsed faults (97.39% uncollapsed); scan patterns alone 97.96%; fault coverage 91.67%; all 71 testable faults of the 17 rewired spare cells detected |
-| Scan patterns and test time at 25 MHz | none | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms |
-| Memory self-test | every address and bit of all 16 SRAMs | none | March C-, 7 data backgrounds, 16 macros, 138,489 cycles (1.18 ms) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20; make mutant_tests catches 6 patches |
+| Stuck-at test coverage, revision A | at least 98.0% | 98.15% of collapsed faults (97.38% uncollapsed); scan patterns alone 97.95%, the memory self-test finding 712 tie faults on SRAM pins; fault coverage 91.63% | 98.21% of collapsed faults; scan patterns alone 98.02% |
+| Stuck-at test coverage, revision B | at least 98.0% | 98.16% of collapsed faults (97.39% uncollapsed); scan patterns alone 97.96%; fault coverage 91.67%; all 71 testable faults of the 17 rewired spare cells detected | not made |
+| Scan patterns and test time at 25 MHz | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms | A: 2,504 patterns, 123.8 ms; B: not made |
+| Memory self-test | every address and bit of all 16 SRAMs | March C-, 7 data backgrounds, 16 macros, 138,489 cycles (1.18 ms) | same, 1.025 ms at 7.40 ns |
 
 Power by class, summed from the sign-off's power table by
 `scripts/power_breakdown.py`
@@ -112,6 +112,24 @@ the frame control. The clk tree with its 26 gates is drawn in
 ## Status
 
 Closed:
+- The 135 MHz grade's revision A closes at 7.40 ns with release 1.2's RTL:
+  run 26 from a clean checkout of f3ca6ea passed 30 sign-off checks with
+  `--release` (setup +0.129 ns, hold +0.086 ns, 27.68 mW), failing only the
+  record check (below). Synthesis runs at its highest effort to keep the
+  starting utilization at 52.3%, and the routed repair aims at +0.4 ns
+  because the sign-off read 0.30 to 0.37 ns less than the flow (runs 23 to
+  25, [runs/023_grade_7_40.rst](runs/023_grade_7_40.rst)). The failing path
+  families of release 1.2's layout at 7.40 ns and their worst paths after
+  are in that record.
+- The self-test survivor `~test_write` in `A_BIST_REN` is caught by a test
+  port check bound into the self-test run (`make mutant_tests`, 6 patches).
+- The self-test's drop (0.107% and 0.110% of the rails) and the current of
+  every supply wire and via against the kit's DC limits (worst 0.954 of a
+  via stack's limit, in the self-test's heaviest stretch) are given in the
+  integration notes, section 7.5 (`make selftest_ir`, `make current_density`).
+- The resets, ring and ring_reset runs pass at 8.51 ns on the RTL and the
+  routed netlist of revision A (`make bench_851_reva`), beside the
+  testbench's twelve runs at 7.40 ns.
 - Release 1.2 is made: from a clean checkout of a1bff7f, `make signoff
   THREADS=8` gave SIGNOFF PASS with `--release` on revision A (31 checks,
   run 21) and revision B (32 checks, run 22), the record check equal to runs 17 and 18,
@@ -164,6 +182,13 @@ Closed:
   with a fault left out and from models that ignore pin faults.
 
 Open:
+- Release 1.3 is not made. runs/signoff.csv still holds release 1.2's
+  figures, so the record check fails at 7.40 ns; the release run stopped
+  there, and revision B of 1.3 (the ECO on run 25, whose layout and views
+  were built), its sign-off at 7.40 ns, its patterns and `make
+  bench_851_revb` were not run. The clock report at 7.40 ns was not run.
+  The kit's extra DRC rules on both 1.3 GDS files had not ended at landing.
+  The next step is a sign-off with `--record`, then the release run again.
 - The stuck-at target is met on the collapsed fault list, which is the
   project's stated measure; the uncollapsed figures (97.38% and 97.39%) and
   the scan patterns alone (97.95% and 97.96%) stay below 98.0%. The SRAMs
@@ -176,8 +201,6 @@ Open:
   self-test's `~test_write` stuck at 1 in a profile wrapper's `A_BIST_REN`
   (a read added to every test write) still count as survivors there.
   `make mutant_tests` catches each of them (verification, section 5).
-- No drop analysis was run on the self-test's activity, which draws up to
-  about 57 mW in the SRAMs (integration notes, section 7.4).
 - Metal density is not checked: the block has no metal fill, and the chip
   checks density after its own fill.
 - Known weaknesses W2 to W4, W7 and W8 are listed in
