@@ -361,7 +361,9 @@ this was written.
 6.3 Open items
 --------------
 
-runs/signoff.csv must be recorded again at 7.40 ns, by a sign-off with
-``--record`` on each revision, before the release run can pass. The
+Revision A's rows of runs/signoff.csv were recorded at 7.40 ns on run 26's
+build by a sign-off of the slack, power, routing, sdc and exceptions checks
+with ``--record``. Revision B's rows still hold release 1.2's figures and
+must be recorded on 1.3's revision B before the release run can pass. The
 self-test's worst via stack carries 0.954 of its DC limit in the test's
 heaviest stretch (*SFN Echo Analyzer: Integration Notes*, section 7.5).

@@ -182,13 +182,16 @@ Closed:
   with a fault left out and from models that ignore pin faults.
 
 Open:
-- Release 1.3 is not made. runs/signoff.csv still holds release 1.2's
-  figures, so the record check fails at 7.40 ns; the release run stopped
-  there, and revision B of 1.3 (the ECO on run 25, whose layout and views
+- Release 1.3 is not made. The release run stopped at the record check,
+  since runs/signoff.csv held release 1.2's figures. Revision A's rows were
+  then recorded at 7.40 ns on run 26's build (`--record` with `--only
+  slack,power,routing,sdc,exceptions`); revision B's rows still hold
+  release 1.2's. Revision B of 1.3 (the ECO on run 25, whose layout and views
   were built), its sign-off at 7.40 ns, its patterns and `make
   bench_851_revb` were not run. The clock report at 7.40 ns was not run.
   The kit's extra DRC rules on both 1.3 GDS files had not ended at landing.
-  The next step is a sign-off with `--record`, then the release run again.
+  The next step is revision B's build and a sign-off of it with `--record`,
+  then the release run again.
 - The stuck-at target is met on the collapsed fault list, which is the
   project's stated measure; the uncollapsed figures (97.38% and 97.39%) and
   the scan patterns alone (97.95% and 97.96%) stay below 98.0%. The SRAMs
