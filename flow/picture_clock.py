@@ -23,6 +23,28 @@ LEVEL_COLOURS = (
     0xe8e8e8,
 )
 
+
+
+def level_colours(count):
+    """One colour a level. A deeper tree than the table stretches it, so that
+    the trunk keeps the dark colours and the leaves the light ones."""
+    if count <= len(LEVEL_COLOURS):
+        return LEVEL_COLOURS[:count]
+    colours = []
+    for level in range(count):
+        position = level * (len(LEVEL_COLOURS) - 1) / (count - 1)
+        low = int(position)
+        high = min(low + 1, len(LEVEL_COLOURS) - 1)
+        share = position - low
+        colour = 0
+        for shift in (16, 8, 0):
+            start = (LEVEL_COLOURS[low] >> shift) & 0xff
+            end = (LEVEL_COLOURS[high] >> shift) & 0xff
+            colour |= round(start + (end - start) * share) << shift
+        colours.append(colour)
+    return tuple(colours)
+
+
 # Levels with this many nets or more are drawn one pixel wide.
 THIN_LEVEL = 100
 
@@ -106,8 +128,7 @@ def main():
     depth = max(net_level.values())
     if depth == 0:
         fail(f"port {arguments.clock} drives no tree cell")
-    if depth >= len(LEVEL_COLOURS):
-        fail(f"the tree has {depth + 1} levels, more than the {len(LEVEL_COLOURS)} colours")
+    colours = level_colours(depth + 1)
     gates = sorted(cell for cell in cell_level if CLOCK_GATE.match(design.components[cell].master))
     macro_sinks = [(cell, pin) for cell, pin in sinks if design.masters[design.components[cell].master].block]
     unrouted = [name for name in net_level if not design.nets[name].segments]
@@ -136,7 +157,7 @@ def main():
     for name, level in net_level.items():
         nets_by_level[level].append(design.nets[name])
     for level in range(depth, -1, -1):
-        style = canvas.style(f"net{level}", LEVEL_COLOURS[level])
+        style = canvas.style(f"net{level}", colours[level])
         width = 3.0 if level <= 2 else 2.0 if len(nets_by_level[level]) < THIN_LEVEL else 1.0
         for net in nets_by_level[level]:
             lines = [((x1, y1), (x2, y2)) for _, x1, y1, x2, y2 in net.segments] or star(design, net)
@@ -145,7 +166,7 @@ def main():
 
     # Tree cells
     for level in range(1, depth + 1):
-        canvas.style(f"cell{level}", LEVEL_COLOURS[level], 0x000000)
+        canvas.style(f"cell{level}", colours[level], 0x000000)
     size = canvas.px(2.5)
     for cell, level in cell_level.items():
         if cell in gates:
