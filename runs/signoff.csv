@@ -21,11 +21,11 @@ sfn_echo_revb,core_area_um2,4.14097e+06
 sfn_echo_revb,die_area_um2,4.17583e+06
 sfn_echo_revb,excepted_endpoints,5174
 sfn_echo_revb,exceptions,16
-sfn_echo_revb,hold_slack_ns,0.092112
-sfn_echo_revb,max_delays_ns,28
-sfn_echo_revb,period_ns,8.51
-sfn_echo_revb,power_mw,22.888
-sfn_echo_revb,setup_slack_ns,0.846618
+sfn_echo_revb,hold_slack_ns,0.086181
+sfn_echo_revb,max_delays_ns,35
+sfn_echo_revb,period_ns,7.4
+sfn_echo_revb,power_mw,27.6821
+sfn_echo_revb,setup_slack_ns,0.129225
 sfn_echo_revb,synth_cells,64954
 sfn_echo_revb,timed_endpoints,40460
-sfn_echo_revb,wire_length_um,5.16016e+06
+sfn_echo_revb,wire_length_um,5.32024e+06
