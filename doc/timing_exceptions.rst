@@ -400,7 +400,8 @@ against 1,204), and the ``test_mode`` constants cover 23 more endpoints in
 Release 1.3 moved the functional reset bound (line 114) and both functional
 crossing bounds (lines 127 and 133) from 8.0 to 7.0 ns, so that they stay
 within one core period at 7.40 ns. Their reasons and proofs are unchanged,
-and they cover the same endpoints.
+and on run 26's routed netlist they cover the same endpoints as on run 17's
+(``runs/exceptions_run26.txt``).
 
 7 Regenerating
 ==============
@@ -409,7 +410,8 @@ and they cover the same endpoints.
 ``sta`` on two threads, once for each mode. It writes ``func.txt``,
 ``shift.txt`` and their logs in ``build/exceptions/`` and joins the two
 reports into ``exceptions.txt``, which is kept as
-``runs/exceptions_run17.txt``. The two modes take about 3 minutes together. The
+``runs/exceptions_run17.txt`` for release 1.2 and ``runs/exceptions_run26.txt``
+for release 1.3. The two modes take about 3 minutes together. The
 script reads the variables below.
 
 ===========  ==============================  =================================
