@@ -377,6 +377,34 @@ request from ``u_capture.in_valid`` (setup) and reference SRAM 1's own
 ``rvalid`` (hold).
 
 Release 1.3 keeps the -0.5 ns latency of the SRAM clock pins at 7.40 ns.
-The insertion, skew and SRAM advance of its tree at both corners were not
-measured for release 1.3, because the clock report was not run on its
-layout.
+Its tree was measured the same way on the final database of run 26, which
+equals run 25's, with run 26's sign-off parasitics. The table below gives
+the figures, and ``runs/clock_tree_run25.png`` draws the tree.
+
+===================================  =====================  =====================  =====================
+Figure                               clk, slow              clk, fast              ring_clk, slow
+===================================  =====================  =====================  =====================
+Flip-flops (ungated)                 8,759 (268)            8,759 (268)            91 (91)
+Insertion, min / max / mean          2.312 / 2.540 / 2.378  1.005 / 1.122 / 1.057  0.727 / 0.739 / 0.732
+Skew of all flip-flops               0.228                  0.117                  0.012
+Skew of the ungated flip-flops       0.153                  0.116                  0.012
+Largest skew within a gate group     0.072 (u_cg_lanes)     0.036 (u_cg_mer)       none
+SRAM insertion, min / max / mean     1.791 / 1.979 / 1.877  0.791 / 0.939 / 0.836  none
+SRAM advance, min / max / mean       0.399 / 0.587 / 0.501  0.117 / 0.266 / 0.221  none
+Test clock pins from A_CLK, largest  0.046                  0.016                  none
+Clock gates, tree buffers            26, 2,036              26, 2,036              0, 19
+Largest leaf fanout                  7                      7                      7
+Worst gate enable slack              setup +1.133           hold +0.439            none
+===================================  =====================  =====================  =====================
+
+Against release 1.2 (run 17: mean insertion 2.124 ns, skew 0.176 ns and
+1,853 tree buffers at the slow corner), the tree is 0.25 ns longer, with
+183 more buffers. The advance stays at 0.50 ns at the slow corner and
+0.22 ns at the fast corner. Both sides of it keep slack at 7.40 ns. The
+SRAM read paths, which gain from it, have at least +0.348 ns (profile bank
+0's ``A_DOUT[11]`` into its read register), and the SRAM data inputs, which
+lose it, carry the block's worst hold slack (+0.086 ns, reference SRAM 0's
+``A_DIN[12]``), 0.036 ns above the +0.05 ns that the release keeps. The
+advance was therefore left as it was. The test clock pins of the profile
+banks stay within 0.046 ns of ``A_CLK``, inside the clock report's bound of
+0.05 ns.

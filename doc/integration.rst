@@ -340,18 +340,17 @@ are found only by the self-test, so a tester that skips the self-test has
 the lower figure of the scan patterns alone. In release 1.2 this was 98.15%
 (revision A) and 98.16% (revision B) with both steps and 97.95% and 97.96%
 with the scan patterns alone (*SFN Echo Analyzer: Verification*, section
-6.1). Release 1.3's revision A reaches 98.21% with both steps and 98.02% with
-the scan patterns alone (run 26). Release 1.3's revision B patterns were
-not made. The table
-below gives the time of each step at the tester's clocks.
+6.1). Release 1.3 reaches 98.21% (revision A, run 26) and 98.23% (revision B,
+run 27) with both steps, and 98.02% and 98.03% with the scan patterns alone.
+The table below gives the time of each step at the tester's clocks.
 
 ==========================  ===============================================
 Step                        Time
 ==========================  ===============================================
 Scan, revision A            2,504 patterns at 40 ns, 123.8 ms (release
                             1.2: 2,597 patterns, 128.4 ms)
-Scan, revision B            not made for release 1.3 (release 1.2: 2,649
-                            patterns, 131.1 ms)
+Scan, revision B            2,534 patterns at 40 ns, 125.4 ms (release
+                            1.2: 2,649 patterns, 131.1 ms)
 Memory self-test            138,489 core cycles, 1.025 ms at 7.40 ns, plus
                             the reset and three ring accesses (about 10 us)
 ==========================  ===============================================
