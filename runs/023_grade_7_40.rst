@@ -103,5 +103,6 @@ slow corner, against the block's worst of +0.128 ns.
 
 The placement by unit and the congestion after global routing of run 25
 are in ``placement_units_run25.png`` and ``congestion_run25.png``. The
-clock tree picture was not drawn: ``flow/picture_clock.py`` stopped because
-the tree has 18 levels and the script has 15 colours.
+clock tree picture was not drawn at first: ``flow/picture_clock.py`` stopped
+because the tree has 18 levels and the script had 15 colours. It was drawn
+once the script was mended (``clock_tree_run25.png``, runs 27 to 30).

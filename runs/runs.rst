@@ -180,7 +180,7 @@ which the router may still use. The table below lists the runs in order.
      - as run 11
      - 0
      - 1,218,077
-     - `release_notes.rst` (section 2.1)
+     - `release_notes.rst` (section 3.1)
    * - 16
      - d137cc5
      - release 1.1, revision B (make signoff)
@@ -190,7 +190,7 @@ which the router may still use. The table below lists the runs in order.
      - as run 11
      - 0
      - 1,218,077
-     - `release_notes.rst` (section 2.1)
+     - `release_notes.rst` (section 3.1)
    * - 17
      - 2200c0c
      - sign-off (all checks, drc and lvs in their own run), release 1.2 revision A, recorded
@@ -241,6 +241,16 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - 1,223,034
      - `021_release_1_2.rst`
+   * - 22
+     - a1bff7f
+     - release 1.2, revision B (make signoff), patterns at 98.16%
+     - +0.847
+     - 0.000
+     - +0.092
+     - as run 17
+     - 0
+     - 1,223,034
+     - `021_release_1_2.rst`
    * - 23
      - a351ab0
      - sign-off slack check, release 1.2 RTL at 7.40 ns, synthesis at default effort (starting utilization 52.7%)
@@ -280,14 +290,44 @@ which the router may still use. The table below lists the runs in order.
      - as run 25
      - 0
      - 1,233,086
-     - `release_notes.rst` (section 6.1)
-   * - 22
-     - a1bff7f
-     - release 1.2, revision B (make signoff), patterns at 98.16%
-     - +0.847
+     - `027_release_1_3.rst`
+   * - 27
+     - fa45aee
+     - revision B at 7.40 ns on run 26's build: ECO, equivalence, patterns at 98.23%, and the slack, power, routing, sdc and exceptions checks with --record
+     - +0.129
      - 0.000
-     - +0.092
-     - as run 17
+     - +0.086
+     - as run 25
      - 0
-     - 1,223,034
-     - `021_release_1_2.rst`
+     - 1,233,086
+     - `027_release_1_3.rst`
+   * - 28
+     - f63cd9a
+     - release 1.3, revision A (make signoff): SIGNOFF PASS with --release, 31 checks
+     - +0.129
+     - 0.000
+     - +0.086
+     - as run 25
+     - 0
+     - 1,233,086
+     - `027_release_1_3.rst`
+   * - 29
+     - f63cd9a
+     - release 1.3, revision B (make signoff): SIGNOFF PASS with --release, 32 checks; atpg_target 98.21% and 98.23%
+     - +0.129
+     - 0.000
+     - +0.086
+     - as run 25
+     - 0
+     - 1,233,086
+     - `027_release_1_3.rst`
+   * - 30
+     - f63cd9a
+     - extra DRC rules on release 1.3's GDS files, A and B
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `027_release_1_3.rst`
