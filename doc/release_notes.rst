@@ -7,7 +7,107 @@ SFN Echo Analyzer: Release Notes
 .. What each release of sfn_echo holds and how it was checked
 .. ---------------------------------------------------------------------------
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is commit f63cd9a. To rebuild it: ``git checkout f63cd9a && make
+signoff THREADS=8``. It is the 135 MHz grade of release 1.2: ``clk`` runs at
+7.40 ns (135.1 MHz) with release 1.2's RTL, limits, outline, pins and pin
+order, spare-cell rules and routing layers. A part that meets 7.40 ns meets
+the 117.5 MHz requirement as well. It holds:
+
+- Revision A: release 1.2's RTL laid out again from synthesis at 7.40 ns
+  (run 25). No RTL was changed, so every latency and cycle count stays as in
+  release 1.2.
+- Revision B: the metal-only change of eco/ applied again on release 1.3's
+  routed revision A (run 27). Release 1.3's revision A is a new base-layer
+  set, so its revision B is a metal-only change of release 1.3's revision A
+  only.
+- Stuck-at scan patterns of both revisions, made again from their routed
+  netlists, with 98.21% and 98.23% stuck-at test coverage of the collapsed
+  faults.
+
+Release 1.2's layout, timed at 7.40 ns, failed 187 of 20,842 endpoints
+(worst -0.264 ns), all by logic depth. Laid out again from synthesis at the
+new period, the failing families closed without an RTL change (runs 23 to
+25 of *sfn_echo: Run Table*). Two flow settings changed for it. Synthesis
+runs at its highest effort, so that the floorplan starts at 52.3% and not
+52.7%, and the routed repair prices every net exactly and aims at +0.4 ns of
+setup slack, because the sign-off read 0.30 to 0.37 ns less than the flow.
+The raw-reset and ring-crossing bounds moved from 8.0 to 7.0 ns, to stay
+within a core period. The testbench runs at 7.40 ns, and ``make
+bench_851_reva`` and ``bench_851_revb`` run its resets, ring and ring_reset
+tests at 8.51 ns too, since the sign-off takes at most twelve runs.
+
+Beside the grade, release 1.3 adds a check of the memory self-test's test
+ports (a test port reads only in the test's read cycles) to ``make
+mutant_tests``, which catches the self-test mutant that survived in release
+1.2, and gives the supply drop and the current density of the grid on the
+self-test's activity (*SFN Echo Analyzer: Integration Notes*, section 7.5).
+
+1.1 Release runs
+----------------
+
+The release runs were made from a clean checkout of f63cd9a through ``make
+signoff THREADS=8``, without ``--record``, so that the record check compared
+their figures with the rows recorded on runs 26 and 27. The table below
+gives their main figures (*sfn_echo: Run Table*, runs 28 and 29).
+
+=================================  ====================  ====================
+Figure                             Revision A (run 28)   Revision B (run 29)
+=================================  ====================  ====================
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Checks passed                      31                    32
+Setup WNS, slow, func              +0.129 ns             +0.129 ns
+Hold WNS, fast                     +0.086 ns             +0.086 ns
+Shift setup and hold               +2.244 ns, +0.086 ns  +2.243 ns, +0.086 ns
+Power, workload at 7.40 ns         27.68 mW              27.68 mW
+Static drop                        0.069%                0.069%
+Synthesized cells                  64,100                65,393
+Record check against               run 26                run 27
+Stuck-at test coverage             98.21%                98.23%
+Scan alone, uncollapsed            98.02%, 97.26%        98.03%, 97.28%
+Scan patterns, test time           2,504, 123.8 ms       2,534, 125.4 ms
+=================================  ====================  ====================
+
+Both rebuilt GDS files have the date-free sums of runs 25 and 27
+(``scripts/gds_digest.py``), on which run 30 ran the kit's extra DRC rules,
+and the rebuilt abstract and Liberty views equal the committed ones (the
+sign-off's rebuilt check). ``make atpg_target`` read 98.21% and 98.23%. The
+whole ``make signoff`` took 3 h 4 min at f63cd9a with ``THREADS=8``.
+
+1.2 What was run and what was not
+---------------------------------
+
+The release runs include every check of the sign-off command in both modes
+at the slow, typical and fast corners, the faults check included, and the
+project's own checks: scan shift, reset X, reset reach, the resets, ring and
+ring_reset tests at 8.51 ns on the RTL and the routed netlist of each
+revision, the clock report, exception endpoints, equivalence of both routed
+netlists with their RTL, the spare map and the base-layer XOR. For each
+revision the patterns were made again with the memory self-test's
+simulation of the 1,096 tie faults on SRAM pins, simulated through the real
+chains, and checked with 260 planted faults and 40 faults settled by
+contradiction. The kit's extra DRC rules were run on both GDS files in run
+30 (section 5). The self-test's drop and the grid's current density were
+run on run 25's revision A, not on revision B, whose ECO changes 52 signal
+nets and no supply wire. Not run: transition-delay patterns, which need the
+chip's at-speed clocking, and metal density.
+
+1.3 Open items
+--------------
+
+Setup slack at 7.40 ns is +0.129 ns and the power 27.68 mW, 0.32 mW under
+the 28.0 mW goal, so the grade leaves little room for a later change. The
+self-test's worst via stack carries 0.954 of its DC limit in the test's
+heaviest stretch. The stuck-at target is met on the collapsed fault list;
+the uncollapsed coverage (97.26% and 97.28%) stays below 98.0%. The sign-off's
+mutant run reads the RTL without assertions or bound checkers, so it still
+counts four survivors that ``make mutant_tests`` catches. The known
+weaknesses W2 to W4, W7 and W8 stay open (*SFN Echo Analyzer: Design
+Review*, section 3). Nothing stands in signoff/pending or tb/pending.
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit a1bff7f. To rebuild it: ``git checkout a1bff7f && make
@@ -39,7 +139,7 @@ proof (*SFN Echo Analyzer: Verification*, section 5). For the patterns, the
 testbench's SRAM models also take a stuck pin, and a memory_pins run
 simulates the self-test with each tie fault on an SRAM pin.
 
-1.1 Release runs
+2.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of a1bff7f through ``make
@@ -70,7 +170,7 @@ hold for them, and the rebuilt abstract and Liberty views equal the
 committed ones (the sign-off's rebuilt check). The whole ``make signoff``
 took 2 h 49 min at a1bff7f (after 13 minutes of stages at 44790a8) with ``THREADS=8``, beside a CI run.
 
-1.2 What was run and what was not
+2.2 What was run and what was not
 ---------------------------------
 
 The release runs include every check of the sign-off command in both modes
@@ -83,12 +183,12 @@ simulated with each of the 1,096 tie faults on SRAM pins, the stuck-at
 patterns were simulated on the routed netlist through the real chains, 260
 planted faults each failed their pattern, and 40 faults settled by the
 chain test's proof by contradiction each failed from a random start. The
-kit's extra DRC rules were run on both GDS files in run 20 (section 4).
+kit's extra DRC rules were run on both GDS files in run 20 (section 5).
 ``make mutant_tests`` passed on the final RTL and testbench. Not run: a drop
 analysis on the self-test's activity, and transition-delay patterns, which
 need the chip's at-speed clocking.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The stuck-at target is met on the collapsed fault list, the project's stated
@@ -100,7 +200,7 @@ figure. The known weaknesses W2 to W4, W7 and W8 stay open, each for the
 reason given in *SFN Echo Analyzer: Design Review*, section 3. Metal
 density is not checked. Nothing stands in signoff/pending or tb/pending.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit d137cc5. It holds both revisions of ``sfn_echo``
@@ -128,7 +228,7 @@ configurations gained two goals: a workload power of at most 28.0 mW, and a
 static drop of at most 0.5%, the block's share of the 3% per rail
 (*SFN Echo Analyzer: Integration Notes*, section 5).
 
-2.1 Release runs
+3.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of d137cc5 through
@@ -155,19 +255,19 @@ The rebuilt DEF files of both revisions were byte-equal to those of runs 11
 and 12, and the rebuilt abstract and Liberty views equal the committed ones.
 The whole ``make signoff`` took 60 minutes with ``THREADS=8``.
 
-2.2 What was run and what was not
+3.2 What was run and what was not
 ---------------------------------
 
 The release runs include every check of the sign-off command in both modes
 at the slow, typical and fast corners and the project's own checks, as for
-release 1.0 (section 3.2). Beyond them, the gated RTL was run side by side
+release 1.0 (section 4.2). Beyond them, the gated RTL was run side by side
 with release 1.0's RTL through all testbench runs, comparing the ports and
 about 120 internal registers in every cycle, with no difference (*SFN Echo
 Analyzer: Design Review*, section 4). The kit's extra DRC rules are left out
 of the release runs; their own runs on the GDS files of both releases are
-given in section 4.
+given in section 5.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The known weaknesses W2 to W5 and W7 stay open, each for the reason given in
@@ -180,7 +280,7 @@ the slot between the west macro columns (163%, run 11), with no routing
 violation. Metal density is not checked. Nothing stands in signoff/pending
 or tb/pending.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit 28272cf. To rebuild it, check out that commit and run
@@ -200,7 +300,7 @@ signoff/sfn_echo_revb.toml --release``. The views that a chip team takes are
 built by ``make handoff`` and listed in *SFN Echo Analyzer: Integration
 Notes*, section 2.
 
-3.1 Release runs
+4.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of 28272cf through
@@ -227,7 +327,7 @@ spare map were byte-equal to those of runs 5 and 7, and the rebuilt abstract
 and Liberty views equal the committed ones. The whole ``make signoff`` took
 59 minutes with ``THREADS=8``.
 
-3.2 What was run
+4.2 What was run
 ----------------
 
 The release runs include every check of the sign-off command in both modes
@@ -238,7 +338,7 @@ proof of both routed netlists with no point left to simulation, the clock
 report, the exception endpoints, the spare map and the XOR of both
 revisions' GDS below Metal1.
 
-3.3 What was not run
+4.3 What was not run
 --------------------
 
 - The kit's extra DRC rules are left out of the release runs, as the sign-off
@@ -247,7 +347,7 @@ revisions' GDS below Metal1.
   (*sfn_echo: Run Table*, run 8). On the release's GDS (run 5's layout)
   eight of the nine groups ended without a marker, and the latch-up group
   LU.c and LU.c1 had not ended when release 1.0 was made. All nine groups
-  later ended without a marker on both GDS files of release 1.0 (section 4,
+  later ended without a marker on both GDS files of release 1.0 (section 5,
   run 13).
 - Metal density is not checked, since the block has no metal fill and the
   chip checks density after its own fill.
@@ -256,7 +356,7 @@ revisions' GDS below Metal1.
 - The static IR drop assumes the chip's TopMetal2 straps where the
   integration notes place them.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The known weaknesses below stay open, each for the reason given in *SFN Echo
@@ -276,7 +376,7 @@ W5      Surviving mutants, listed in the test plan.
 
 W1, a ring reset that could cut a register write, is fixed in release 1.0.
 
-4 Extra DRC rules
+5 Extra DRC rules
 =================
 
 The sign-off leaves the kit's extra DRC rules out of a release of over
@@ -293,77 +393,15 @@ Release    Revision  Run                    Time        Markers
 1.1        B         14                     2 h 18 min  0
 1.2        A         20                     2 h 31 min  0
 1.2        B         20                     2 h 27 min  0
+1.3        A         30                     2 h 47 min  0
+1.3        B         30                     2 h 48 min  0
 =========  ========  =====================  ==========  =======
 
-Every group ended on all four GDS files, the latch-up group LU.c and LU.c1
+Every group ended on all eight GDS files, the latch-up group LU.c and LU.c1
 included, and none found a marker.
 
-5 Tool versions
+6 Tool versions
 ===============
 
 The sign-off command is ``signoff 1.6d``. The flow's tools and their
 versions are listed in tools/README.rst, section 1.
-
-6 Release 1.3, the 135 MHz grade (not made)
-==============================================
-
-Release 1.3 runs ``clk`` at 7.40 ns (135.1 MHz) with release 1.2's RTL,
-limits, outline, pins, spare-cell rules and routing layers. A part that
-meets 7.40 ns meets the 117.5 MHz requirement as well. No RTL was changed,
-and every latency and cycle count stays as in release 1.2. Its revision A
-is a new base-layer set, so its revision B, the same change of eco/ applied
-on 1.3's routed revision A, is a metal-only change of 1.3's revision A only.
-
-Release 1.2's layout, timed at 7.40 ns, failed 187 of 20,842 endpoints
-(worst -0.264 ns), all by logic depth. Laid out again from synthesis at the
-new period, the failing families closed without an RTL change (runs 23 to
-25 of *sfn_echo: Run Table*). Two flow settings changed for it: synthesis
-runs at its highest effort, so that the floorplan starts at 52.3% and not
-52.7%, and the routed repair prices every net exactly and aims at +0.4 ns
-of setup slack, because the sign-off read 0.30 to 0.37 ns less than the
-flow. The raw-reset and ring-crossing bounds moved from 8.0 to 7.0 ns, to
-stay within a core period. The testbench runs at 7.40 ns, and ``make
-bench_851_reva`` and ``bench_851_revb`` run its resets, ring and ring_reset
-tests at 8.51 ns too, since the sign-off takes at most twelve runs.
-
-6.1 Release run
----------------
-
-From a clean checkout of f3ca6ea, ``make signoff THREADS=8`` (run 26) built
-revision A, its patterns and its own checks, and ran the sign-off with
-``--release`` in 79 minutes. 30 checks passed, three did not apply, and the
-record check failed. It compares the figures with runs/signoff.csv and found release
-1.2's (period 8.51 ns, setup +0.847 ns, 22.89 mW). The figures of run 26
-follow.
-
-==============================  ===================
-Figure                          Revision A, run 26
-==============================  ===================
-Setup, slow corner, func        +0.129 ns
-Hold, fast corner, func         +0.086 ns
-Setup and hold, shift           +2.244 ns, +0.086 ns
-Power, workload at 7.40 ns      27.68 mW
-Static drop, VDD / VSS          0.069% / 0.064%
-Stuck-at test coverage          98.21% (scan alone 98.02%)
-Scan patterns                   2,504, 123.8 ms at 40 ns
-==============================  ===================
-
-6.2 What was not run
---------------------
-
-The run stopped at the record check, so revision B was not signed off at
-7.40 ns, and its patterns, ``make bench_851_revb`` and the clock report
-were not run. Revision B's layout and both revisions' views were built in
-the working build from the same inputs, and the views are committed. The
-kit's extra DRC rules were started on both GDS files and had not ended when
-this was written.
-
-6.3 Open items
---------------
-
-Revision A's rows of runs/signoff.csv were recorded at 7.40 ns on run 26's
-build by a sign-off of the slack, power, routing, sdc and exceptions checks
-with ``--record``. Revision B's rows still hold release 1.2's figures and
-must be recorded on 1.3's revision B before the release run can pass. The
-self-test's worst via stack carries 0.954 of its DC limit in the test's
-heaviest stretch (*SFN Echo Analyzer: Integration Notes*, section 7.5).

@@ -422,6 +422,37 @@ collapsed faults: 63 are detected in capture, 8 by the chain test (the flag
 flip-flop's scan enable stuck at 0 among them, by contradiction), and 2 are
 tied inputs of a NOR4.
 
+Release 1.3's patterns were made again from the routed netlists of runs 28
+and 29 with the same generator and seeds. The table below gives their
+classes.
+
+==============================  ============  ============
+Class                           Revision A    Revision B
+==============================  ============  ============
+detected in capture             279,915       279,987
+detected by the chain test      77,411        77,484
+detected by the memory test     712           712
+redundant                       9,174         9,171
+tied                            1,098         1,101
+unused                          15,562        15,457
+blocked by macros               6,031         6,031
+untestable in the protocol      37            37
+shift effect not detected       345           284
+undecided                       111           106
+all                             390,396       390,370
+test coverage                   98.21%        98.23%
+test coverage, uncollapsed      97.26%        97.28%
+scan patterns alone             98.02%        98.03%
+fault coverage                  91.71%        91.75%
+patterns                        2,504         2,534
+test time at 25 MHz             123.8 ms      125.4 ms
+==============================  ============  ============
+
+Both revisions meet the target with the scan patterns alone as well. Every
+pattern passed the gate-level simulation of its routed netlist, and the 260
+planted faults and the 40 faults settled by contradiction each failed their
+pattern on both revisions.
+
 7 Memory self-test
 ==================
 

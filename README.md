@@ -8,119 +8,133 @@ extracts up to 16 echo paths by search and template subtraction, and rebuilds
 the last header from the paths to give the MER sums. Results leave on a 64-bit
 valid/ready stream, and a 20 MHz register ring sets the block up. It is a flat
 hard block on IHP SG13G2 at 117.5 MHz with 16 SRAMs and spare-cell clusters for
-a metal-only revision B.
+a metal-only revision B. From release 1.3 it is timed at 135.1 MHz (7.40 ns),
+which meets the 117.5 MHz requirement as well.
 
-<img src="runs/placement_units_run17.png" width="900" alt="Placed sfn_echo of run 17: standard cells coloured by unit, SRAM macros labelled">
+<img src="runs/placement_units_run25.png" width="900" alt="Placed sfn_echo of run 25: standard cells coloured by unit, SRAM macros labelled">
 
 ## Targets and results
 
-Release 1.2 is commit a1bff7f (runs 21 and 22 of
-[runs/runs.rst](runs/runs.rst), record
-[runs/021_release_1_2.rst](runs/021_release_1_2.rst)); its figures below
-come from run 17 (equal in run 21).
+Release 1.3, the 135 MHz grade (clk at 7.40 ns, no RTL change), is commit
+f63cd9a (runs 28 and 29 of [runs/runs.rst](runs/runs.rst), record
+[runs/027_release_1_3.rst](runs/027_release_1_3.rst)). Its figures below
+come from runs 28 and 29, which equal those of runs 26 and 27. Release 1.2 is
+commit a1bff7f (runs 21 and 22, record
+[runs/021_release_1_2.rst](runs/021_release_1_2.rst)); its figures come from
+run 17 (equal in run 21). Where the revisions differ, both are given.
 
-Release 1.3, the 135 MHz grade (clk at 7.40 ns, no RTL change), is not
-made. From a clean checkout of f3ca6ea, `make signoff THREADS=8` (run 26)
-passed 30 checks on revision A and failed only the record check, because
-runs/signoff.csv still held release 1.2's figures. The run then stopped,
-so revision B was not signed off at 7.40 ns and its patterns were not made.
-The 1.3 figures below are run 26's, from the layout of run 25
-([runs/023_grade_7_40.rst](runs/023_grade_7_40.rst)).
-
-| Target (specification) | Limit | Release 1.2 (run 17) | Release 1.3, revision A (run 26) |
+| Target (specification) | Limit | Release 1.2 (8.51 ns) | Release 1.3 (7.40 ns) |
 |---|---|---|---|
-| Power, workload, typical corner (8.51 ns; 7.40 ns in 1.3) | at most 28.0 mW (sign-off goal) | 22.9 mW | 27.7 mW at 7.40 ns |
-| Setup, slow corner, func (8.51 ns; 7.40 ns in 1.3) | slack >= 0 (kept in 1.2: +0.70 ns) | +0.847 ns | +0.129 ns |
+| Power, workload, typical corner, at the release's period | at most 28.0 mW (sign-off goal) | 22.9 mW | 27.7 mW |
+| Setup, slow corner, func | slack >= 0 | +0.847 ns | +0.129 ns |
 | Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.092 ns | +0.086 ns |
-| Setup and hold, shift (40 ns) | slack >= 0 | +1.766 ns, +0.092 ns | +2.244 ns, +0.086 ns |
-| Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | in the SDC, sign-off sdc check passes |
+| Setup and hold, shift (40 ns) | slack >= 0 | A +1.766 ns, B +1.765 ns; +0.092 ns | A +2.244 ns, B +2.243 ns; +0.086 ns |
+| Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | same |
 | Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack and sdc checks) |
 | Port registers from the mean clock arrival | 0.5 ns (with macros) | 0.034 ns | 0.053 ns |
-| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (workload run) | 71,682 cycles at 7.40 ns (530.4 us) |
-| Size | planned: the estimate of 31,000 cells, corrected at RTL freeze to the measured 63,458 because 32 lanes are the fewest that meet the frame budget (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,620 cells synthesized | 64,100 cells synthesized |
-| Outline | die frozen at RTL freeze, at most 4,176,000 um2 | same, 4,175,831 um2 | same |
-| Starting utilization | 52%, release 1.2 at most 52.4% | 52.2% at the floorplan, 55.7% final | 52.3% at the floorplan, 55.9% final |
-| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.41%, farthest cell 71.6 um (floorplan check) | floorplan check passes (run 26) |
+| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (workload run) | 71,682 cycles (530.4 us at 7.40 ns) |
+| Size | planned: the estimate of 31,000 cells, corrected at RTL freeze to the measured 63,458 because 32 lanes are the fewest that meet the frame budget (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,620 cells synthesized | 64,100 cells synthesized (synthesis at its highest effort) |
+| Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 4,175,831 um2 | same |
+| Starting utilization | 52%, at most 52.4% from release 1.2 | 52.2% at the floorplan, 55.7% final | 52.3% at the floorplan, 55.9% final |
+| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.41%, farthest cell 71.6 um (floorplan check) | floorplan check passes |
 | Routing layers | signals Metal1 to Metal5, grid to TopMetal1 | Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | same |
-| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.048% VDD, 0.052% VSS | 0.069% VDD, 0.064% VSS; self-test 0.107% and 0.110% |
-| DRC, LVS | clean | 0 markers, LVS passes (drc and lvs in a run of their own) | 0 markers, LVS passes |
-| Kit's extra DRC rules | clean | 0 markers on both GDS files (run 20) | not ended at landing (started 10:36 UTC on both GDS files) |
+| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.048% VDD, 0.052% VSS | 0.069% VDD, 0.064% VSS; in the self-test 0.107% and 0.110% |
+| Supply current density | the kit's DC limits per layer and cut | not checked | worst 0.618 of a limit in the workload, 0.954 in the self-test (a via stack) |
+| DRC, LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes |
+| Kit's extra DRC rules | clean | 0 markers on both GDS files (run 20) | 0 markers on both GDS files (run 30) |
 | Slew, capacitance, fanout | Liberty, fanout 8 | no violation | no violation |
 | Coverage | 90% of lines and branches | 99.7%, 99.0% | 99.7%, 99.0% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20; make mutant_tests catches 6 patches |
-| Stuck-at test coverage, revision A | at least 98.0% | 98.15% of collapsed faults (97.38% uncollapsed); scan patterns alone 97.95%, the memory self-test finding 712 tie faults on SRAM pins; fault coverage 91.63% | 98.21% of collapsed faults; scan patterns alone 98.02% |
-| Stuck-at test coverage, revision B | at least 98.0% | 98.16% of collapsed faults (97.39% uncollapsed); scan patterns alone 97.96%; fault coverage 91.67%; all 71 testable faults of the 17 rewired spare cells detected | not made |
-| Scan patterns and test time at 25 MHz | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms | A: 2,504 patterns, 123.8 ms; B: not made |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20; `make mutant_tests` catches 6 patches |
+| Stuck-at test coverage | at least 98.0% on each revision | A 98.15%, B 98.16% of collapsed faults; scan patterns alone 97.95% and 97.96% | A 98.21%, B 98.23%; scan patterns alone 98.02% and 98.03% |
+| Scan patterns and test time at 25 MHz | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms | A: 2,504 patterns, 123.8 ms; B: 2,534 patterns, 125.4 ms |
 | Memory self-test | every address and bit of all 16 SRAMs | March C-, 7 data backgrounds, 16 macros, 138,489 cycles (1.18 ms) | same, 1.025 ms at 7.40 ns |
+| Revision B | metal-only, at most 30 gates a change, spare cells only | 14 + 3 spare cells, 58 nets rerouted | 14 + 3 spare cells, 52 nets rerouted |
 
 Power by class, summed from the sign-off's power table by
 `scripts/power_breakdown.py`
-([runs/power_release_1_1.txt](runs/power_release_1_1.txt),
-[runs/power_release_1_2.txt](runs/power_release_1_2.txt)):
+([runs/power_release_1_2.txt](runs/power_release_1_2.txt),
+[runs/power_release_1_3.txt](runs/power_release_1_3.txt)):
 
-| Class | Release 1.1 | Release 1.2 |
+| Class | Release 1.2 (8.51 ns) | Release 1.3 (7.40 ns) |
 |---|---|---|
-| Flip-flops | 8,797 cells, 12.26 mW | 8,850 cells, 12.18 mW |
-| Clock tree buffers | 1,710, 8.12 mW | 1,872, 7.58 mW |
-| Clock gates | 25, 0.06 mW | 26, 0.06 mW |
-| Logic | 2.79 mW | 2.79 mW |
-| SRAMs | 16, 0.28 mW | 16, 0.28 mW |
-| Self-test controller `u_mbist` | none | 53 flip-flops, 0.00 mW |
-| Total | 23.51 mW | 22.89 mW |
+| Flip-flops | 8,850 cells, 12.18 mW | 8,850 cells, 13.97 mW |
+| Clock tree buffers | 1,872, 7.58 mW | 2,055, 9.89 mW |
+| Clock gates | 26, 0.06 mW | 26, 0.07 mW |
+| Logic | 2.79 mW | 3.44 mW |
+| SRAMs | 16, 0.28 mW | 16, 0.32 mW |
+| Total | 22.89 mW | 27.68 mW |
 
-The clock trees of run 17, measured by `make clock_report` with the
-sign-off's parasitics, one corner a session:
+The clk tree of each release, measured by `make clock_report` with the
+sign-off's parasitics, one corner a session (release 1.3: run 26's
+database):
 
-| Figure | clk, slow | clk, fast | ring_clk, slow |
-|---|---|---|---|
-| Insertion to flip-flops, min / max / mean | 2.067 / 2.242 / 2.124 ns | 0.893 / 0.988 / 0.924 ns | 0.779 / 0.784 / 0.781 ns |
-| Skew, all flip-flops / largest clock-gate group | 0.176 / 0.081 ns | 0.095 / 0.042 ns | 0.004 ns, no gate |
-| SRAM clock pins, mean insertion / advance | 1.651 / 0.473 ns | 0.730 / 0.195 ns | none |
-| Profile banks' test clock pins, largest difference from A_CLK | 0.002 ns | 0.000 ns | none |
-| Tree buffers, clock gates, largest leaf fanout | 1,853, 26, 7 | same | 19, 0, 7 |
-| Worst clock gate enable slack | setup +1.385 ns | hold +0.434 ns | none |
+| Figure | 1.2, slow | 1.2, fast | 1.3, slow | 1.3, fast |
+|---|---|---|---|---|
+| Insertion to flip-flops, min / max / mean | 2.067 / 2.242 / 2.124 ns | 0.893 / 0.988 / 0.924 ns | 2.312 / 2.540 / 2.378 ns | 1.005 / 1.122 / 1.057 ns |
+| Skew, all flip-flops / largest clock-gate group | 0.176 / 0.081 ns | 0.095 / 0.042 ns | 0.228 / 0.072 ns | 0.117 / 0.036 ns |
+| SRAM clock pins, mean insertion / advance | 1.651 / 0.473 ns | 0.730 / 0.195 ns | 1.877 / 0.501 ns | 0.836 / 0.221 ns |
+| Profile banks' test clock pins, largest difference from A_CLK | 0.002 ns | 0.000 ns | 0.046 ns | 0.016 ns |
+| Tree buffers, clock gates, largest leaf fanout | 1,853, 26, 7 | same | 2,036, 26, 7 | same |
+| Worst clock gate enable slack | setup +1.385 ns | hold +0.434 ns | setup +1.133 ns | hold +0.439 ns |
 
-## Reading the layout (run 17)
+The ring_clk tree of release 1.3 has 19 buffers and 0.012 ns of skew at the
+slow corner.
 
-<img src="runs/congestion_run17.png" width="900" alt="Global-route congestion of run 17 with the fullest tiles marked">
+## Reading the layout (run 25)
+
+<img src="runs/congestion_run25.png" width="900" alt="Global-route congestion of run 25 with the fullest tiles marked">
 
 The correlator lanes fill the west of the south band, the MER unit its east,
 and the cancellation engine the spine between the west macro columns and the
-east banks. The self-test controller (337 cells) stands in the centre above
-the frame control. The clk tree with its 26 gates is drawn in
-[runs/clock_tree_run17.png](runs/clock_tree_run17.png).
+east banks, as in release 1.2. The clk tree with its 26 gates is drawn in
+[runs/clock_tree_run25.png](runs/clock_tree_run25.png).
 
-- The worst setup path (+0.847 ns) runs from the read register of profile
-  bank 0 into the cancellation search's magnitude,
-  `u_profile_mem.u_ram0.rdata[9]` to `u_cancel.u_search.bank_mag[0][23]`,
-  and is limited by logic depth. It is 0.26 ns worse than run 11's worst,
-  because synthesis of the whole block maps the cancellation and accumulate
-  logic differently once the self-test is in it (run 17, section 2).
-- The worst hold path (+0.092 ns) is the data input of reference SRAM 0, as
-  in run 11.
-- The self-test's worst path is the compare of profile bank 3 into
-  `u_mbist.fail[9]`, +1.040 ns at the slow corner. Its lines into the profile
-  banks' test ports keep +3.2 ns.
+- The worst setup path (+0.129 ns) runs from capture bank 5's `rvalid` into
+  the self-test's `u_mbist.fail[4]`, 18 cells deep with 6.23 ns of cell
+  delay. The families that failed when release 1.2's layout was timed at
+  7.40 ns (bank read registers into the search, the image decoupling into
+  the subtraction, the correlator control into the accumulate unit, and
+  paths into the banks' write data) now keep +0.18 to +0.69 ns
+  ([runs/023_grade_7_40.rst](runs/023_grade_7_40.rst), section 3).
+- The worst hold path (+0.086 ns) is the data input of reference SRAM 0
+  (`A_DIN[12]`), as in releases 1.1 and 1.2.
 - The fullest global-route tile is still the one in the slot between the
-  west macro columns (168%, against 163% in run 11), and 211 tiles are over
-  100% (374 in run 11). The self-test adds no wire there: its capture and
-  reference paths reuse the existing write buses, and only the profile banks'
-  address, three controls, eight data lines and fail lines run in channels
-  A and B. Detailed routing ends with no violation (floorplan description,
-  section 4.1).
+  west macro columns (168%, as in run 17), and 334 tiles are over 100%
+  (211 in run 17). Detailed routing ends with no violation.
 
 ## Status
 
+Release 1.3 is made, and nothing stands in signoff/pending or tb/pending.
+The figures of this README come from the runs it names, at commits a1bff7f
+(release 1.2) and f63cd9a (release 1.3).
+
 Closed:
-- The 135 MHz grade's revision A closes at 7.40 ns with release 1.2's RTL:
-  run 26 from a clean checkout of f3ca6ea passed 30 sign-off checks with
-  `--release` (setup +0.129 ns, hold +0.086 ns, 27.68 mW), failing only the
-  record check (below). Synthesis runs at its highest effort to keep the
-  starting utilization at 52.3%, and the routed repair aims at +0.4 ns
+- Release 1.3, the 135 MHz grade, is made: from a clean checkout of
+  f63cd9a, `make signoff THREADS=8` gave SIGNOFF PASS with `--release` on
+  revision A (31 checks, run 28) and revision B (32 checks, run 29), the
+  record check within 2% of the rows recorded at 7.40 ns, and the stuck-at
+  target met on both revisions (98.21% and 98.23%, `make atpg_target`), in
+  3 h 4 min. Setup +0.129 ns, hold +0.086 ns, 27.68 mW, the frame in
+  71,682 cycles, at the frozen outline with release 1.2's RTL
+  ([runs/027_release_1_3.rst](runs/027_release_1_3.rst)).
+- The failing path families of release 1.2's layout at 7.40 ns closed by
+  synthesis at its highest effort and a routed repair that aims at +0.4 ns,
   because the sign-off read 0.30 to 0.37 ns less than the flow (runs 23 to
-  25, [runs/023_grade_7_40.rst](runs/023_grade_7_40.rst)). The failing path
-  families of release 1.2's layout at 7.40 ns and their worst paths after
-  are in that record.
+  25, [runs/023_grade_7_40.rst](runs/023_grade_7_40.rst), with each
+  family's worst path before and after).
+- Release 1.3's revision B is the spare-cell ECO of [eco/](eco/) on 1.3's
+  routed revision A: 14 and 3 spare cells, none added or moved, 52 nets
+  rerouted, the flag flip-flop on a free-running clk leaf and in chain 4,
+  the XOR of both GDS files below Metal1 clean, proved equal to the patched
+  RTL with 29,575 points (run 27, spare map in
+  [runs/spare_map_revb.txt](runs/spare_map_revb.txt)).
+- The kit's extra DRC rules ended without a marker on both GDS files of
+  release 1.3 (2 h 47 min and 2 h 48 min, run 30), as on those of releases
+  1.0 to 1.2 (runs 13, 14 and 20).
+- The clock trees of release 1.3 are measured at both corners (`make
+  clock_report`), and the SRAM advance (0.50 ns slow, 0.22 ns fast) was kept
+  from both sides' slack (floorplan description, section 11). The power
+  breakdown at 7.40 ns stands beside release 1.2's.
 - The self-test survivor `~test_write` in `A_BIST_REN` is caught by a test
   port check bound into the self-test run (`make mutant_tests`, 6 patches).
 - The self-test's drop (0.107% and 0.110% of the rails) and the current of
@@ -128,8 +142,10 @@ Closed:
   via stack's limit, in the self-test's heaviest stretch) are given in the
   integration notes, section 7.5 (`make selftest_ir`, `make current_density`).
 - The resets, ring and ring_reset runs pass at 8.51 ns on the RTL and the
-  routed netlist of revision A (`make bench_851_reva`), beside the
-  testbench's twelve runs at 7.40 ns.
+  routed netlist of both revisions (`make bench_851_reva`, `make
+  bench_851_revb`), beside the testbench's twelve runs at 7.40 ns.
+- CI (`make ci`) passes on a clean checkout with an empty HOME in 38
+  minutes on 4 threads beside the release run, at commit de4aa8a.
 - Release 1.2 is made: from a clean checkout of a1bff7f, `make signoff
   THREADS=8` gave SIGNOFF PASS with `--release` on revision A (31 checks,
   run 21) and revision B (32 checks, run 22), the record check equal to runs 17 and 18,
@@ -151,9 +167,6 @@ Closed:
 - The kit's extra DRC rules ended without a marker on both GDS files of
   release 1.2 (2 h 31 min and 2 h 27 min, run 20), as on those of releases
   1.0 and 1.1 (runs 13 and 14).
-- CI (`make ci`) passes on a clean checkout with an empty HOME, with the
-  SRAM model check and the generator's small cases: 31 minutes on 4 threads
-  beside the release run, at commit a1bff7f.
 - The memory self-test: every address and bit of all 16 SRAMs, March C- with
   seven data backgrounds, in 138,489 cycles. The testbench's selftest run
   finds a stuck-at cell, a transition fault, a coupling fault and an address
@@ -161,15 +174,16 @@ Closed:
   in RTL and in every gate-level run of the sign-off.
 - Every surviving mutant of run 11 has a check that fails with it or a proof
   (verification, section 5, `make mutant_tests`).
-- Both routed netlists are proved equal to their RTL with no compare point
-  left to simulation (`make eq-routed`, 29,572 points; `make revb_eq`,
-  29,575 points).
-- Stuck-at test coverage of 98.15% (revision A) and 98.16% (revision B) of
-  the collapsed faults, against 98.0% (run 21; verification, section 6.1).
+- Both routed netlists of each release are proved equal to their RTL with
+  no compare point left to simulation (`make eq-routed`, 29,572 points;
+  `make revb_eq`, 29,575 points, in runs 21, 22, 28 and 29).
+- Stuck-at test coverage of 98.21% (revision A) and 98.23% (revision B) of
+  the collapsed faults in release 1.3 (runs 28 and 29), and 98.15% and
+  98.16% in release 1.2 (run 21), against 98.0% (verification, section 6.1).
   It counts the chain test's proof by contradiction for shift faults,
   SRAM pins that the macro's model leaves unread as unused, and 712 tie
   faults on SRAM pins found by the memory self-test in simulation; the scan
-  patterns alone reach 97.95% and 97.96%. Every pattern passes gate-level
+  patterns alone reach 98.02% and 98.03% (release 1.2: 97.95% and 97.96%). Every pattern passes gate-level
   simulation of its routed netlist through the real chains, 260 planted
   faults each fail their pattern, and 40 faults settled by contradiction
   each fail the chain test from a random start with no unknown value.
@@ -182,20 +196,13 @@ Closed:
   with a fault left out and from models that ignore pin faults.
 
 Open:
-- Release 1.3 is not made. The release run stopped at the record check,
-  since runs/signoff.csv held release 1.2's figures. Revision A's rows were
-  then recorded at 7.40 ns on run 26's build (`--record` with `--only
-  slack,power,routing,sdc,exceptions`); revision B's rows still hold
-  release 1.2's. Revision B of 1.3 (the ECO on run 25, whose layout and views
-  were built), its sign-off at 7.40 ns, its patterns and `make
-  bench_851_revb` were not run. The clock report at 7.40 ns was not run.
-  The kit's extra DRC rules on both 1.3 GDS files had not ended at landing.
-  The next step is revision B's build and a sign-off of it with `--record`,
-  then the release run again.
+- Release 1.3 leaves little room for a later change: setup +0.129 ns at
+  7.40 ns, and 27.68 mW against the 28.0 mW goal (0.32 mW). The self-test's
+  drop and current density were run on revision A only.
 - The stuck-at target is met on the collapsed fault list, which is the
-  project's stated measure; the uncollapsed figures (97.38% and 97.39%) and
-  the scan patterns alone (97.95% and 97.96%) stay below 98.0%. The SRAMs
-  still block 1.6% of the collapsed faults, among them the 384 functional
+  project's stated measure; the uncollapsed figures of release 1.3 (97.26%
+  and 97.28%) stay below 98.0%. The SRAMs
+  still block 6,031 of the 390,396 collapsed faults of revision A (1.5%), among them the 384 functional
   bit masks of the profile banks, whose self-test runs through the test
   port. Transition-delay patterns are not made; they need the chip's
   at-speed clocking.
@@ -211,11 +218,12 @@ Open:
 
 ## Releases
 
-Release 1.2 is commit a1bff7f (runs 17 to 22): `git checkout a1bff7f &&
-make signoff THREADS=8`. Release 1.1 is commit d137cc5 (runs 11 to 16). To rebuild it:
-`git checkout d137cc5 && make signoff THREADS=8`. Release 1.0 is commit
-28272cf (runs 6 to 10, 13): `git checkout 28272cf && make signoff
-THREADS=8`. The release notes are in
+Release 1.3 is commit f63cd9a (runs 25 to 30): `git checkout f63cd9a &&
+make signoff THREADS=8`. Release 1.2 is commit a1bff7f (runs 17 to 22): `git
+checkout a1bff7f && make signoff THREADS=8`. Release 1.1 is commit d137cc5
+(runs 11 to 16): `git checkout d137cc5 && make signoff THREADS=8`. Release
+1.0 is commit 28272cf (runs 6 to 10, 13): `git checkout 28272cf && make
+signoff THREADS=8`. The release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Building and testing
