@@ -40,8 +40,10 @@ Planted faults                     260 of 260, and 40 of 40 settled by
                                    contradiction, caught
 =================================  ==========================================
 
-The rewired cells lie in other clusters than in release 1.2, because
-revision A's spare clusters are placed again from synthesis. The spare map
+The rewired cells lie in other clusters than in release 1.2, because the
+logic of each change is placed elsewhere in the new layout (change a is
+anchored at 1,556.4 um, 636.9 um) and the change takes the clusters nearest
+to it. The spare map
 is ``runs/spare_map_revb.txt``.
 
 A sign-off of the slack, power, routing, sdc and exceptions checks with
@@ -54,8 +56,10 @@ run 17 under the 7.0 ns bounds (``exceptions_run26.txt``).
 2 Records of run 26's layout
 ============================
 
-``make clock_report`` was run at both corners on run 26's final database
-with its sign-off parasitics (*SFN Echo Analyzer: Floorplan*, section 11).
+The clock report (``scripts/clock_report.tcl``, the step of ``make
+clock_report``) was run at both corners on run 26's final database with its
+sign-off parasitics, and the release run's ``make clock_report`` later gave
+the same reports (*SFN Echo Analyzer: Floorplan*, section 11).
 The SRAM advance is 0.501 ns at the slow corner and 0.221 ns at the fast
 corner, the skew of all flip-flops 0.228 ns and 0.117 ns, with 2,036 tree
 buffers and 26 clock gates. The clock tree picture ``clock_tree_run25.png``
