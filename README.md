@@ -144,8 +144,9 @@ Closed:
 - The resets, ring and ring_reset runs pass at 8.51 ns on the RTL and the
   routed netlist of both revisions (`make bench_851_reva`, `make
   bench_851_revb`), beside the testbench's twelve runs at 7.40 ns.
-- CI (`make ci`) passes on a clean checkout with an empty HOME in 38
-  minutes on 4 threads beside the release run, at commit de4aa8a.
+- CI (`make ci`) passes on a clean checkout with an empty HOME: 38 minutes
+  on 4 threads beside the release run at commit de4aa8a, and 36 minutes at
+  66076cf, whose later commits change only documents and records.
 - Release 1.2 is made: from a clean checkout of a1bff7f, `make signoff
   THREADS=8` gave SIGNOFF PASS with `--release` on revision A (31 checks,
   run 21) and revision B (32 checks, run 22), the record check equal to runs 17 and 18,
