@@ -3,9 +3,15 @@
 # Supply drop and current density under the memory self-test
 # ============================================================================
 
-SELFTEST_IR_CONFIG := signoff/$(TOP)_selftest.toml
-SELFTEST_IR_DIR    ?= build/selftest_ir
-PYTHON_EXE         ?= python3
+SELFTEST_IR_CONFIG_reva := signoff/$(TOP)_selftest.toml
+SELFTEST_IR_CONFIG_revb := signoff/$(TOP)_revb_selftest.toml
+SELFTEST_IR_DEF_reva    := build/layout/6_final.def
+SELFTEST_IR_DEF_revb    := build/revb/6_final.def
+SELFTEST_IR_DIR_reva    ?= build/selftest_ir
+SELFTEST_IR_DIR_revb    ?= build/selftest_ir_revb
+SELFTEST_IR_LETTER_reva := A
+SELFTEST_IR_LETTER_revb := B
+PYTHON_EXE              ?= python3
 
 # The cell and macro LEFs that the layout was made with give the supply pins.
 CURRENT_DENSITY     := $(PYTHON_EXE) scripts/current_density.py
@@ -18,25 +24,28 @@ CURRENT_DENSITY_OUT ?= build/current_density/workload.txt
 CURRENT_CASE        := tests/cases/current_density
 CURRENT_CASE_OUT    := build/current_density/case
 
-.PHONY: selftest_ir current_density current_density_case
+.PHONY: selftest_ir selftest_ir_reva selftest_ir_revb current_density current_density_case
 
 # ============================================================================
 # Self-test drop
 # ============================================================================
 
-# The window of the configuration is the start of the first self-test of the
+# The window of each configuration is the start of the first self-test of the
 # selftest run at 7.40 ns. It is only valid while the run still starts that
 # test where it did, so the run's own lines are compared after it.
-selftest_ir:
-	python3 scripts/power_sources.py --def build/layout/6_final.def --config $(SELFTEST_IR_CONFIG) --check
-	signoff run $(SELFTEST_IR_CONFIG) --only power,ir -j $(THREADS) -v --out $(SELFTEST_IR_DIR) \
-	    2>&1 | tee $(SELFTEST_IR_DIR).log
-	@grep -qx 'run selftest, revision A, seed 12, clk 7.400 ns, ring phase 27592 ps' $(SELFTEST_IR_DIR)/activity/run.log \
-	    && grep -q '^self-test 1 (good memories): started at ring edge 173,' $(SELFTEST_IR_DIR)/activity/run.log \
+selftest_ir: selftest_ir_reva
+
+selftest_ir_reva selftest_ir_revb: selftest_ir_%:
+	python3 scripts/power_sources.py --def $(SELFTEST_IR_DEF_$*) --config $(SELFTEST_IR_CONFIG_$*) --check
+	signoff run $(SELFTEST_IR_CONFIG_$*) --only power,ir -j $(THREADS) -v --out $(SELFTEST_IR_DIR_$*) \
+	    2>&1 | tee $(SELFTEST_IR_DIR_$*).log
+	@grep -qx 'run selftest, revision $(SELFTEST_IR_LETTER_$*), seed 12, clk 7.400 ns, ring phase 27592 ps' \
+	        $(SELFTEST_IR_DIR_$*)/activity/run.log \
+	    && grep -q '^self-test 1 (good memories): started at ring edge 173,' $(SELFTEST_IR_DIR_$*)/activity/run.log \
 	    || { echo "FAIL: the selftest run no longer starts its first test at 8,788 ns; set the window again"; exit 1; }
-	$(CURRENT_DENSITY) --def build/layout/6_final.def $(CURRENT_LEFS) \
-	    $(SELFTEST_IR_DIR)/ir/VDD.current.csv $(SELFTEST_IR_DIR)/ir/VSS.current.csv \
-	    | tee $(SELFTEST_IR_DIR)/current_density.txt
+	$(CURRENT_DENSITY) --def $(SELFTEST_IR_DEF_$*) $(CURRENT_LEFS) \
+	    $(SELFTEST_IR_DIR_$*)/ir/VDD.current.csv $(SELFTEST_IR_DIR_$*)/ir/VSS.current.csv \
+	    | tee $(SELFTEST_IR_DIR_$*)/current_density.txt
 
 # ============================================================================
 # Current density
