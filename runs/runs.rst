@@ -331,3 +331,23 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - n/a
      - `027_release_1_3.rst`
+   * - 31
+     - f4e42c3
+     - self-test drop and current density of release 1.3's revision B (make selftest_ir_revb): 0.107% and 0.110%, worst via stack 0.954 of its limit, as on revision A
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `031_after_release_1_3.rst`
+   * - 32
+     - f4e42c3
+     - the kit's density rules on release 1.3's GDS of revision A, before fill: 14 minimum-density rules fail as expected, no maximum broken
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 90 density markers, 0 other
+     - n/a
+     - `031_after_release_1_3.rst`
