@@ -327,7 +327,7 @@ were found as specified. The table below lists the faults found.
      - The integration notes give the figures, and the drop and supply
        currents at the self-test's heaviest stretch (*SFN Echo Analyzer:
        Integration Notes*, section 7.5).
-     - ``make selftest_ir``
+     - ``make selftest_ir_reva`` and ``selftest_ir_revb``
    * - M7
      - The interface did not list the self-test start among the events
        that clear ``REF_READY``.

@@ -370,13 +370,16 @@ every cycle up to address 255. Its static drop was analyzed as the
 workload's is (section 5), from the same 363 feed points of each rail, with
 the activity of the testbench's selftest run (seed 12) at 7.40 ns between
 8,800 and 10,670 ns. The block then draws 84.2 mW, of which 65.2 mW is in
-the SRAMs. ``make selftest_ir`` runs this analysis on ``build/layout`` and
-stops if the run no longer starts the test at 8,788 ns, since the window
-must then be set again.
+the SRAMs. ``make selftest_ir_reva`` runs this analysis on
+``build/layout`` and ``make selftest_ir_revb`` on ``build/revb``, with the
+testbench in the revision's mode. Each stops if the run no longer starts the
+test at 8,788 ns, since the window must then be set again.
 
 The drop of each rail is given below for release 1.3's routed revision A
 (run 25), both workloads at 7.40 ns. The workload's figures are those of
-the sign-off run of that layout (run 26).
+the sign-off run of that layout (run 26). Release 1.3's revision B gives the
+same self-test figures in every digit, the current density below included
+(run 31), because its change moves no supply wire.
 
 =======  ==================  ==================  ===========  =========
 Rail     Self-test           Workload            Block share  Limit
@@ -421,5 +424,25 @@ stretch is no lasting load, but the margin is small.
 --------------
 
 The block has filler cells in its rows but no metal fill on any layer. The
-chip adds metal fill over the block together with the rest of the die, and
-the density rules are checked after the chip's fill.
+chip adds fill over the block together with the rest of the die, and the
+density rules are checked after the chip's fill. The kit's density rules,
+run on release 1.3's GDS of revision A with the SRAM layouts in (run 32,
+``signoff/sfn_echo_density.toml``), give the block's own densities below.
+Every layer but GatPoly is under its minimum over the die, and Metal2 to
+Metal5 are also under 25% in some windows of 800 x 800 um. No maximum is
+broken over the die or in a window, so fill alone brings the block within
+the rules.
+
+==========  ==========  ===============  ==============================
+Layer       Density     Limits           Windows of 800 um under 25%
+==========  ==========  ===============  ==============================
+Activ       29.65%      35% to 55%       none
+GatPoly     17.75%      at least 15%     none
+Metal1      27.11%      35% to 60%       none
+Metal2      15.36%      35% to 60%       24
+Metal3      19.69%      35% to 60%       18
+Metal4      18.09%      35% to 60%       16
+Metal5      11.22%      35% to 60%       24
+TopMetal1   5.81%       25% to 70%       no window rule
+TopMetal2   0.00%       25% to 70%       no window rule
+==========  ==========  ===============  ==============================

@@ -107,6 +107,17 @@ counts four survivors that ``make mutant_tests`` catches. The known
 weaknesses W2 to W4, W7 and W8 stay open (*SFN Echo Analyzer: Design
 Review*, section 3). Nothing stands in signoff/pending or tb/pending.
 
+1.4 Checks after the release
+----------------------------
+
+Two checks were run later on release 1.3's databases, which they leave
+unchanged. The self-test's drop and current density on revision B (run 31,
+``make selftest_ir_revb``) equal revision A's in every figure: 0.107% on
+``VDD``, 0.110% on ``VSS`` and a worst via stack at 0.954 of its limit. The
+kit's density rules on revision A's GDS (run 32) fail only on minimum
+densities, since the block has no fill, and break no maximum
+(*SFN Echo Analyzer: Integration Notes*, section 7.6).
+
 2 Release 1.2
 =============
 

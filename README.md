@@ -38,8 +38,8 @@ run 17 (equal in run 21). Where the revisions differ, both are given.
 | Starting utilization | 52%, at most 52.4% from release 1.2 | 52.2% at the floorplan, 55.7% final | 52.3% at the floorplan, 55.9% final |
 | Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.41%, farthest cell 71.6 um (floorplan check) | floorplan check passes |
 | Routing layers | signals Metal1 to Metal5, grid to TopMetal1 | Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | same |
-| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.048% VDD, 0.052% VSS | 0.069% VDD, 0.064% VSS; in the self-test 0.107% and 0.110% |
-| Supply current density | the kit's DC limits per layer and cut | not checked | worst 0.618 of a limit in the workload, 0.954 in the self-test (a via stack) |
+| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.048% VDD, 0.052% VSS | 0.069% VDD, 0.064% VSS; in the self-test 0.107% and 0.110% on both revisions |
+| Supply current density | the kit's DC limits per layer and cut | not checked | worst 0.618 of a limit in the workload, 0.954 in the self-test (a via stack), both revisions |
 | DRC, LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes |
 | Kit's extra DRC rules | clean | 0 markers on both GDS files (run 20) | 0 markers on both GDS files (run 30) |
 | Slew, capacitance, fanout | Liberty, fanout 8 | no violation | no violation |
@@ -106,7 +106,8 @@ east banks, as in release 1.2. The clk tree with its 26 gates is drawn in
 
 Release 1.3 is made, and nothing stands in signoff/pending or tb/pending.
 The figures of this README come from the runs it names, at commits a1bff7f
-(release 1.2) and f63cd9a (release 1.3).
+(release 1.2) and f63cd9a (release 1.3), and at f4e42c3 for runs 31 and 32
+on release 1.3's databases.
 
 Closed:
 - Release 1.3, the 135 MHz grade, is made: from a clean checkout of
@@ -140,7 +141,14 @@ Closed:
 - The self-test's drop (0.107% and 0.110% of the rails) and the current of
   every supply wire and via against the kit's DC limits (worst 0.954 of a
   via stack's limit, in the self-test's heaviest stretch) are given in the
-  integration notes, section 7.5 (`make selftest_ir`, `make current_density`).
+  integration notes, section 7.5, for both revisions of release 1.3 (runs 25
+  and 31, `make selftest_ir_reva`, `make selftest_ir_revb`, `make
+  current_density`).
+- The kit's density rules were run on release 1.3's GDS of revision A, which
+  has no fill (run 32, [runs/density_run32.txt](runs/density_run32.txt)).
+  Only minimum densities fail (every layer but GatPoly over the die, Metal2
+  to Metal5 in some 800 um windows), and no maximum is broken, so the chip's
+  fill can bring the block within the rules (integration notes, section 7.6).
 - The resets, ring and ring_reset runs pass at 8.51 ns on the RTL and the
   routed netlist of both revisions (`make bench_851_reva`, `make
   bench_851_revb`), beside the testbench's twelve runs at 7.40 ns.
@@ -198,8 +206,7 @@ Closed:
 
 Open:
 - Release 1.3 leaves little room for a later change: setup +0.129 ns at
-  7.40 ns, and 27.68 mW against the 28.0 mW goal (0.32 mW). The self-test's
-  drop and current density were run on revision A only.
+  7.40 ns, and 27.68 mW against the 28.0 mW goal (0.32 mW).
 - The stuck-at target is met on the collapsed fault list, which is the
   project's stated measure; the uncollapsed figures of release 1.3 (97.26%
   and 97.28%) stay below 98.0%. The SRAMs
@@ -212,8 +219,8 @@ Open:
   self-test's `~test_write` stuck at 1 in a profile wrapper's `A_BIST_REN`
   (a read added to every test write) still count as survivors there.
   `make mutant_tests` catches each of them (verification, section 5).
-- Metal density is not checked: the block has no metal fill, and the chip
-  checks density after its own fill.
+- The block has no fill, so it fails the kit's minimum densities on its own
+  (run 32). The chip fills the die and checks density after its fill.
 - Known weaknesses W2 to W4, W7 and W8 are listed in
   [doc/design_review.rst](doc/design_review.rst).
 
