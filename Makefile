@@ -49,6 +49,7 @@ include tools/sim.mk
 -include tools/mutant_tests.mk
 include scripts/atpg/atpg.mk
 include scripts/selftest_ir.mk
+include scripts/antenna_strict.mk
 -include tools/atpg.mk
 -include tools/revb.mk
 -include tools/handoff.mk
