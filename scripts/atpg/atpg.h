@@ -99,6 +99,7 @@ struct Gate {
     int instance;                   // -1 for frame gates without a cell
     std::vector<int> pin;           // cell pin of each input, -1 for pseudo inputs
     int level = 0;
+    bool launch = false;            // launch frame copy of a transition model, never a fault site
 };
 
 struct ScanCell {
@@ -172,6 +173,10 @@ struct Model {
     std::vector<int> net_port_loads;                            // output ports reading a net
     std::vector<bool> scan_out_net;
     std::vector<int> zero_signal_gate;
+    // Transition model: launch frame signal of every capture frame signal,
+    // and the clock root that pulses in both frames
+    std::vector<int> launch_signal;
+    int launch_root = -1;
     void build(const Library &library, const Netlist &netlist, const Settings &settings);
     int add_signal(const std::string &name);
 };
@@ -182,7 +187,8 @@ struct Model {
 
 enum class FaultClass : uint8_t {
     Open, Detected, ChainDetected, Redundant, Constrained, Tied, Unused, Blocked,
-    ShiftOnly, Undecided, MemoryDetected
+    ShiftOnly, Undecided, MemoryDetected,
+    ClockNetwork, ScanPath, OtherDomain, NoLaunch
 };
 const char *class_name(FaultClass value);
 
@@ -249,6 +255,7 @@ struct Simulator {
 };
 
 Value eval_values(const Code &code, const Value *in);
+uint64_t launch_lanes(const Model &model, const Simulator &simulator, const Fault &fault);
 Value eval_gate(const Gate &gate, const std::vector<Value> &good, const Simulator::Scratch *scratch,
                 int stuck_input, int stuck_value);
 
@@ -270,6 +277,7 @@ struct Structure {
     std::vector<int> shift_caught;
     std::vector<int> shift_proved;  // heads detected by the proof by contradiction
     int chain_checked = 0;
+    std::vector<int> clock_heads, scan_path_heads;  // heads settled on the clock network and the scan path
     int constant_proofs = 0;
     int shift_simulated = 0, shift_detected = 0;
     double shift_seconds = 0;
@@ -292,6 +300,18 @@ int read_memory_test(const Model &model, FaultList &list, const std::string &pat
 void classify_structure(const Model &model, FaultList &list, Simulator &simulator, const ChainTest &chain_test,
                         Structure &structure);
 
+// Transition faults: the launch and capture frames of one clock, and the
+// classes settled before generation
+struct TransitionFigures {
+    int other_flops_cleared = 0;    // flops of other clocks whose clear or preset may act
+    int unobserved = 0;             // sites that reach no chained flop of the launch clock
+    int constant_proofs = 0;        // sites that cannot start or make the transition
+    double period_ns = 0;
+};
+void unroll(const Model &single, const std::string &clock, Model &two);
+void classify_transition(const Model &single, const FaultList &single_list, const Structure &structure,
+                         const Model &two, FaultList &list, TransitionFigures &figures);
+
 // Sequential simulation of the chain test with the faults that upset the shift
 void simulate_shift(const Model &model, FaultList &list, const ChainTest &chain_test, Structure &structure,
                     int threads);
@@ -305,6 +325,7 @@ struct Generator {
     std::string scratch_dir;
     std::string solver = "z3";
     long sat_conflicts = 20000;
+    int sat_limit = -1;             // faults targeted at most, -1 for all
     int wall_stops = 0;
     std::vector<Pattern> patterns;
     // figures for the report
@@ -330,6 +351,7 @@ struct Outputs {
     std::string directory, netlist_path;
     uint64_t seed = 1;
     int checks = 200, chain_checks = 40, shift_checks = 20;
+    const TransitionFigures *transition = nullptr;
     std::vector<int> shift_caught;                  // heads caught by the shift simulation
     std::vector<int> shift_proved;                  // of them, by the proof by contradiction
     int proof_checks = 40;
@@ -346,4 +368,5 @@ struct Outputs {
     void write_check_files(const std::string &folder, const std::vector<std::pair<int, int>> &entries) const;
     void write_faults(const std::string &path) const;
     void write_report(const std::string &path, double seconds, const Structure &structure) const;
+    void write_transition_report(const std::string &path, double seconds) const;
 };

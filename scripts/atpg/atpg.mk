@@ -28,7 +28,7 @@ ATPG_PORTS := --scan-enable scan_en --hold test_mode=1 --pulse rst_n --pulse rin
 ATPG_CASE     := tests/cases/atpg
 ATPG_CASE_OUT := $(ATPG_DIR)/case
 
-.PHONY: atpg atpg_case atpg_repeat
+.PHONY: atpg atpg_case atpg_repeat transition_atpg transition_case
 
 $(ATPG_TOOL): $(ATPG_SRC)
 	@mkdir -p $(@D)
@@ -110,3 +110,51 @@ atpg_case: $(ATPG_TOOL)
 	    --report $(ATPG_CASE_OUT)_noproof/out/report.txt --expect $(ATPG_CASE)/expected_shift.txt \
 	    || { echo "FAIL: the case passed without the proof by contradiction"; exit 1; }
 	@echo "ATPG CASE PASS"
+
+# ============================================================================
+# Transition patterns
+# ============================================================================
+
+# Launch on capture in the clk domain: two clk pulses one functional period
+# apart, the resets and test_mode held high. OUT is taken when given on the
+# command line, so that the stuck-at folder is never written by default.
+TRANSITION_OUT       := $(if $(filter command line,$(origin OUT)),$(OUT),build/transition/reva)
+TRANSITION_CLOCK     ?= clk
+TRANSITION_PERIOD    ?= 7.40
+TRANSITION_BLOCKS    ?= 512
+TRANSITION_CONFLICTS ?= 2000
+TRANSITION_SAT_LIMIT ?= 12000
+TRANSITION_PORTS     := --scan-enable scan_en --hold test_mode=1 --hold rst_n=1 --hold ring_rst_n=1 \
+                        --transition $(TRANSITION_CLOCK) --period $(TRANSITION_PERIOD)
+
+transition_atpg: $(ATPG_TOOL)
+	@test -f $(NETLIST) || { echo "FAIL: $(NETLIST) not found"; exit 1; }
+	@mkdir -p $(TRANSITION_OUT)
+	$(ATPG_TOOL) --netlist $(NETLIST) $(ATPG_LIBS) $(TRANSITION_PORTS) --out $(TRANSITION_OUT) \
+	    --threads $(THREADS) --seed $(ATPG_SEED) --solver z3 --conflicts $(TRANSITION_CONFLICTS) \
+	    --sat-timeout $(ATPG_SAT_S) --sat-limit $(TRANSITION_SAT_LIMIT) --random-blocks $(TRANSITION_BLOCKS) \
+	    2> $(TRANSITION_OUT).log || { tail -n 5 $(TRANSITION_OUT).log; exit 1; }
+	@sed -n '/^Faults/,$$p' $(TRANSITION_OUT)/report.txt
+	@grep -q '^  test coverage  *[0-9.]* %' $(TRANSITION_OUT)/report.txt \
+	    || { echo "FAIL: no test coverage in $(TRANSITION_OUT)/report.txt"; exit 1; }
+	@echo "TRANSITION ATPG DONE"
+
+# The classes of a two-clock netlist with a clock gate must match, and a
+# copy with one expectation turned must be refused.
+TRANSITION_CASE_OUT := $(ATPG_DIR)/case_transition
+
+transition_case: $(ATPG_TOOL)
+	@mkdir -p $(TRANSITION_CASE_OUT)
+	$(ATPG_TOOL) --netlist $(ATPG_CASE)/transition.v $(ATPG_LIBS) --scan-enable scan_en --hold rst_n=1 --hold test_mode=1 \
+	    --transition clk --period 7.40 --out $(TRANSITION_CASE_OUT) --threads $(THREADS) --seed $(ATPG_SEED) \
+	    2> $(TRANSITION_CASE_OUT).log || { tail -n 5 $(TRANSITION_CASE_OUT).log; exit 1; }
+	python3 scripts/atpg/check_classes.py --faults $(TRANSITION_CASE_OUT)/faults.txt \
+	    --report $(TRANSITION_CASE_OUT)/report.txt --expect $(ATPG_CASE)/expected_transition.txt
+	sed 's/^redundant str u_xor A/detected str u_xor A/' $(ATPG_CASE)/expected_transition.txt \
+	    > $(TRANSITION_CASE_OUT)/turned.txt
+	@! cmp -s $(ATPG_CASE)/expected_transition.txt $(TRANSITION_CASE_OUT)/turned.txt \
+	    || { echo "FAIL: edit did not apply"; exit 1; }
+	@! python3 scripts/atpg/check_classes.py --faults $(TRANSITION_CASE_OUT)/faults.txt \
+	    --report $(TRANSITION_CASE_OUT)/report.txt --expect $(TRANSITION_CASE_OUT)/turned.txt \
+	    || { echo "FAIL: a turned expectation went unseen"; exit 1; }
+	@echo "TRANSITION CASE PASS"

@@ -265,6 +265,7 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
                         (clock_cell[fault.instance] &&
                          !(cell.kind == Kind::ClockGate && (fault.pin == cell.gate_pin || fault.pin == cell.test_pin)));
         if (on_clock) {
+            structure.clock_heads.push_back(h);
             int reach = 0;
             if (cell.kind == Kind::Flop) {
                 reach = model.flops[model.flop_of_instance.at(fault.instance)].chain >= 0 ? 2 : 0;
@@ -297,6 +298,7 @@ void classify_structure(const Model &model, FaultList &list, Simulator &simulato
 
         // Scan data paths
         if (link_pins.count({fault.instance, fault.pin})) {
+            structure.scan_path_heads.push_back(h);
             int chain = -1, position = -1;
             // The stuck position is the flop that loads from the path.
             int cursor_instance = fault.instance, cursor_pin = fault.pin;

@@ -20,6 +20,10 @@ const char *class_name(FaultClass value) {
     case FaultClass::ShiftOnly: return "shift";
     case FaultClass::Undecided: return "undecided";
     case FaultClass::MemoryDetected: return "detected_memory";
+    case FaultClass::ClockNetwork: return "clock";
+    case FaultClass::ScanPath: return "scan_path";
+    case FaultClass::OtherDomain: return "other_domain";
+    case FaultClass::NoLaunch: return "no_launch";
     }
     return "?";
 }
@@ -57,7 +61,7 @@ void FaultList::build(const Model &model) {
     sites.assign(pins, {});
     for (size_t g = 0; g < model.gates.size(); g++) {
         const Gate &gate = model.gates[g];
-        if (gate.instance < 0) continue;
+        if (gate.instance < 0 || gate.launch) continue;
         for (size_t i = 0; i < gate.in.size(); i++)
             if (gate.pin[i] >= 0) sites[pin_base[gate.instance] + gate.pin[i]].push_back({static_cast<int>(g), static_cast<int>(i)});
     }

@@ -24,6 +24,15 @@ double seconds_since(std::chrono::steady_clock::time_point start) {
 
 }  // namespace
 
+// Patterns in which the fault site holds the value that its transition
+// starts from, in the launch frame of the good machine
+uint64_t launch_lanes(const Model &model, const Simulator &simulator, const Fault &fault) {
+    int site = model.netlist->instances[fault.instance].nets[fault.pin];
+    if (site < 0) return 0;
+    const Value &value = simulator.good[model.launch_signal[site]];
+    return fault.stuck ? value.one : value.zero;
+}
+
 // ============================================================================
 // Random patterns
 // ============================================================================
@@ -55,7 +64,9 @@ Pattern Generator::random_pattern(size_t index) const {
         if (flop.chain >= 0) population[flop.root]++;
     int main_root = static_cast<int>(std::max_element(population.begin(), population.end()) - population.begin());
     int root = main_root;
-    if (model.clock_roots.size() > 1 && index % 8 == 7) {
+    if (model.launch_root >= 0) {
+        root = model.launch_root;
+    } else if (model.clock_roots.size() > 1 && index % 8 == 7) {
         int turn = static_cast<int>((index / 8) % (model.clock_roots.size() - 1));
         root = turn >= main_root ? turn + 1 : turn;
     }
@@ -90,8 +101,12 @@ std::vector<int> Generator::grade(const std::vector<Pattern> &set, const std::ve
         for (int w = 0; w < workers; w++) {
             pool.emplace_back([&, w]() {
                 size_t from = open.size() * w / workers, to = open.size() * (w + 1) / workers;
-                for (size_t i = from; i < to; i++)
-                    mask[i] = simulator.propagate(list, list.faults[heads[open[i]]], scratch[w], valid, model.observed);
+                for (size_t i = from; i < to; i++) {
+                    const Fault &fault = list.faults[heads[open[i]]];
+                    uint64_t lanes = valid;
+                    if (!model.launch_signal.empty()) lanes &= launch_lanes(model, simulator, fault);
+                    mask[i] = lanes ? simulator.propagate(list, fault, scratch[w], lanes, model.observed) : 0;
+                }
             });
         }
         for (auto &thread : pool) thread.join();
@@ -162,7 +177,8 @@ void Generator::compact_and_grade() {
     for (int h : list.heads) {
         FaultClass c = list.faults[h].cls;
         if (c == FaultClass::Detected || c == FaultClass::Open || c == FaultClass::Undecided ||
-            c == FaultClass::Redundant || c == FaultClass::Constrained || c == FaultClass::Blocked)
+            c == FaultClass::Redundant || c == FaultClass::Constrained || c == FaultClass::Blocked ||
+            c == FaultClass::NoLaunch || c == FaultClass::OtherDomain)
             candidates.push_back(h);
     }
     std::vector<int> targets;
@@ -182,14 +198,15 @@ void Generator::compact_and_grade() {
     for (size_t i = 0; i < candidates.size(); i++) {
         Fault &fault = list.faults[candidates[i]];
         if (first[i] >= 0) {
-            if (fault.cls == FaultClass::Redundant || fault.cls == FaultClass::Constrained || fault.cls == FaultClass::Blocked)
+            if (fault.cls == FaultClass::Redundant || fault.cls == FaultClass::Constrained || fault.cls == FaultClass::Blocked ||
+                fault.cls == FaultClass::NoLaunch || fault.cls == FaultClass::OtherDomain)
                 contradictions++;
             fault.cls = FaultClass::Detected;
             fault.detected_by = first[i];
         } else if (fault.cls == FaultClass::Detected) {
             fault.cls = FaultClass::Undecided;
             demoted++;
-        } else if (fault.cls == FaultClass::Open) {
+        } else if (fault.cls == FaultClass::Open && sat_limit < 0) {
             fault.cls = FaultClass::Undecided;
         }
     }

@@ -26,6 +26,7 @@ void usage() {
                  "            [--scan-in BASE] [--scan-out BASE] [--scan-enable PORT] [--hold PORT=V] [--pulse PORT]\n"
                  "            [--threads N] [--seed N] [--solver z3|yices-sat] [--conflicts N] [--sat-timeout S]\n"
                  "            [--random-blocks N] [--checks N] [--memory-test RESULTS]\n"
+                 "            [--transition CLOCK --period NS [--sat-limit N]]\n"
                  "       atpg --netlist V --lib LIB [--macro-lib LIB] --list-memory-pins FILE | --check-memory-test RESULTS\n";
     std::exit(2);
 }
@@ -33,6 +34,61 @@ void usage() {
 }  // namespace
 
 int run(int argc, char **argv);
+
+namespace {
+
+struct RunOptions {
+    int threads;
+    uint64_t seed;
+    double sat_timeout;
+    std::string solver;
+    long conflicts;
+    int random_blocks, checks;
+};
+
+// ============================================================================
+// Transition patterns
+// ============================================================================
+
+int run_transition(const Model &model, const FaultList &single_list, const Structure &structure,
+                   const ChainTest &chain_test, const std::string &clock, double period_ns, int sat_limit,
+                   const RunOptions &options, const std::string &scratch, const std::string &out,
+                   const std::string &netlist_path, std::chrono::steady_clock::time_point start) {
+    Model two;
+    unroll(model, clock, two);
+    note("two frames on " + clock + ": " + std::to_string(two.gates.size()) + " gates");
+    FaultList list;
+    list.build(two);
+    if (list.heads != single_list.heads) fail("the two-frame fault list differs from the single frame's");
+    TransitionFigures figures;
+    figures.period_ns = period_ns;
+    classify_transition(model, single_list, structure, two, list, figures);
+
+    Generator generator(two, list);
+    generator.threads = options.threads;
+    generator.seed = options.seed;
+    generator.sat_timeout = options.sat_timeout;
+    generator.solver = options.solver;
+    generator.sat_conflicts = options.conflicts;
+    generator.sat_limit = sat_limit;
+    generator.scratch_dir = scratch;
+    generator.random_phase(options.random_blocks);
+    generator.sat_phase();
+    generator.compact_and_grade();
+
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    Outputs outputs{two, list, generator, chain_test};
+    outputs.directory = out;
+    outputs.netlist_path = netlist_path;
+    outputs.seed = options.seed;
+    outputs.checks = options.checks;
+    outputs.transition = &figures;
+    outputs.write_all(seconds, structure);
+    note("report in " + out + "/report.txt");
+    return 0;
+}
+
+}  // namespace
 
 int main(int argc, char **argv) {
     try {
@@ -54,6 +110,9 @@ int run(int argc, char **argv) {
     std::string solver = "z3";
     long conflicts = 20000;
     std::string list_memory_pins, memory_test, check_memory_test;
+    std::string transition;
+    double period_ns = 0;
+    int sat_limit = -1;
 
     for (int i = 1; i < argc; i++) {
         std::string arg = argv[i];
@@ -79,6 +138,9 @@ int run(int argc, char **argv) {
         else if (arg == "--list-memory-pins") list_memory_pins = value();
         else if (arg == "--memory-test") memory_test = value();
         else if (arg == "--check-memory-test") check_memory_test = value();
+        else if (arg == "--transition") transition = value();
+        else if (arg == "--period") period_ns = std::stod(value());
+        else if (arg == "--sat-limit") sat_limit = std::stoi(value());
         else if (arg == "--hold") {
             std::string text = value();
             size_t equal = text.find('=');
@@ -90,6 +152,9 @@ int run(int argc, char **argv) {
     }
     if (netlist_path.empty() || libs.empty() || (out.empty() && list_memory_pins.empty() && check_memory_test.empty())) usage();
     if (threads < 1) fail("thread count below 1");
+    if (!transition.empty() && !(period_ns > 0)) fail("--transition needs --period");
+    if (!transition.empty() && settings.scan_enable.empty()) fail("--transition needs --scan-enable");
+    if (!transition.empty() && !settings.pulse.empty()) fail("--transition takes no pulsed reset");
 
     // ========================================================================
     // Design
@@ -142,10 +207,13 @@ int run(int argc, char **argv) {
     Simulator simulator(model);
     Structure structure;
     classify_structure(model, list, simulator, chain_test, structure);
-    simulate_shift(model, list, chain_test, structure, threads);
+    if (transition.empty()) simulate_shift(model, list, chain_test, structure, threads);
     note("chain test with shift faults: " + std::to_string(structure.shift_detected) + " of " +
          std::to_string(structure.shift_simulated) + " detected");
     note(std::to_string(list.heads.size()) + " collapsed faults");
+    if (!transition.empty()) return run_transition(model, list, structure, chain_test, transition, period_ns, sat_limit,
+                                                   {threads, seed, sat_timeout, solver, conflicts, random_blocks, checks},
+                                                   scratch, out, netlist_path, start);
     if (!memory_test.empty()) {
         structure.memory_detected = read_memory_test(model, list, memory_test, &structure.memory_flagged);
         structure.memory_listed = static_cast<int>(memory_pin_faults(model).size());

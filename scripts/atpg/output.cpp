@@ -155,7 +155,8 @@ void Outputs::write_stil(const std::string &path) const {
     ShiftData data = shift_data(model, generator, chain_test, captured);
     std::ofstream out = open_out(path);
     out << "STIL 1.0;\n\n";
-    out << "Header {\n    Title \"" << net.top << " stuck-at scan patterns\";\n    Source \"" << netlist_path << "\";\n}\n\n";
+    out << "Header {\n    Title \"" << net.top << (transition ? " transition-delay" : " stuck-at")
+        << " scan patterns\";\n    Source \"" << netlist_path << "\";\n}\n\n";
 
     out << "Signals {\n";
     for (const Port &port : net.ports)
@@ -210,7 +211,21 @@ void Outputs::write_stil(const std::string &path) const {
     out << "            \"all_outputs\" { LHX { '0ns' X; '" << period / 4 << "ns' L/H/X; } }\n";
     out << "            \"_clocks\" { P { '0ns' D; '" << period / 2 << "ns' U; } }\n";
     if (!pulses.empty()) out << "            \"_pulses\" { 1N { '0ns' U; '" << period / 2 << "ns' U/D; } }\n";
-    out << "        }\n    }\n}\n\n";
+    out << "        }\n    }\n";
+    // Launch and capture vectors of one functional period each, so that the
+    // two rising edges are one period apart
+    if (transition) {
+        char launch[64];
+        snprintf(launch, sizeof launch, "'%.2fns'", transition->period_ns);
+        char rise[64];
+        snprintf(rise, sizeof rise, "'%.2fns'", transition->period_ns / 2);
+        out << "    WaveformTable \"_launch_\" {\n        Period " << launch << ";\n        Waveforms {\n";
+        out << "            \"all_inputs\" { 01 { '0ns' D/U; } }\n";
+        out << "            \"all_outputs\" { X { '0ns' X; } }\n";
+        out << "            \"_clocks\" { 0P { '0ns' D; " << rise << " D/U; } }\n";
+        out << "        }\n    }\n";
+    }
+    out << "}\n\n";
 
     // Held ports in shift and capture
     // Capture holds scan_in low, as the fault model assumes.
@@ -235,6 +250,16 @@ void Outputs::write_stil(const std::string &path) const {
     for (const auto &c : clocks) out << " " << quoted(c) << " = P;";
     out << " } }\n    }\n";
     for (size_t r = 0; r < model.clock_roots.size(); r++) {
+        if (transition) {
+            if (static_cast<int>(r) != model.launch_root) continue;
+            out << "    \"capture_" << model.clock_roots[r] << "\" {\n        W \"_shift_\";\n        V {"
+                << held_values(model.held) << " \"_pi\" = #;" << roots(-1) << " }\n";
+            out << "        W \"_launch_\";\n";
+            out << "        V {" << roots(static_cast<int>(r)) << " }\n";
+            out << "        V {" << roots(static_cast<int>(r)) << " }\n";
+            out << "    }\n";
+            continue;
+        }
         out << "    \"capture_" << model.clock_roots[r] << "\" {\n        W \"_shift_\";\n        V {"
             << held_values(model.held) << " \"_pi\" = #;" << (model.root_pulse[r] ? "" : " \"_po\" = #;")
             << roots(static_cast<int>(r));
@@ -276,7 +301,7 @@ void Outputs::write_stil(const std::string &path) const {
                 pi += static_cast<char>('0' + pattern.value[model.source_index[model.inputs[i]]]);
         for (uint8_t v : observed[p - 1]) po += v == 2 ? 'X' : v ? 'H' : 'L';
         out << "    Call \"capture_" << model.clock_roots[pattern.root] << "\" { \"_pi\" = " << pi << ";";
-        if (!model.root_pulse[pattern.root]) out << " \"_po\" = " << po << ";";
+        if (!model.root_pulse[pattern.root] && !transition) out << " \"_po\" = " << po << ";";
         out << " }\n";
     }
     out << "}\n";
@@ -320,7 +345,7 @@ void Outputs::write_vectors() const {
         if (p > 0) {
             const Pattern &pattern = generator.patterns[p - 1];
             for (size_t i = 0; i < model.inputs.size(); i++) in[i] = pattern.value[model.source_index[model.inputs[i]]];
-            for (size_t j = 0; j < model.outputs.size(); j++) {
+            for (size_t j = 0; j < model.outputs.size() && !transition; j++) {
                 e[j] = observed[p - 1][j] == 1;
                 m[j] = observed[p - 1][j] != 2;
             }
@@ -342,6 +367,8 @@ void Outputs::write_vectors() const {
     bench << "localparam int PO_BITS  = " << std::max<size_t>(1, model.outputs.size()) << ";\n";
     bench << "localparam int ROOTS    = " << model.clock_roots.size() << ";\n";
     bench << "localparam real SHIFT_NS = " << std::fixed << std::setprecision(1) << shift_ns << ";\n";
+    if (transition)
+        bench << "`define ATPG_LAUNCH_NS " << std::setprecision(2) << transition->period_ns << std::setprecision(1) << "\n";
     std::vector<uint8_t> shift_pi(model.inputs.size(), 0);
     for (size_t i = 0; i < model.inputs.size(); i++) {
         auto found = model.shift_held.find(model.input_names[i]);
@@ -477,8 +504,10 @@ void Outputs::write_check_files(const std::string &folder, const std::vector<std
         const CellType &cell = lib.cells[inst.type];
         std::string where = cell.output[fault.pin] ? "net " + net.net_names[inst.nets[fault.pin]]
                                                    : "pin " + inst.name + (inst.name.back() == ' ' ? "" : " ") + cell.pins[fault.pin];
-        listing << i << " " << class_name(fault.cls) << " pattern " << entries[i].second << " stuck-at-"
-                << int(fault.stuck) << " " << where << "\n";
+        std::string kind = transition ? (fault.stuck ? "slow-to-fall" : "slow-to-rise")
+                                      : "stuck-at-" + std::to_string(fault.stuck);
+        listing << i << " " << class_name(fault.cls) << " pattern " << entries[i].second << " " << kind << " "
+                << where << "\n";
     }
 }
 
@@ -498,7 +527,8 @@ void Outputs::write_faults(const std::string &path) const {
         const Instance &inst = net.instances[fault.instance];
         std::string name = inst.name;
         while (!name.empty() && name.back() == ' ') name.pop_back();
-        out << class_name(fault.cls) << " sa" << int(fault.stuck) << " " << name << " "
+        out << class_name(fault.cls) << (transition ? (fault.stuck ? " stf" : " str") : fault.stuck ? " sa1" : " sa0")
+            << " " << name << " "
             << lib.cells[inst.type].pins[fault.pin] << " "
             << (fault.cls == FaultClass::Detected ? fault.detected_by + 1 : fault.cls == FaultClass::ChainDetected ? 0 : -1)
             << " " << members[h] << "\n";
@@ -661,5 +691,136 @@ void Outputs::write_all(double seconds, const Structure &structure) {
     write_vectors();
     write_checks();
     write_faults(directory + "/faults.txt");
-    write_report(directory + "/report.txt", seconds, structure);
+    if (transition) write_transition_report(directory + "/report.txt", seconds);
+    else write_report(directory + "/report.txt", seconds, structure);
+}
+
+// ============================================================================
+// Transition report
+// ============================================================================
+
+void Outputs::write_transition_report(const std::string &path, double seconds) const {
+    const Netlist &net = *model.netlist;
+    const Library &lib = *model.library;
+    std::map<FaultClass, long long> collapsed, full;
+    long long all_collapsed = 0, all_full = 0;
+    for (int h : list.heads) collapsed[list.faults[h].cls]++, all_collapsed++;
+    for (const Fault &fault : list.faults) {
+        if (lib.cells[net.instances[fault.instance].type].kind == Kind::Macro) continue;
+        full[list.faults[fault.representative].cls]++;
+        all_full++;
+    }
+    auto testable = [&](std::map<FaultClass, long long> &counts, long long all) {
+        return all - counts[FaultClass::Redundant] - counts[FaultClass::Tied] - counts[FaultClass::Unused];
+    };
+    auto logic = [&](std::map<FaultClass, long long> &counts, long long all) {
+        return testable(counts, all) - counts[FaultClass::ClockNetwork] - counts[FaultClass::ScanPath];
+    };
+
+    int longest = 0, flops = 0;
+    for (const Chain &chain : model.chains) longest = std::max<int>(longest, static_cast<int>(chain.cells.size())), flops += static_cast<int>(chain.cells.size());
+    long long loads = static_cast<long long>(generator.patterns.size()) + 2;
+    long long shift_cycles = loads * longest;
+    long long captures = static_cast<long long>(generator.patterns.size());
+    double period = transition->period_ns;
+    double test_ms = (static_cast<double>(shift_cycles + captures) * shift_ns + captures * 2 * period) * 1e-6;
+    std::string clock = model.clock_roots[model.launch_root];
+    std::string others;
+    for (size_t r = 0; r < model.clock_roots.size(); r++)
+        if (static_cast<int>(r) != model.launch_root) others += (others.empty() ? "" : ", ") + model.clock_roots[r];
+
+    std::ofstream out = open_out(path);
+    char line[256];
+    out << "Transition-delay test of " << net.top << ", launch on capture\n";
+    out << "netlist " << netlist_path << "\n\n";
+    out << "Design\n";
+    snprintf(line, sizeof line, "  %-28s %d\n", "cells", static_cast<int>(net.instances.size()));
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %d in %d chains, longest %d\n", "scan flip-flops", flops,
+             static_cast<int>(model.chains.size()), longest);
+    out << line;
+    int launch_flops = 0, other_flops = 0;
+    for (const Flop &flop : model.flops)
+        if (flop.chain >= 0) (flop.root == model.launch_root ? launch_flops : other_flops)++;
+    snprintf(line, sizeof line, "  %-28s %d on %s, %d holding on %s\n", "chained flip-flops", launch_flops,
+             clock.c_str(), other_flops, others.empty() ? "none" : others.c_str());
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %zu, enables taken per frame\n", "clock gates", model.clock_gate_instances.size());
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %zu in each frame\n", "macro outputs (unknown)", model.unknown_sources.size());
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %s pulsed twice %.2f ns apart, outputs not strobed\n", "launch and capture",
+             clock.c_str(), period);
+    out << line << "\n";
+
+    out << "Faults                           collapsed   uncollapsed\n";
+    const FaultClass order[] = {FaultClass::Detected, FaultClass::Redundant, FaultClass::Tied, FaultClass::Unused,
+                                FaultClass::Blocked, FaultClass::OtherDomain, FaultClass::NoLaunch,
+                                FaultClass::Constrained, FaultClass::ClockNetwork, FaultClass::ScanPath,
+                                FaultClass::Undecided, FaultClass::Open};
+    std::string other_label = "seen only on " + (others.empty() ? std::string("other clocks") : others);
+    const char *label[] = {"detected", "redundant (proved)", "tied", "unused", "blocked by macros",
+                           other_label.c_str(), "no launch", "untestable in the protocol",
+                           "clock network", "scan path", "undecided", "left open"};
+    for (size_t i = 0; i < sizeof order / sizeof order[0]; i++) {
+        snprintf(line, sizeof line, "  %-30s %9lld %13lld\n", label[i], collapsed[order[i]], full[order[i]]);
+        out << line;
+    }
+    snprintf(line, sizeof line, "  %-30s %9lld %13lld\n", "all", all_collapsed, all_full);
+    out << line << "\n";
+    snprintf(line, sizeof line, "  %-30s %9s %13s\n", "test coverage",
+             percent(collapsed[FaultClass::Detected], testable(collapsed, all_collapsed)).c_str(),
+             percent(full[FaultClass::Detected], testable(full, all_full)).c_str());
+    out << line;
+    snprintf(line, sizeof line, "  %-30s %9s %13s\n", "fault coverage",
+             percent(collapsed[FaultClass::Detected], all_collapsed).c_str(),
+             percent(full[FaultClass::Detected], all_full).c_str());
+    out << line;
+    snprintf(line, sizeof line, "  %-30s %9s %13s\n", "without clock and scan path",
+             percent(collapsed[FaultClass::Detected], logic(collapsed, all_collapsed)).c_str(),
+             percent(full[FaultClass::Detected], logic(full, all_full)).c_str());
+    out << line << "\n";
+
+    out << "Patterns\n";
+    snprintf(line, sizeof line, "  %-28s %zu, after %d random kept and %d from SAT, %d dropped in compaction\n",
+             "launch and capture patterns", generator.patterns.size(), generator.random_kept, generator.sat_patterns,
+             generator.dropped_by_compaction);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %lld of %d cycles (chain test, patterns, last unload)\n", "loads and unloads",
+             loads, longest);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %lld shift + %lld setup cycles at %.0f ns, %lld pulse pairs at %.2f ns = %.3f ms\n",
+             "test time", shift_cycles, captures, shift_ns, captures, period, test_ms);
+    out << line << "\n";
+
+    out << "Run\n";
+    snprintf(line, sizeof line, "  %-28s %.1f s on %d threads\n", "generation", seconds, generator.threads);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %.1f s, %d blocks of 64\n", "random patterns", generator.random_seconds,
+             generator.random_blocks);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %.1f s, %s, %d faults targeted, %d solver calls, %d left at %ld conflicts\n",
+             "SAT", generator.sat_seconds, generator.solver.c_str(), generator.targeted, generator.sat_calls,
+             generator.timeouts, generator.sat_conflicts);
+    out << line;
+    if (generator.sat_limit >= 0)
+        snprintf(line, sizeof line, "  %-28s at most %d faults targeted, the rest left open\n", "SAT limit",
+                 generator.sat_limit);
+    else
+        snprintf(line, sizeof line, "  %-28s every open fault targeted\n", "SAT limit");
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %d calls stopped by the %.0f s wall-clock limit\n", "SAT time limit",
+             generator.wall_stops, generator.sat_timeout);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %.1f s\n", "compaction and grading", generator.final_seconds);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %d missed by their own pattern, %d lost in grading, %d proofs contradicted\n",
+             "consistency", generator.sat_missed, generator.demoted, generator.contradictions);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %d sites reach no chained flop of %s, %d cannot start or make the transition\n",
+             "structure", transition->unobserved, clock.c_str(), transition->constant_proofs);
+    out << line;
+    snprintf(line, sizeof line, "  %-28s %d flops of other clocks whose clear or preset may act\n", "holding flops",
+             transition->other_flops_cleared);
+    out << line;
 }

@@ -245,6 +245,15 @@ struct Solver {
         std::vector<int> stack;
         for (int g : effect_gates) stack.push_back(g);
         if (output && model.driver[inst.nets[fault.pin]] >= 0) stack.push_back(model.driver[inst.nets[fault.pin]]);
+        int launch_site = -1;
+        if (!model.launch_signal.empty()) {
+            if (inst.nets[fault.pin] < 0) {
+                job.outcome = Outcome::Unsat;
+                return job;
+            }
+            launch_site = model.launch_signal[inst.nets[fault.pin]];
+            if (model.driver[launch_site] >= 0) stack.push_back(model.driver[launch_site]);
+        }
         while (!stack.empty()) {
             int g = stack.back();
             stack.pop_back();
@@ -272,6 +281,9 @@ struct Solver {
                     int v = cnf.fresh();
                     r = {v, -v};
                 }
+            } else if (model.launch_root >= 0 && model.source_index[s] >= 0 &&
+                       std::find(model.root_select.begin(), model.root_select.end(), s) != model.root_select.end()) {
+                r = s == model.root_select[model.launch_root] ? Rail{1, -1} : Rail{-1, 1};
             } else {
                 int held = -1;
                 if (mode.protocol) {
@@ -310,6 +322,17 @@ struct Solver {
         }
         for (int s : effect_signals)
             if (!good.count(s)) good[s] = source(s);
+
+        // The site holds the stuck value in the launch frame.
+        if (launch_site >= 0) {
+            Rail launch = model.driver[launch_site] >= 0 ? good.at(launch_site) : source(launch_site);
+            int literal = fault.stuck ? launch.one : launch.zero;
+            if (literal == -1) {
+                job.outcome = Outcome::Unsat;
+                return job;
+            }
+            cnf.add({literal});
+        }
         if (root_vars.size() > 1) {
             cnf.add(root_vars);
             for (size_t a = 0; a < root_vars.size(); a++)
@@ -381,6 +404,7 @@ void Generator::sat_phase() {
     std::vector<int> open;
     for (int h : list.heads)
         if (list.faults[h].cls == FaultClass::Open) open.push_back(h);
+    if (sat_limit >= 0 && static_cast<int>(open.size()) > sat_limit) open.resize(sat_limit);
     note("SAT phase: " + std::to_string(open.size()) + " faults");
     int workers = std::max(1, threads);
     std::vector<Solver> solvers;
@@ -474,7 +498,7 @@ void Generator::sat_phase() {
             target_pattern[i] = place;
         }
         for (Pattern &pattern : built) {
-            if (pattern.root < 0) pattern.root = 0;
+            if (pattern.root < 0) pattern.root = model.launch_root >= 0 ? model.launch_root : 0;
             for (size_t r = 0; r < model.root_select.size(); r++)
                 pattern.value[model.source_index[model.root_select[r]]] = r == static_cast<size_t>(pattern.root);
         }
