@@ -1,6 +1,6 @@
 // ============================================================================
 // atpg_tb.sv
-// Applies the stuck-at scan patterns to a netlist
+// Applies the stuck-at or transition scan patterns to a netlist
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -111,6 +111,17 @@ module atpg_tb;
         root = clock_mem[pattern];
         if (root == 0) return;
         pi_value = pi_mem[pattern];
+`ifdef ATPG_LAUNCH_NS
+        // Launch and capture pulses one functional period apart, after a
+        // slow cycle with scan_en low. Outputs are not strobed.
+        #(SHIFT_NS);
+        repeat (2) begin
+            #(`ATPG_LAUNCH_NS / 2);
+            clock_drive[root - 1] = 1'b1;
+            #(`ATPG_LAUNCH_NS / 2);
+            clock_drive = '0;
+        end
+`else
         #(SHIFT_NS / 4);
         for (int bit_index = 0; bit_index < PO_BITS; bit_index++) begin
             if (!po_care_mem[pattern][bit_index]) continue;
@@ -124,6 +135,7 @@ module atpg_tb;
         clock_drive[root - 1] = 1'b1;
         #(SHIFT_NS / 2);
         clock_drive = '0;
+`endif
     endtask
 
     // ========================================================================
@@ -165,6 +177,20 @@ module atpg_tb;
             $display("ATPG CHECK FAIL");
             $fatal(1, "the chain test mismatched with no fault planted");
         end
+`ifdef ATPG_LAUNCH_NS
+        // Transition plants act only around a pulse, so each drawn pattern
+        // must first match with nothing planted.
+        for (int index = 0; index < CHECKS; index++) begin
+            shift(CHECK_PATTERN[index], -1);
+            capture(CHECK_PATTERN[index]);
+            shift(-1, CHECK_PATTERN[index]);
+        end
+        $display("atpg: %0d drawn patterns with no fault planted: %0d mismatches", CHECKS, mismatches);
+        if (mismatches != 0) begin
+            $display("ATPG CHECK FAIL");
+            $fatal(1, "a drawn pattern mismatched with no fault planted");
+        end
+`endif
         for (int index = 0; index < CHECKS; index++) begin
             int pattern;
             longint previous;
