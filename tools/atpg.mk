@@ -122,3 +122,48 @@ memory_pins_faults: $(ATPG_TOOL)
 	@! $(ATPG_TOOL) --netlist $(NETLIST) $(ATPG_LIBS) $(ATPG_PORTS) --check-memory-test $(MEMORY_DIR)/deaf/results.txt \
 	    2> $(MEMORY_DIR)/deaf/check.log || { echo "FAIL: results of models that ignore pin faults were taken"; exit 1; }
 	@echo "refused as expected: $$(tail -n 1 $(MEMORY_DIR)/deaf/check.log)"
+
+# ============================================================================
+# Transition patterns
+# ============================================================================
+
+.PHONY: transition_sim transition_check transition_short
+
+# The vectors are those that transition_atpg left in TRANSITION_OUT. Their
+# bench include defines ATPG_LAUNCH_NS, which gives the launch and capture
+# pulses.
+# Usage: $(call transition_run,NETLIST,LOG,DEFINES AND PLUSARGS)
+define transition_run
+	@test -f $(TRANSITION_OUT)/atpg_bench.svh || { echo "FAIL: no vectors in $(TRANSITION_OUT), run make transition_atpg first"; exit 1; }
+	@grep -q '^`define ATPG_LAUNCH_NS' $(TRANSITION_OUT)/atpg_bench.svh || { echo "FAIL: $(TRANSITION_OUT) holds no transition vectors"; exit 1; }
+	@printf '%s\n' $(ATPG_BENCH) $(1) $(addprefix -v ,$(SIM_MODELS)) > $(2:.log=.f)
+	@echo "$(POPPY_VERSION): atpg_tb on $(1), log $(2)"
+	@start=$$(date +%s); status=0; \
+	poppy sim -f $(2:.log=.f) --top atpg_tb --seed $(SIM_SEED) -nospecify +define+FUNCTIONAL $(3) \
+	    +incdir+$(TRANSITION_OUT) +vectors=$(TRANSITION_OUT) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(2) 2>&1 || status=$$?; \
+	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(2); \
+	grep -v 'names an instance and a net' $(2) | tail -n 8
+endef
+
+transition_sim:
+	$(call transition_run,$(NETLIST),$(TRANSITION_OUT)/sim.log,)
+	$(call expect_pass,$(TRANSITION_OUT)/sim.log,ATPG PATTERNS PASS)
+
+# Each drawn fault is planted as its site delayed by TRANSITION_DELAY_NS,
+# over the 7.40 ns period and under the 20 ns that a slow cycle leaves.
+# The drawn patterns must match with nothing planted, and each planted
+# fault must then fail its pattern.
+TRANSITION_DELAY_NS ?= 10.0
+
+transition_check:
+	python3 scripts/atpg/netlist_plant.py transition --netlist $(NETLIST) --checks $(TRANSITION_OUT)/atpg_checks.txt \
+	    --delay-ns $(TRANSITION_DELAY_NS) --out $(TRANSITION_OUT)/check_netlist.v
+	$(call transition_run,$(TRANSITION_OUT)/check_netlist.v,$(TRANSITION_OUT)/check.log,+define+ATPG_CHECK)
+	$(call expect_pass,$(TRANSITION_OUT)/check.log,ATPG CHECK PASS)
+
+# Delays of 1 ns, inside the period, must go unseen, so the check must fail.
+transition_short:
+	python3 scripts/atpg/netlist_plant.py transition --netlist $(NETLIST) --checks $(TRANSITION_OUT)/atpg_checks.txt \
+	    --delay-ns 1.0 --out $(TRANSITION_OUT)/short_netlist.v
+	$(call transition_run,$(TRANSITION_OUT)/short_netlist.v,$(TRANSITION_OUT)/short.log,+define+ATPG_CHECK)
+	$(call expect_fail,$(TRANSITION_OUT)/short.log,^ATPG CHECK FAIL)
