@@ -122,8 +122,11 @@ TRANSITION_OUT       := $(if $(filter command line,$(origin OUT)),$(OUT),build/t
 TRANSITION_CLOCK     ?= clk
 TRANSITION_PERIOD    ?= 7.40
 TRANSITION_BLOCKS    ?= 512
+# Every fault left open by the random patterns is given to the solver (-1),
+# which takes about 35 minutes on 4 threads. A smaller limit leaves the rest
+# open.
 TRANSITION_CONFLICTS ?= 2000
-TRANSITION_SAT_LIMIT ?= 12000
+TRANSITION_SAT_LIMIT ?= -1
 TRANSITION_PORTS     := --scan-enable scan_en --hold test_mode=1 --hold rst_n=1 --hold ring_rst_n=1 \
                         --transition $(TRANSITION_CLOCK) --period $(TRANSITION_PERIOD)
 
