@@ -144,7 +144,7 @@ model-check:
 .PHONY: ci
 ci: model-check
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
-	$(MAKE) mem_model_check atpg_case
+	$(MAKE) mem_model_check atpg_case transition_case
 	$(MAKE) synth
 	@test -n "$(PLACE_TARGET)" || { echo "ci: tools/layout.mk names no PLACE_TARGET"; exit 1; }
 	$(MAKE) $(PLACE_TARGET)
