@@ -1,6 +1,6 @@
-=====================================================
-Runs 31 and 32: Self-Test Drop of Revision B, Density
-=====================================================
+=================================================
+Runs 31 to 34: Checks on Release 1.3's Databases
+=================================================
 
 .. ---------------------------------------------------------------------------
 .. 031_after_release_1_3.rst
@@ -79,9 +79,65 @@ No maximum is broken, either over the die or in a window (65% for Activ,
 75% for the metals), so the chip's fill can bring every layer within its
 limits. GatPoly needs none.
 
-3 Not run
+3 Antenna rules without credit (run 33)
+=======================================
+
+The kit's antenna deck counts a gate as protected when its net reaches a
+diode or a driver at any layer, also one that only a higher metal joins.
+``make antenna_strict`` makes a copy of the deck at run time that gives
+neither credit, and runs it first on a case (an inverter with a 40 um
+Metal1 plate on its input, which gave 14 markers, and the bare inverter,
+which gave none) and then on a GDS. Both GDS files of release 1.3 ended
+without a marker, revision A in 24 min and revision B in 23 min on two
+threads, at commit c7124a5::
+
+    antenna case: 14 markers with the plate, none without
+    ANTENNA STRICT PASS: no marker on build/layout/6_final.gds
+    ANTENNA STRICT PASS: no marker on build/revb/6_final.gds
+
+4 Transition-delay patterns (run 34)
+====================================
+
+Launch-on-capture patterns of the ``clk`` domain were made for the first
+time, from the routed netlists of both revisions, with ``make
+transition_atpg`` at commit 07204e6 (revision A on 4 threads, revision B on
+6), then simulated through the real chains and checked with 200 planted
+faults each (*SFN Echo Analyzer: Verification*, section 6.2). The table
+below gives the main figures.
+
+==============================  ============  ============
+Figure                          Revision A    Revision B
+==============================  ============  ============
+Test coverage, collapsed        67.93%        67.94%
+Test coverage, uncollapsed      70.33%        70.35%
+Without clock network and scan  76.07%        76.08%
+Undecided at 2,000 conflicts    22,705        22,679
+Patterns                        4,220         4,154
+Test time                       208.6 ms      205.5 ms
+Generation                      2,025 s       1,509 s
+Simulation, mismatched bits     0 of 33.5 M   0 of 33.0 M
+Planted faults failing          200 of 200    200 of 200
+==============================  ============  ============
+
+Each revision's output equals, file for file (``scripts/atpg/compare_runs.py``,
+12 files), that of an earlier run of the same generator on 4 threads in a
+checkout of its own, so revision B's gave the same bytes on 4 and 6
+threads. A first run with the solver limited to 12,000 of the faults that
+the random patterns left had read 62.20% on revision A with 48,484 faults
+open, so every open fault is now given to the solver. With the planted
+delays at 1 ns, inside the period, the check failed as it must (``make
+transition_short``).
+
+The stuck-at patterns of revision A, made again with the changed generator
+on 8 threads and the release's memory self-test results, equal the
+release's (run 28) in every file that ``compare_runs.py`` compares, the
+report included, and the stuck-at simulation of the changed testbench
+passed with the same 21,206,264 bits compared as in the release.
+
+5 Not run
 =========
 
 The density rules were not run on revision B, whose base layers equal
 revision A's and whose metal differs in 52 nets. No fill was drawn in the
-block.
+block. The transition patterns are not in ``make signoff`` or the hand-off,
+and no at-speed simulation with delays was run.

@@ -351,3 +351,23 @@ which the router may still use. The table below lists the runs in order.
      - 90 density markers, 0 other
      - n/a
      - `031_after_release_1_3.rst`
+   * - 33
+     - c7124a5
+     - the kit's antenna rules without diode or driver credit on both GDS files of release 1.3 (make antenna_strict): no marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 antenna markers
+     - n/a
+     - `031_after_release_1_3.rst`
+   * - 34
+     - 07204e6
+     - launch-on-capture transition-delay patterns of both revisions of release 1.3: 67.93% and 67.94%, every pattern passing, 200 of 200 planted delay faults caught on each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `031_after_release_1_3.rst`
