@@ -58,6 +58,13 @@ the chip may route TopMetal1 in the gaps between them. The abstract of
 revision B equals that of revision A except for its first line. The files are
 listed below.
 
+Each signal pin carries its antenna values: gate area on the 61 inputs,
+diffusion area on the 91 outputs, and the partial metal and cut areas inside
+the block, so the chip's router can judge the nets that it joins to the
+pins. Inside the block, both GDS files of release 1.3 pass the kit's antenna
+rules also when no diode and no driver that only a higher metal joins is
+given credit (``make antenna_strict``, run 33).
+
 =========  ===================================  ===================================
 View       Revision A                           Revision B
 =========  ===================================  ===================================
@@ -360,6 +367,20 @@ By the kit's energies at the typical corner, the eleven macros of the first
 pass draw about 25 mW on average and up to about 57 mW over a 256-address
 stretch, against 0.28 mW of SRAM power in the workload. Section 7.5 gives
 the drop and the grid currents at that load.
+
+Transition-delay patterns of the ``clk`` domain can be added as a third
+step. They are made for each revision by ``make transition_atpg`` in
+``build/transition/<rev>/sfn_echo.stil`` and are not yet part of the
+hand-off. Each pattern is loaded and unloaded as the stuck-at ones, and
+between them gets one 40 ns cycle with ``scan_en`` low and then two ``clk``
+pulses whose rising edges are 7.40 ns apart (waveform table ``_launch_``,
+``clk`` rising at 3.70 ns of each 7.40 ns cycle), with ``test_mode``,
+``rst_n`` and ``ring_rst_n`` high and ``ring_clk`` low. No output is strobed.
+The block has no clock source of its own, so the chip must deliver the
+pulse pair at the grade's period to ``clk``. Revision A has 4,220 patterns
+(208.6 ms) and revision B 4,154 (205.5 ms), with a transition fault test
+coverage of 67.93% and 67.94% (*SFN Echo Analyzer: Verification*, section
+6.2).
 
 7.5 Supply load of the memory self-test
 ---------------------------------------

@@ -110,13 +110,19 @@ Review*, section 3). Nothing stands in signoff/pending or tb/pending.
 1.4 Checks after the release
 ----------------------------
 
-Two checks were run later on release 1.3's databases, which they leave
+Four checks were run later on release 1.3's databases, which they leave
 unchanged. The self-test's drop and current density on revision B (run 31,
 ``make selftest_ir_revb``) equal revision A's in every figure: 0.107% on
 ``VDD``, 0.110% on ``VSS`` and a worst via stack at 0.954 of its limit. The
 kit's density rules on revision A's GDS (run 32) fail only on minimum
 densities, since the block has no fill, and break no maximum
-(*SFN Echo Analyzer: Integration Notes*, section 7.6).
+(*SFN Echo Analyzer: Integration Notes*, section 7.6). Both GDS files pass
+the kit's antenna rules also without credit for diodes or for drivers that
+only a higher metal joins (run 33, ``make antenna_strict``). Launch-on-capture
+transition-delay patterns of the ``clk`` domain were made for both
+revisions (run 34): 67.93% and 67.94% test coverage, 4,220 and 4,154
+patterns, with no target set. They are not part of release 1.3's hand-off
+(*SFN Echo Analyzer: Verification*, section 6.2).
 
 2 Release 1.2
 =============

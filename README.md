@@ -47,6 +47,7 @@ run 17 (equal in run 21). Where the revisions differ, both are given.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20; `make mutant_tests` catches 6 patches |
 | Stuck-at test coverage | at least 98.0% on each revision | A 98.15%, B 98.16% of collapsed faults; scan patterns alone 97.95% and 97.96% | A 98.21%, B 98.23%; scan patterns alone 98.02% and 98.03% |
 | Scan patterns and test time at 25 MHz | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms | A: 2,504 patterns, 123.8 ms; B: 2,534 patterns, 125.4 ms |
+| Transition-delay patterns, clk at 7.40 ns | none | not made | A: 4,220 patterns, 208.6 ms, 67.93% test coverage; B: 4,154, 205.5 ms, 67.94% (run 34) |
 | Memory self-test | every address and bit of all 16 SRAMs | March C-, 7 data backgrounds, 16 macros, 138,489 cycles (1.18 ms) | same, 1.025 ms at 7.40 ns |
 | Revision B | metal-only, at most 30 gates a change, spare cells only | 14 + 3 spare cells, 58 nets rerouted | 14 + 3 spare cells, 52 nets rerouted |
 
@@ -106,8 +107,8 @@ east banks, as in release 1.2. The clk tree with its 26 gates is drawn in
 
 Release 1.3 is made, and nothing stands in signoff/pending or tb/pending.
 The figures of this README come from the runs it names, at commits a1bff7f
-(release 1.2) and f63cd9a (release 1.3), and at f4e42c3 for runs 31 and 32
-on release 1.3's databases.
+(release 1.2) and f63cd9a (release 1.3), and at f4e42c3, c7124a5 and
+07204e6 for runs 31 to 34 on release 1.3's databases.
 
 Closed:
 - Release 1.3, the 135 MHz grade, is made: from a clean checkout of
@@ -144,6 +145,15 @@ Closed:
   integration notes, section 7.5, for both revisions of release 1.3 (runs 25
   and 31, `make selftest_ir_reva`, `make selftest_ir_revb`, `make
   current_density`).
+- Launch-on-capture transition-delay patterns of the `clk` domain are made
+  for both revisions of release 1.3 (`make transition_atpg`, run 34): 67.93%
+  and 67.94% test coverage of transition faults, 4,220 and 4,154 patterns,
+  every pattern passing the simulation of its routed netlist through the
+  real chains, and 200 planted delay faults on each revision each failing
+  their pattern (verification, section 6.2).
+- Both GDS files of release 1.3 pass the kit's antenna rules also without
+  credit for diodes or for drivers that only a higher metal joins (`make
+  antenna_strict`, run 33).
 - The kit's density rules were run on release 1.3's GDS of revision A, which
   has no fill (run 32, [runs/density_run32.txt](runs/density_run32.txt)).
   Only minimum densities fail (every layer but GatPoly over the die, Metal2
@@ -153,8 +163,9 @@ Closed:
   routed netlist of both revisions (`make bench_851_reva`, `make
   bench_851_revb`), beside the testbench's twelve runs at 7.40 ns.
 - CI (`make ci`) passes on a clean checkout with an empty HOME: 38 minutes
-  on 4 threads beside the release run at commit de4aa8a, and 36 minutes at
-  66076cf, whose later commits change only documents and records.
+  on 4 threads beside the release run at commit de4aa8a, and 35 minutes at
+  07204e6 beside the transition pattern runs, whose later commits change
+  only documents and records.
 - Release 1.2 is made: from a clean checkout of a1bff7f, `make signoff
   THREADS=8` gave SIGNOFF PASS with `--release` on revision A (31 checks,
   run 21) and revision B (32 checks, run 22), the record check equal to runs 17 and 18,
@@ -209,11 +220,15 @@ Open:
   7.40 ns, and 27.68 mW against the 28.0 mW goal (0.32 mW).
 - The stuck-at target is met on the collapsed fault list, which is the
   project's stated measure; the uncollapsed figures of release 1.3 (97.26%
-  and 97.28%) stay below 98.0%. The SRAMs
-  still block 6,031 of the 390,396 collapsed faults of revision A (1.5%), among them the 384 functional
-  bit masks of the profile banks, whose self-test runs through the test
-  port. Transition-delay patterns are not made; they need the chip's
-  at-speed clocking.
+  and 97.28%) stay below 98.0%. The SRAMs still block 6,031 of the 390,396
+  collapsed faults of revision A (1.5%), among them the 384 functional bit
+  masks of the profile banks, whose self-test runs through the test port.
+- The transition-delay patterns reach 67.93% and 67.94% test coverage, with
+  no target set. 22,705 faults of revision A are left undecided at the
+  solver's budget, and faults on the clock network and the scan path are
+  not targeted. The patterns are not yet in the hand-off or in `make
+  signoff`, need two `clk` pulses at 7.40 ns from the chip, and were
+  simulated without delays only.
 - The sign-off's mutant run reads the RTL without assertions or bound
   checkers, so the two gating mutants, the decoupling clip and the
   self-test's `~test_write` stuck at 1 in a profile wrapper's `A_BIST_REN`
@@ -241,7 +256,7 @@ checkout. It runs the sign-off command's lock, design, bench, coverage and
 mutant checks, the reference model's self-test, synthesis, the layout through
 placement, the equivalence proof of the placed netlist, the early sign-off
 checks on the placed design, the floorplan check, the SRAM model check and
-the pattern generator's small case.
+the pattern generator's small cases, stuck-at and transition.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and
 hand-off views, runs the project's own checks, and runs
@@ -252,9 +267,13 @@ hand-off views, runs the project's own checks, and runs
 `make spare_map`, `make mem_model_check`, `make mutant_tests`,
 `make patterns_reva` and `make patterns_revb` (stuck-at patterns with the
 memory self-test's simulation of the tie faults on SRAM pins, the pattern
-simulation and the planted-fault checks), `make atpg_target`, and
-`make revb_rtl revb_synth revb_layout revb_gds revb_scan revb_eq` for
-revision B. Two scripts read a sign-off run's
+simulation and the planted-fault checks), `make atpg_target`,
+`make transition_atpg`, `make transition_sim`, `make transition_check` and
+`make transition_short` (transition-delay patterns of a netlist given by
+`NETLIST` and `OUT`), `make selftest_ir_reva` and `make selftest_ir_revb`
+(drop and current density under the memory self-test), `make
+antenna_strict`, and `make revb_rtl revb_synth revb_layout revb_gds
+revb_scan revb_eq` for revision B. Two scripts read a sign-off run's
 output: `scripts/power_breakdown.py` sums its power table by class, unit and
 clock gate, and `scripts/gds_digest.py` sums a GDS without its time stamps,
 so that a rebuilt GDS can be compared with a released one.
@@ -282,5 +301,5 @@ with yices for the mutant proofs, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 - [doc/model.rst](doc/model.rst) and [tb/README.rst](tb/README.rst): reference
   model, test cases and test plan
 - [doc/verification.rst](doc/verification.rst): netlist checks, mutants,
-  stuck-at patterns and the memory self-test
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.2, 1.1 and 1.0
+  stuck-at and transition-delay patterns and the memory self-test
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.3, 1.2, 1.1 and 1.0
