@@ -131,3 +131,38 @@ layout_figures: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/6_final.def
 	$(PYTHON_EXE) flow/picture_congestion.py --def $(LAYOUT_DIR)/3_cts.def \
 	    --tiles $(FIGURES_DIR)/congestion/tiles.tsv --run $(RUN) --out-dir runs
 	$(PYTHON_EXE) flow/picture_clock.py --def $(LAYOUT_DIR)/6_final.def --run $(RUN) --out-dir runs
+
+# ============================================================================
+# Timing correlation
+# ============================================================================
+
+# The 100 worst setup endpoints of the sign-off run of the same database,
+# read by the flow's extraction and by the sign-off's parasitics, compared
+# term by term. The sign-off's own endpoint table is the reference.
+CORRELATION_SIGNOFF ?= build/signoff/$(TOP)
+CORRELATION_DIR     ?= build/correlation
+CORRELATION_CORNER  := slow_1p08V_125C
+
+.PHONY: timing_correlation
+
+timing_correlation:
+	test -f $(LAYOUT_DIR)/6_final.odb || { echo "timing_correlation: no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	test -f $(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER)/sta.tsv || { echo "timing_correlation: no sign-off timing in $(CORRELATION_SIGNOFF)"; exit 1; }
+	test -f $(CORRELATION_SIGNOFF)/parasitics/$(CORRELATION_CORNER).spef || { echo "timing_correlation: no sign-off parasitics in $(CORRELATION_SIGNOFF)"; exit 1; }
+	mkdir -p $(CORRELATION_DIR)
+	awk -F'\t' '$$1 == "slack" && $$2 == "max" && ($$3 == "setup" || $$3 == "output setup") { print $$5 "\t" $$6 }' \
+	    $(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER)/sta.tsv | sort -g | awk 'NR <= 100' | cut -f2 > $(CORRELATION_DIR)/endpoints.txt
+	for reading in flow signoff; do \
+	    parasitics=$$( [ $$reading = flow ] && echo flow || echo $(abspath $(CORRELATION_SIGNOFF))/parasitics/$(CORRELATION_CORNER).spef ); \
+	    LAYOUT_DIR=$(LAYOUT_DIR) CORRELATION_STAGE=6_final CORRELATION_THREADS=$(THREADS) CORRELATION_COUNT=100 \
+	    CORRELATION_ENDPOINTS=$(CORRELATION_DIR)/endpoints.txt CORRELATION_OUT=$(CORRELATION_DIR)/$$reading \
+	    CORRELATION_PARASITICS=$$parasitics laypnr -exit scripts/timing_correlation.tcl > $(CORRELATION_DIR)/$$reading.log 2>&1 \
+	        || { tail -n 20 $(CORRELATION_DIR)/$$reading.log; exit 1; }; \
+	done
+	python3 scripts/timing_correlation.py --label flow \
+	    --reference $(CORRELATION_SIGNOFF)/timing/func/$(CORRELATION_CORNER)/sta.tsv \
+	    --endpoints $(CORRELATION_DIR)/endpoints.txt \
+	    --signoff $(CORRELATION_DIR)/signoff/paths.rpt --flow $(CORRELATION_DIR)/flow/paths.rpt \
+	    --flow-endpoints $(CORRELATION_DIR)/flow/endpoints.tsv > $(CORRELATION_DIR)/comparison.tsv \
+	    || { grep -v '^u_\|^[a-z_]*\[' $(CORRELATION_DIR)/comparison.tsv | tail -n 20; exit 1; }
+	grep '^#\|^PASS' $(CORRELATION_DIR)/comparison.tsv

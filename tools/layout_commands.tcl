@@ -42,6 +42,13 @@ proc read_extraction_rules {file} {
     set_extraction_rules_file $file
 }
 
+# The engine of this commit reads each net's capacitance within 0.3% of the
+# sign-off's extraction on release 1.3's routed layout; the current one reads
+# 3% more on short nets.
+proc select_signoff_extraction_engine {} {
+    set_extraction_version e6c046fa
+}
+
 proc extract_timing_parasitics {args} {
     extract_parasitics -for_timing {*}$args
 }
