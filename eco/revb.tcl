@@ -546,7 +546,7 @@ foreach record $used { puts "  [join $record {  }]" }
 # Reports
 # ----------------------------------------------------------------------------
 
-read_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+read_signoff_extraction_rules
 extract_timing_parasitics
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

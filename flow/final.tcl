@@ -147,7 +147,7 @@ write_verilog -remove_cells $::route(fill_cells) $::layout_dir/6_final.v
 # Clock arrival and slew
 # ----------------------------------------------------------------------------
 
-read_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+read_signoff_extraction_rules
 extract_timing_parasitics
 check_constraints $reports.check_setup.rpt
 

@@ -73,11 +73,15 @@ if {$corner eq "typ"} {
 set ::clock_tree_built 1
 read_sdc $work/views.sdc
 source $platform/setRC.tcl
+foreach {layer ohms} $::extraction(cut_resistance) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
+select_signoff_extraction_engine
 read_extraction_rules $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $work/$corner.spef

@@ -199,3 +199,43 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^VSS!$}
     global_connect
 }
+
+# ----------------------------------------------------------------------------
+# Extraction corners
+# ----------------------------------------------------------------------------
+
+# Writes a copy of the extraction rules with every capacitance scaled by
+# factor. Resistance tables (RESOVER) and the last column of the others stay.
+proc scaled_extraction_rules {source factor target} {
+    set input [open $source]
+    set output [open $target w]
+    set kind ""
+    set scaled 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^Metal \d+ (\S+)} $line -> kind]} {
+            puts $output $line
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 4 && $kind ne "RESOVER" && [string is double -strict [lindex $fields 0]]} {
+            lassign $fields distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+            incr scaled
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {$scaled == 0} { stage_fail "no capacitance found in $source" }
+    return $target
+}
+
+# Rules and engine of the routed stages' extraction, the sign-off's slow
+# corner as settings.tcl gives it
+proc read_signoff_extraction_rules {} {
+    select_signoff_extraction_engine
+    set rules [scaled_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+        $::extraction(capacitance) $::layout_dir/extraction_slow.rules]
+    read_extraction_rules $rules
+    return $rules
+}

@@ -36,12 +36,10 @@ check_route_violations $reports.drc.rpt
 # ----------------------------------------------------------------------------
 
 # Setup, slew and hold are mended on extracted parasitics, and the touched
-# nets are routed again. Slew and load keep a margin for sign-off's slow-corner
-# capacitance, which is 12% above the flow's. At 7.40 ns sign-off read 0.30 to
-# 0.37 ns less setup slack than this repair, mostly on long nets with slow
-# edges, so the repair aims above zero by the setup margin.
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-read_extraction_rules $rules
+# nets are routed again. The extraction predicts the sign-off's (settings.tcl),
+# so the repair aims at the release's setup margin itself. Slew and load keep
+# a margin of their own.
+set rules [read_signoff_extraction_rules]
 repair_routed_paths $rules $::route(setup_margin) $::route(hold_margin) \
     -slew_margin $::route(slew_margin) -cap_margin $::route(cap_margin)
 connect_supplies

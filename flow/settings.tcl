@@ -114,7 +114,19 @@ set ::clock(unbudgeted_ports)  {clk ring_clk rst_n ring_rst_n scan_en test_mode}
 # ----------------------------------------------------------------------------
 
 set ::route(fill_cells)        {sg13g2_fill_1 sg13g2_fill_2}
-set ::route(setup_margin)      0.4
+set ::route(setup_margin)      0.25
 set ::route(hold_margin)       0.08
 set ::route(slew_margin)       15
 set ::route(cap_margin)        15
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Routed timing reads the parasitics as the sign-off extracts them at its slow
+# corner: the cut resistances of the kit's technology LEF, which the
+# platform's wire settings lower tenfold, and the capacitance of the nominal
+# rules raised by the slow corner's factor. Hold at the fast corner reads
+# within 2 ps of the sign-off's with the same file.
+set ::extraction(cut_resistance) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set ::extraction(capacitance)  1.12

@@ -53,6 +53,9 @@ read_constraints $::sdc_file
 # ----------------------------------------------------------------------------
 
 source $platform/setRC.tcl
+foreach {layer ohms} $::extraction(cut_resistance) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # The platform's tracks miss the cells' pin grid, so every routing layer gets
 # 0.48 um in x and 0.42 um in y. The floorplan makes them.
