@@ -338,9 +338,11 @@ the SRAM clock pins are clocked about 0.5 ns before the mean arrival at the
 registers, which helps both the read path and the input hold, and hold
 buffers cover the rest. The advance scales with the cell delays, to about
 0.2 ns at the fast corner (run 11: 0.40 to 0.55 ns slow, 0.16 to 0.24 ns
-fast). Against the registers of its own wrapper, which are behind the
-wrapper's clock gate, an SRAM leads by only 0.09 to 0.17 ns at the fast
-corner, so the hold at its inputs rests mostly on hold buffers.
+fast). From release 1.4 the macro's clock pins are fed from its wrapper's
+clock gate (section 9.2), so the advance is built in the gate's own tree: the
+SRAM clock pins lead the mean arrival at the registers by 0.39 to 0.51 ns at
+the slow corner and 0.16 to 0.24 ns at the fast corner (run 37). The hold at
+the SRAM inputs rests mostly on hold buffers.
 
 Capture writes and correlator reads never meet on one SRAM, because correlation
 starts when the window is complete. Accumulation and cancellation use the
@@ -433,10 +435,11 @@ clock gate, open only while the test runs, in the cycle of the start and in
 reset. The gates of the profile and reference wrappers are also open during
 the first pass, and those of the capture wrappers open with the test's
 requests as with functional ones. The test port's clock pin ``A_BIST_CLK``
-of a profile bank is on ``clk`` beside ``A_CLK`` and gets the same clock
-advance (section 9.3). The macro takes no clock energy there while its test
-controls are low, and the controller holds them low outside the test's
-operations. After the test the memory contents are undefined, and
+of a profile bank is on the wrapper's gated clock beside ``A_CLK`` and gets
+the same clock advance (section 9.3). The gate is open in every cycle of the
+first pass, so the macro switches between its two clock pins while both are
+high or both low, and the controller holds the test controls low outside the
+test's operations. After the test the memory contents are undefined, and
 ``REF_READY`` is cleared by the start.
 
 7 Clocks, resets and crossings
@@ -556,7 +559,11 @@ reset is low from time zero still loads the reset values. The three gates of
 release 1.0 (lanes, cancellation, MER) have no such term. In a cycle in which
 a gate is closed, every register behind it would hold its value with a
 free-running clock too, except for the SRAM wrappers' address and data
-registers, whose values are then never used (below). The function at the ports
+registers, whose values are then never used (below). An SRAM wrapper's gate
+also clocks its macro from release 1.4: the macro takes an edge in the cycle
+after a request, in which ``men_q`` holds the gate open, and its output holds
+between accesses without a clock, since the read register takes it only
+while ``read_q`` holds the gate open. The function at the ports
 is therefore the same, cycle for cycle, as with a free-running clock. The
 table below gives the groups, their load
 condition, and the share of the workload's cycles in which the gate is open
@@ -597,17 +604,24 @@ function needs their clock in every cycle or because they are synchronizers:
 the sample port registers and the capture window (``u_capture``, 66), the
 frame sequencer's state and counters (``u_frame_ctrl``, 51), the core half of
 the ring handshake with its synchronizers (``u_ring_bridge``, 24) and the
-core reset synchronizer (``u_core_reset``, 2). The spare flip-flops (125)
-stay on free-running leaves too, so that a metal-only change can use them for
-a register that loads in any cycle. The SRAM macros' clock pins are not
-gated. The ``ring_clk`` domain (91 registers) has no gate.
+core reset synchronizer (``u_core_reset``, 2). Of the 125 spare flip-flops,
+those within 75 um of an ``accum`` register stay on free-running leaves, so
+that a metal-only change can use them for a register that loads in every
+cycle (revision B's flag). The others are clocked from the gated tree of the
+nearest register, and a metal-only change that needs one in another domain
+moves its clock pin to a leaf of that domain (*SFN Echo Analyzer:
+Floorplan*, section 8). Until release 1.3 every spare flip-flop and every
+SRAM clock pin hung on the free-running tree, which then reached the whole
+die: in run 25 it held 415 tree buffers at 5.60 mW, of which 2.85 mW fed the
+spare flip-flops and 0.67 mW the SRAM clock pins (``scripts/clock_reach.py``).
+The ``ring_clk`` domain (91 registers) has no gate.
 
 9.3 Clock tree and test
 -----------------------
 
 The ``clk`` tree starts at the south-centre port and is built at a fanout of 8
-at most. Each clock gate is placed at the centre of the registers that it
-clocks, and the tree below it is built from there. Scan uses
+at most. Each clock gate is placed at the centre of the registers and SRAM
+clock pins that it clocks, and the tree below it is built from there. Scan uses
 sg13g2_sdfrbpq_1 flip-flops in eight chains, seven on ``clk`` and one on
 ``ring_clk``. In shift mode ``scan_en`` opens every gate.
 
@@ -729,3 +743,15 @@ the default effort took the starting utilization to 52.7%, over the 52.4%
 limit. The highest effort gives 64,116 cells (64,620 in release 1.2) and a
 starting utilization of 52.3% (run 25). The workload power at 7.40 ns is
 27.68 mW at the typical corner (run 25), within the 28.0 mW limit.
+
+Release 1.4 feeds each SRAM macro's clock pins from its wrapper's existing
+clock gate, for power. In run 26's power table the free-running ``clk`` tree
+took 5.60 mW of release 1.3's 27.68 mW, and 0.67 mW of it fed the 24 SRAM
+clock pins across the die, while the wrappers' gates were open only 1.9% to
+11.7% of the workload. The gate is open in every cycle in which the macro
+must take an edge, so no latency or cycle count changes: the bench passes
+unchanged, with a frame of 71,682 cycles (run 37), and the memory self-test
+with its fault runs. The ``test_clk`` port of the 256x48 wrapper became the
+parameter ``TEST_CLOCK``, set for the profile banks, whose test port clock
+follows the same gate. The change had one reviewer's reading (*SFN Echo
+Analyzer: Design Review*, section 7).

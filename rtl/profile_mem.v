@@ -51,7 +51,7 @@ module profile_mem (
     // Banks, lag mod 8
     // ========================================================================
 
-    sram_256x48 u_ram0 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram0 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -61,7 +61,6 @@ module profile_mem (
         .wdata      (wdata[47:0]),
         .rdata      (rdata[47:0]),
         .rvalid     (rvalid[0]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),
@@ -69,7 +68,7 @@ module profile_mem (
         .test_data  (test_data)
     );
 
-    sram_256x48 u_ram1 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram1 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -79,7 +78,6 @@ module profile_mem (
         .wdata      (wdata[95:48]),
         .rdata      (rdata[95:48]),
         .rvalid     (rvalid[1]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),
@@ -87,7 +85,7 @@ module profile_mem (
         .test_data  (test_data)
     );
 
-    sram_256x48 u_ram2 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram2 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -97,7 +95,6 @@ module profile_mem (
         .wdata      (wdata[143:96]),
         .rdata      (rdata[143:96]),
         .rvalid     (rvalid[2]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),
@@ -105,7 +102,7 @@ module profile_mem (
         .test_data  (test_data)
     );
 
-    sram_256x48 u_ram3 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram3 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -115,7 +112,6 @@ module profile_mem (
         .wdata      (wdata[191:144]),
         .rdata      (rdata[191:144]),
         .rvalid     (rvalid[3]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),
@@ -123,7 +119,7 @@ module profile_mem (
         .test_data  (test_data)
     );
 
-    sram_256x48 u_ram4 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram4 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -133,7 +129,6 @@ module profile_mem (
         .wdata      (wdata[239:192]),
         .rdata      (rdata[239:192]),
         .rvalid     (rvalid[4]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),
@@ -141,7 +136,7 @@ module profile_mem (
         .test_data  (test_data)
     );
 
-    sram_256x48 u_ram5 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram5 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -151,7 +146,6 @@ module profile_mem (
         .wdata      (wdata[287:240]),
         .rdata      (rdata[287:240]),
         .rvalid     (rvalid[5]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),
@@ -159,7 +153,7 @@ module profile_mem (
         .test_data  (test_data)
     );
 
-    sram_256x48 u_ram6 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram6 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -169,7 +163,6 @@ module profile_mem (
         .wdata      (wdata[335:288]),
         .rdata      (rdata[335:288]),
         .rvalid     (rvalid[6]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),
@@ -177,7 +170,7 @@ module profile_mem (
         .test_data  (test_data)
     );
 
-    sram_256x48 u_ram7 (
+    sram_256x48 #(.TEST_CLOCK(1)) u_ram7 (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
@@ -187,7 +180,6 @@ module profile_mem (
         .wdata      (wdata[383:336]),
         .rdata      (rdata[383:336]),
         .rvalid     (rvalid[7]),
-        .test_clk   (clk),
         .test_en    (test_en),
         .test_req   (test_req),
         .test_write (test_write),

@@ -3,7 +3,9 @@
 // Registered wrapper of one 256x48 single-port SRAM
 // ============================================================================
 
-module sram_256x48 (
+module sram_256x48 #(
+    parameter TEST_CLOCK = 0
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -15,7 +17,6 @@ module sram_256x48 (
     output reg         rvalid,
 
     // macro test port
-    input  wire        test_clk,
     input  wire        test_en,
     input  wire        test_req,
     input  wire        test_write,
@@ -37,10 +38,12 @@ module sram_256x48 (
     // Clock gate
     // ========================================================================
 
-    // The registers take a clock only while a request is taken, a read is in
-    // flight, the test port is selected or the reset is asserted. The macro
-    // samples address and data only with men_q, which follows a cycle with
-    // req, so their held values are never used.
+    // The registers and the macro take a clock only while a request is taken,
+    // a read is in flight, the test port is selected or the reset is
+    // asserted. The macro samples address and data only with men_q, which
+    // follows a cycle with req, so their held values are never used, and its
+    // output holds between accesses without a clock. A bank whose test port
+    // is used (TEST_CLOCK) takes its test clock from the same gate.
     wire active = req | men_q | read_q | rvalid | test_en | ~rst_n;
     wire gclk;
 
@@ -93,7 +96,7 @@ module sram_256x48 (
     end
 
     RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
-        .A_CLK       (clk),
+        .A_CLK       (gclk),
         .A_MEN       (men_q),
         .A_WEN       (wen_q),
         .A_REN       (ren_q),
@@ -102,7 +105,7 @@ module sram_256x48 (
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
         .A_BM        ({48{1'b1}}),
-        .A_BIST_CLK  (test_clk),
+        .A_BIST_CLK  (TEST_CLOCK ? gclk : 1'b0),
         .A_BIST_EN   (test_en),
         .A_BIST_MEN  (test_req),
         .A_BIST_WEN  (test_write),

@@ -33,10 +33,11 @@ module sram_512x16 (
     // Clock gate
     // ========================================================================
 
-    // The registers take a clock only while a request is taken, a read is in
-    // flight, the self-test runs or the reset is asserted. The macro samples
-    // address and data only with men_q, which follows a cycle with req, so
-    // their held values are never used outside the self-test.
+    // The registers and the macro take a clock only while a request is
+    // taken, a read is in flight, the self-test runs or the reset is
+    // asserted. The macro samples address and data only with men_q, which
+    // follows a cycle with req, so their held values are never used outside
+    // the self-test, and its output holds between accesses without a clock.
     wire active = req | men_q | read_q | rvalid | test_en | ~rst_n;
     wire gclk;
 
@@ -96,7 +97,7 @@ module sram_512x16 (
     assign test_fail = test_en & rvalid & (rdata != din_q);
 
     RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
-        .A_CLK       (clk),
+        .A_CLK       (gclk),
         .A_MEN       (men_q),
         .A_WEN       (wen_q),
         .A_REN       (ren_q),
