@@ -279,6 +279,23 @@ leaf to the nearest leaf with room. In L3 none had to move (``3_cts.log``).
 The final stage fails if a spare cell has moved or changed since global
 placement.
 
+Until release 1.3 every spare flop hung on a free-running leaf, so the
+free-running tree reached every second cluster of the die (2.85 mW of its
+5.60 mW in run 25). From release 1.4 the clock stage joins each spare flop
+that is not near accum to the gated ``clk`` net of the nearest register
+before the tree is built, and the tree takes it as one more register of that
+gate. In run 37, 118 flops joined gated nets, their nearest register 64.5 um
+away on average and 528.6 um at most, and 7 stayed on free-running leaves. A
+metal-only change uses a spare flop in one of two ways, both on metal alone:
+in the domain of the gate that already clocks it, or, for a register that
+must load in every cycle or belongs to another gate, by moving its clock pin
+to the nearest leaf of the wanted domain that keeps the fanout limit. Every
+leaf is built with at most seven sinks, so each has a free place. Revision B
+takes its flag from the flops near accum, which are already on free-running
+leaves, and moves the clock pin only when none is left. On run 37 it took
+``spare_82_flop``, which stayed on its leaf of four sinks, 17.0 um from the
+leaf's driver (run 38).
+
 9 Scan
 ======
 
@@ -323,12 +340,55 @@ Routing and final   55.6%         55.7%         55.9%
 
 The repair on the routed wires mends setup as well as slew and hold. At
 7.40 ns the flow's routed timing of run 24 read +0.063 ns where the sign-off
-read -0.307 ns, because the flow priced wires on a faster extraction than the
-sign-off's and saw less load on long nets with slow edges (the worst a NAND2
-driving 163 fF into a profile bank's ``din_q``, with a 1.5 ns edge). The
-repair now prices every net exactly and aims at +0.4 ns of setup slack
-rather than zero. Run 25 then signed off at +0.129 ns setup at the slow
-corner and +0.086 ns hold at the fast corner.
+read -0.307 ns, and release 1.3's repair aimed at +0.4 ns to cover a
+difference whose cause was not known (run 25: flow +0.425 ns, sign-off
++0.129 ns).
+
+Run 35 compared the two timers on run 25's routed database, path by path,
+over the sign-off's 100 worst setup endpoints at the slow corner
+(``make timing_correlation``). With the sign-off's own parasitics, the flow's
+timer reads the same slacks within 1 ps but for one SRAM read path (11 ps),
+so the whole difference lies in the parasitics. The table below gives the
+mean of each term's part in the slack, flow minus sign-off, for the flow as
+it was and after each mend.
+
+==========================  ==========  ==========  ==========  ==========
+Term (ns)                   Before      Cuts        Cuts, 1.12  Engine
+==========================  ==========  ==========  ==========  ==========
+Launch clock, cells         +0.030      +0.050      -0.008      +0.009
+Launch clock, wires         +0.120      +0.017      0.000       +0.005
+Data, cells                 +0.070      +0.113      -0.078      -0.041
+Data, wires                 +0.047      +0.011      +0.001      +0.001
+Capture clock, cells        -0.033      -0.046      +0.005      -0.010
+Capture clock, wires        -0.100      -0.015      0.000       -0.005
+Common-path credit          +0.013      -0.002      +0.001      0.000
+Worst slack, flow           +0.425      +0.390      +0.046      +0.096
+Worst slack, difference     +0.296      +0.261      -0.083      -0.032
+Largest endpoint            +0.326      +0.280      -0.147      -0.090
+==========================  ==========  ==========  ==========  ==========
+
+Three terms made the difference. The platform's wire settings give every cut
+layer a tenth of the resistance of the kit's technology LEF (2 against
+20 ohm), which the sign-off's extraction takes, so the flow read the clock
+tree's wires, which climb to Metal3 to Metal5 through stacked cuts, 0.10 to
+0.12 ns too fast on each side, and the part not common to launch and capture
+passed into the slack. The sign-off reads the slow corner at 1.12 times the
+nominal capacitance, the flow at nominal, so the flow's data cells were
+fast. With both mended, the flow's own extraction engine still read 3.0%
+more capacitance on short nets than the sign-off's, so its data cells were
+0.078 ns slow on average. An older engine of the same tool reads within 0.3%
+of the sign-off's capacitance, and with it every term is within 0.05 ns on
+average: the worst slack reads 0.032 ns below the sign-off and no endpoint
+more than 0.090 ns from it. Extraction options that the sign-off's tool
+takes by default (50 ohm segments, 0.1 fF coupling threshold) changed
+nothing. The routed stages now extract that way (``flow/settings.tcl``,
+section Extraction), and the repair aims at +0.25 ns, the release's setup
+margin, with no offset.
+
+On run 37, the first layout made this way, the flow read +0.431 ns and the
+sign-off +0.431 ns. Hold at the fast corner read +0.116 ns in the flow and
++0.079 ns at sign-off, since the flow reads both corners on the slow
+corner's capacitance.
 
 11 Clock Trees
 ==============

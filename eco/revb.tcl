@@ -228,7 +228,16 @@ set anchor_b [median_point [list [centre [[driver_of $sat_event] getInst]] \
                                  [centre $status_gate]]]
 puts "revb: change b anchored at [lmap v $anchor_b { expr {$v / double($dbu)} }] um"
 
+# The flag must load in every cycle, so the flop is taken from the spares
+# that already hang on ungated clk leaves (those near accum), and from the
+# others, which a gated leaf clocks, only when none is left.
+set all_flops [dict get $free_spares $::spares(flop)]
+set ungated [ungated_leaves clk]
+set leaf_flops [lmap inst $all_flops { if {[dict exists $ungated [[$inst findITerm CLK] getNet]]} { set inst } else continue }]
+puts "revb: [llength $leaf_flops] free spare flops on ungated clk leaves"
+if {[llength $leaf_flops]} { dict set free_spares $::spares(flop) $leaf_flops }
 set flop [take_spare $::spares(flop) $anchor_b b "saturation flag, STATUS bit 2"]
+dict set free_spares $::spares(flop) [lsearch -all -inline -not -exact $all_flops $flop]
 set flop_point [centre $flop]
 
 # next = ~period_start & (flag | sat_event). The second NOR is a NOR4 of the

@@ -15,8 +15,9 @@ set reports $::layout_dir/3_cts
 # ----------------------------------------------------------------------------
 
 # The placer puts a gate near its enable's driver. Each gate moves to the
-# centre of the registers that it clocks, so that the tree below it starts in
-# the middle of its group and only one net runs from the parent tree to it.
+# centre of the registers and SRAM clock pins that it clocks, so that the
+# tree below it starts in the middle of its group and only one net runs from
+# the parent tree to it.
 set block [ord::get_db_block]
 set moved_gates 0
 foreach inst [$block getInsts] {
@@ -26,9 +27,16 @@ foreach inst [$block getInsts] {
     set sum_y 0.0
     set sinks 0
     foreach iterm [load_pins $net] {
-        set box [[$iterm getInst] getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            if {!$found} { stage_fail "no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+            set sum_x [expr {$sum_x + $pin_x}]
+            set sum_y [expr {$sum_y + $pin_y}]
+        } else {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
         incr sinks
     }
     if {$sinks == 0} { stage_fail "clock gate [$inst getName] clocks nothing" }
@@ -64,6 +72,48 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock: [llength $sram_clocks] SRAM clock pins advanced"
 set_clock_latency $::clock(sram_advance) $sram_clocks
+
+# Spare flops away from the accumulate unit join the gated clk net of the
+# nearest register before the tree is built, so that the free-running tree
+# does not reach every second spare cluster. Such a flop then takes a clock
+# only while that gate is open, and stands in its tree as one more register.
+# A change that needs the flop in another domain moves its clock pin to a
+# leaf of that domain, as the floorplan description gives.
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm clk] getNet]
+set gated_sinks {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] ne $clock_port_net} continue
+    set net [[$inst findITerm GCLK] getNet]
+    foreach iterm [load_pins $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend gated_sinks [list {*}[[$iterm getInst] getLocation] $net]
+    }
+}
+set near_spares [spare_flops_near $::spares(leaf_module)]
+set distances {}
+foreach inst [$block getInsts] {
+    if {![string match "$::spares(prefix)*_flop" [$inst getName]] || $inst in $near_spares} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach sink $gated_sinks {
+        lassign $sink sink_x sink_y net
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { stage_fail "no gated clk register for [$inst getName]" }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $best
+    lappend distances [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+}
+puts [format "spares: %d flops on gated clk nets, nearest register %.1f um away on average and %.1f um at most, %d near %s free-running" \
+    [llength $distances] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances] \
+    [llength $near_spares] $::spares(leaf_module)]
 
 # Liberty limits every net to a fanout of 8, clock leaves included. Leaves
 # take one sink less, so that a metal-only change can hang a spare flop on
