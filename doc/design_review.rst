@@ -405,3 +405,121 @@ items found from there to sign-off are listed in the table below.
        (*SFN Echo Analyzer: Verification*, section 8).
      - the eight runs on run 25 (all pass), and a copy with the core
        released one edge early, which fails the resets run
+
+7 Release 1.4
+=============
+
+The plan of release 1.4 (margin at 7.40 ns) was read before the work, and
+its findings P1 to P5 are listed first. Each serious finding names the run or
+check that shows it handled. The change that feeds the SRAM clock pins from
+their wrappers' gates then had one reviewer's reading, who did not write it
+and worked cycle-by-cycle cases through the wrappers, the memory self-test,
+the testbench's SRAM models and the kit's; the findings S1 to S6 follow. The
+reviewer also ran the old and the new wrappers side by side for 60,050 cycles
+of random traffic with test-port windows and reset pulses, with both SRAM
+models (no difference in ``rdata``, ``rvalid`` or ``test_fail``; both gates
+closed in 21,834 of those cycles), and a copy without ``men_q`` in the gate
+enable, which gave 29,709 differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the spare flops, the SRAM clock pins and the gate inputs taken
+       off the free-running tree, no ungated leaf is left near ``accum``,
+       and revision B's flag, which must load in every cycle, has no clock
+       within the clock-pin slew limit.
+     - serious
+     - The spare flops near ``accum`` stay on free-running leaves of at
+       most seven sinks; every other spare flop has a metal-only way to a
+       leaf of any domain (*SFN Echo Analyzer: Floorplan*, section 8), and
+       revision B takes its flag from the free-running ones.
+     - the final stage's leaf check; revision B tried on run 37, the first
+       layout with the new spare clocking (run 38: the flag flop on a
+       free-running leaf of four sinks, 17.0 um from its driver)
+   * - P2
+     - A gate moved toward the port loses enable setup slack, and gated
+       SRAM clock pins must still lead their registers.
+     - serious
+     - No gate was moved toward the port. Each gate is placed at the centre
+       of its registers and SRAM clock pins, and the SRAM advance is built
+       below the gate.
+     - ``make clock_report`` at both corners on run 37: worst enable setup
+       +0.698 ns, SRAM advance 0.442 ns slow and 0.200 ns fast, SRAM read
+       paths +0.431 ns, SRAM input hold +0.079 ns
+   * - P3
+     - The routing target named only the tile beside capture 4 and 5,
+       while the gap also holds 163% and 153% tiles beside profile banks
+       0, 1, 3 and 4.
+     - serious
+     - Every tile at or over 110% is listed with the nets that cross it
+       (``scripts/congestion_tiles.tcl``). The profile-side tiles are
+       crossed mostly by the write data and address of profile banks 0
+       and 3 (66 of 125 nets), not by self-test lines (2).
+     - run 35's tile list (``runs/congestion_tiles_run25.txt``) and the
+       trials of run 36
+   * - P4
+     - A clean-checkout release run made before 1.4's rows and views are
+       committed fails the record and rebuilt checks.
+     - moderate
+     - The rows are recorded and the views committed first.
+     - the release run of 1.4 (not yet made)
+   * - P5
+     - A timing correlation could close without a fix, by judging the
+       sign-off's timer wrong.
+     - moderate
+     - The sign-off is the reference. The flow's parasitics were mended
+       (cut resistances, slow-corner capacitance, extraction engine).
+     - ``make timing_correlation`` on run 25 (run 35): worst slack within
+       0.032 ns, every endpoint within 0.090 ns
+   * - S1
+     - Writes, reads and latency with the gated macro clock.
+     - none
+     - None needed. A request opens the gate for the cycle after it, in
+       which ``men_q`` holds it open at the macro's edge, and ``read_q``
+       holds it open when ``rdata`` loads, so the word comes in the same
+       cycle as before.
+     - bench (run 37), the side-by-side run
+   * - S2
+     - Output hold and the memory self-test with both clock pins of a
+       profile bank on the gated clock.
+     - none
+     - None needed. The first pass holds the gate open, so the macro
+       switches between its clock pins while both are high or both low.
+     - selftest run with its fault runs (reviewer's run: 138,487 to
+       138,494 cycles against 138,489)
+   * - S3
+     - Scan and reset: ``scan_en`` opens the gate in shift, ``~rst_n``
+       in reset, and the ATPG model takes SRAM outputs as unknown.
+     - none
+     - None needed.
+     - scan patterns of the next release run
+   * - S4
+     - The -0.5 ns advance must now be built below each wrapper gate. If
+       the tree makes the wrapper's registers late instead, paths out of
+       them lose time, and the read paths (+0.348 ns in run 25) and the
+       input hold (+0.086 ns) have little room.
+     - moderate
+     - The advance is measured at both corners after the tree.
+     - clock report of run 37: advance 0.386 to 0.513 ns slow, 0.157 to
+       0.235 ns fast; read paths +0.431 ns, input hold +0.079 ns. The
+       report prints the advance but does not fail on it (listed in
+       section 3).
+   * - S5
+     - The Block Specification (sections 6, 6.1, 9.2, 9.3, 12) and the
+       Floorplan (section 11) said the SRAM clock pins were on ``clk``.
+     - moderate
+     - Rewritten.
+     - this release's documents
+   * - S6
+     - ``TEST_CLOCK`` defaults to 0, so a future bank that uses its test
+       port and forgets the parameter has a dead test clock.
+     - low
+     - Left as it is. The memory self-test would fail on such a bank.
+     - selftest run

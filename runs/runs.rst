@@ -371,3 +371,53 @@ which the router may still use. The table below lists the runs in order.
      - n/a
      - n/a
      - `031_after_release_1_3.rst`
+   * - 35
+     - 1c90df8
+     - timing correlation on run 25's routed database: the sign-off's 100 worst setup endpoints read by the flow's extraction and by the sign-off's parasitics; flow +0.425 ns against sign-off +0.129 ns before, +0.096 ns after the extraction was mended
+     - +0.129
+     - 0.000
+     - +0.086
+     - n/a
+     - n/a
+     - n/a
+     - `035_margin_7_40.rst`
+   * - 36
+     - ed614db
+     - routing trials on release 1.3's netlist, judged after the clock tree and global routing: west gap 26.4 um apart from the reference SRAMs' gap, channel A 180 um, and both with an aligned gap; fullest tile 180%, 188% and 180% against 168%
+     - +0.299 to +0.402 (flow, clock tree)
+     - n/a
+     - +0.100 (flow)
+     - fullest 180 to 188%, 221 to 401 tiles over 100%
+     - n/a
+     - n/a
+     - `035_margin_7_40.rst`
+   * - 37
+     - 4324757
+     - layout of release 1.3's netlist with the mended extraction and spare flops joined to gated leaves after the tree; stopped in the final stage on a clock-pin slew over 150 ps (spare flops up to 885 um from their leaf's driver)
+     - +0.308 (flow)
+     - 0.000
+     - +0.097 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - `035_margin_7_40.rst`
+   * - 38
+     - 1c90df8
+     - layout of release 1.4's RTL (SRAM clocks behind the wrappers' gates) with spare flops on gated nets before the tree; sign-off slack, clocks, electrical and power checks pass, 22.83 mW
+     - +0.431
+     - 0.000
+     - +0.079
+     - fullest 168%, 245 tiles over 100%
+     - 0
+     - 1,225,691
+     - `035_margin_7_40.rst`
+   * - 39
+     - 1c90df8
+     - revision B's ECO on run 38: 17 spare cells, the flag flop taken from the spares on free-running leaves
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `035_margin_7_40.rst`
