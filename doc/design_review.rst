@@ -440,8 +440,8 @@ enable, which gave 29,709 differences.
        most seven sinks; every other spare flop has a metal-only way to a
        leaf of any domain (*SFN Echo Analyzer: Floorplan*, section 8), and
        revision B takes its flag from the free-running ones.
-     - the final stage's leaf check; revision B tried on run 37, the first
-       layout with the new spare clocking (run 38: the flag flop on a
+     - the final stage's leaf check; revision B tried on run 38, the first routed
+       layout with the new spare clocking (run 39: the flag flop on a
        free-running leaf of four sinks, 17.0 um from its driver)
    * - P2
      - A gate moved toward the port loses enable setup slack, and gated
@@ -450,7 +450,7 @@ enable, which gave 29,709 differences.
      - No gate was moved toward the port. Each gate is placed at the centre
        of its registers and SRAM clock pins, and the SRAM advance is built
        below the gate.
-     - ``make clock_report`` at both corners on run 37: worst enable setup
+     - ``make clock_report`` at both corners on run 38: worst enable setup
        +0.698 ns, SRAM advance 0.442 ns slow and 0.200 ns fast, SRAM read
        paths +0.431 ns, SRAM input hold +0.079 ns
    * - P3
@@ -485,7 +485,7 @@ enable, which gave 29,709 differences.
        which ``men_q`` holds it open at the macro's edge, and ``read_q``
        holds it open when ``rdata`` loads, so the word comes in the same
        cycle as before.
-     - bench (run 37), the side-by-side run
+     - bench (run 38), the side-by-side run
    * - S2
      - Output hold and the memory self-test with both clock pins of a
        profile bank on the gated clock.
@@ -507,7 +507,7 @@ enable, which gave 29,709 differences.
        input hold (+0.086 ns) have little room.
      - moderate
      - The advance is measured at both corners after the tree.
-     - clock report of run 37: advance 0.386 to 0.513 ns slow, 0.157 to
+     - clock report of run 38: advance 0.386 to 0.513 ns slow, 0.157 to
        0.235 ns fast; read paths +0.431 ns, input hold +0.079 ns. The
        report prints the advance but does not fail on it (listed in
        section 3).

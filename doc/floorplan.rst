@@ -284,7 +284,7 @@ free-running tree reached every second cluster of the die (2.85 mW of its
 5.60 mW in run 25). From release 1.4 the clock stage joins each spare flop
 that is not near accum to the gated ``clk`` net of the nearest register
 before the tree is built, and the tree takes it as one more register of that
-gate. In run 37, 118 flops joined gated nets, their nearest register 64.5 um
+gate. In run 38, 118 flops joined gated nets, their nearest register 64.5 um
 away on average and 528.6 um at most, and 7 stayed on free-running leaves. A
 metal-only change uses a spare flop in one of two ways, both on metal alone:
 in the domain of the gate that already clocks it, or, for a register that
@@ -292,9 +292,9 @@ must load in every cycle or belongs to another gate, by moving its clock pin
 to the nearest leaf of the wanted domain that keeps the fanout limit. Every
 leaf is built with at most seven sinks, so each has a free place. Revision B
 takes its flag from the flops near accum, which are already on free-running
-leaves, and moves the clock pin only when none is left. On run 37 it took
+leaves, and moves the clock pin only when none is left. On run 38 it took
 ``spare_82_flop``, which stayed on its leaf of four sinks, 17.0 um from the
-leaf's driver (run 38).
+leaf's driver (run 39).
 
 9 Scan
 ======
@@ -385,7 +385,7 @@ nothing. The routed stages now extract that way (``flow/settings.tcl``,
 section Extraction), and the repair aims at +0.25 ns, the release's setup
 margin, with no offset.
 
-On run 37, the first layout made this way, the flow read +0.431 ns and the
+On run 38, the layout of release 1.4, the flow read +0.431 ns and the
 sign-off +0.431 ns. Hold at the fast corner read +0.116 ns in the flow and
 +0.079 ns at sign-off, since the flow reads both corners on the slow
 corner's capacitance.

@@ -341,7 +341,7 @@ buffers cover the rest. The advance scales with the cell delays, to about
 fast). From release 1.4 the macro's clock pins are fed from its wrapper's
 clock gate (section 9.2), so the advance is built in the gate's own tree: the
 SRAM clock pins lead the mean arrival at the registers by 0.39 to 0.51 ns at
-the slow corner and 0.16 to 0.24 ns at the fast corner (run 37). The hold at
+the slow corner and 0.16 to 0.24 ns at the fast corner (run 38). The hold at
 the SRAM inputs rests mostly on hold buffers.
 
 Capture writes and correlator reads never meet on one SRAM, because correlation
@@ -750,7 +750,7 @@ took 5.60 mW of release 1.3's 27.68 mW, and 0.67 mW of it fed the 24 SRAM
 clock pins across the die, while the wrappers' gates were open only 1.9% to
 11.7% of the workload. The gate is open in every cycle in which the macro
 must take an edge, so no latency or cycle count changes: the bench passes
-unchanged, with a frame of 71,682 cycles (run 37), and the memory self-test
+unchanged, with a frame of 71,682 cycles (run 38), and the memory self-test
 with its fault runs. The ``test_clk`` port of the 256x48 wrapper became the
 parameter ``TEST_CLOCK``, set for the profile banks, whose test port clock
 follows the same gate. The change had one reviewer's reading (*SFN Echo
