@@ -7,7 +7,64 @@ SFN Echo Analyzer: Release Notes
 .. What each release of sfn_echo holds and how it was checked
 .. ---------------------------------------------------------------------------
 
-1 Release 1.3
+1 Release 1.4 (not yet released)
+================================
+
+Release 1.4 wins margin back at the 135 MHz grade with the same function,
+outline, pins and production test. It is not released: its records and the
+clean-checkout release run are still to be made, and the figures below come
+from the sign-off's ``--only`` runs on run 38 (*sfn_echo: Run Table*).
+
+1.1 What changed and why
+------------------------
+
+* The flow's routed timing now reads the parasitics as the sign-off extracts
+  them: the kit's cut resistances, which the platform's wire settings had
+  lowered tenfold, the slow corner's capacitance factor of 1.12, and the
+  extraction engine that reads the sign-off's capacitance within 0.3%. On
+  release 1.3's database the flow read +0.425 ns where the sign-off read
+  +0.129 ns; it now reads +0.096 ns, and on run 38 +0.431 ns against the
+  sign-off's +0.431 ns. The routed repair aims at +0.25 ns with no offset.
+* Each SRAM macro takes its clock from its wrapper's clock gate (an RTL
+  change, *SFN Echo Analyzer: Block Specification*, section 12), with no
+  latency change.
+* Spare flip-flops away from ``accum`` are clocked from the gated tree of
+  their nearest register. A metal-only change can move a spare flop's clock
+  pin to a leaf of any domain (*SFN Echo Analyzer: Floorplan*, section 8).
+  Revision B takes its flag flop from the spares on free-running leaves.
+* The free-running ``clk`` tree fell from 415 buffers (5.60 mW) to 83
+  (1.70 mW), and the workload power from 27.68 mW to 22.83 mW.
+
+1.2 Figures so far
+------------------
+
+The table below gives run 38 beside release 1.3.
+
+=================================  ===============  ===============  ===============
+Figure                             Target           Release 1.3      Run 38
+=================================  ===============  ===============  ===============
+Workload power                     at most 25.2 mW  27.68 mW         22.83 mW
+Setup, slow corner                 at least +0.25   +0.129 ns        +0.431 ns
+Hold, fast corner                  at least +0.05   +0.086 ns        +0.079 ns
+Fullest global-route tile          at most 110%     168%             168%
+Tiles over 100%                    at most 167      334              245
+Flow's worst setup against the     within 0.05 ns   +0.296 ns        -0.032 ns (run
+sign-off's on one database                                           25's database),
+                                                                     0.000 ns (run 38)
+=================================  ===============  ===============  ===============
+
+1.3 Open items
+--------------
+
+* The routing target is missed after three attempts (run 36): the fullest
+  tile stays at 168% in the gap between the west columns, crossed by the
+  capture memory's common write bus and address.
+* The whole sign-off of both revisions, their records and views, the scan
+  and transition patterns, the self-test's drop, the strict antenna run and
+  the kit's extra DRC rules on 1.4's GDS files, and the clean-checkout
+  release run.
+
+2 Release 1.3
 =============
 
 Release 1.3 is commit f63cd9a. To rebuild it: ``git checkout f63cd9a && make
@@ -45,7 +102,7 @@ mutant_tests``, which catches the self-test mutant that survived in release
 1.2, and gives the supply drop and the current density of the grid on the
 self-test's activity (*SFN Echo Analyzer: Integration Notes*, section 7.5).
 
-1.1 Release runs
+2.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of f63cd9a through ``make
@@ -76,7 +133,7 @@ and the rebuilt abstract and Liberty views equal the committed ones (the
 sign-off's rebuilt check). ``make atpg_target`` read 98.21% and 98.23%. The
 whole ``make signoff`` took 3 h 4 min at f63cd9a with ``THREADS=8``.
 
-1.2 What was run and what was not
+2.2 What was run and what was not
 ---------------------------------
 
 The release runs include every check of the sign-off command in both modes
@@ -94,7 +151,7 @@ run on run 25's revision A, not on revision B, whose ECO changes 52 signal
 nets and no supply wire. Not run: transition-delay patterns, which need the
 chip's at-speed clocking, and metal density.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 Setup slack at 7.40 ns is +0.129 ns and the power 27.68 mW, 0.32 mW under
@@ -107,7 +164,7 @@ counts four survivors that ``make mutant_tests`` catches. The known
 weaknesses W2 to W4, W7 and W8 stay open (*SFN Echo Analyzer: Design
 Review*, section 3). Nothing stands in signoff/pending or tb/pending.
 
-1.4 Checks after the release
+2.4 Checks after the release
 ----------------------------
 
 Four checks were run later on release 1.3's databases, which they leave
@@ -124,7 +181,7 @@ revisions (run 34): 67.93% and 67.94% test coverage, 4,220 and 4,154
 patterns, with no target set. They are not part of release 1.3's hand-off
 (*SFN Echo Analyzer: Verification*, section 6.2).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit a1bff7f. To rebuild it: ``git checkout a1bff7f && make
@@ -156,7 +213,7 @@ proof (*SFN Echo Analyzer: Verification*, section 5). For the patterns, the
 testbench's SRAM models also take a stuck pin, and a memory_pins run
 simulates the self-test with each tie fault on an SRAM pin.
 
-2.1 Release runs
+3.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of a1bff7f through ``make
@@ -187,7 +244,7 @@ hold for them, and the rebuilt abstract and Liberty views equal the
 committed ones (the sign-off's rebuilt check). The whole ``make signoff``
 took 2 h 49 min at a1bff7f (after 13 minutes of stages at 44790a8) with ``THREADS=8``, beside a CI run.
 
-2.2 What was run and what was not
+3.2 What was run and what was not
 ---------------------------------
 
 The release runs include every check of the sign-off command in both modes
@@ -205,7 +262,7 @@ kit's extra DRC rules were run on both GDS files in run 20 (section 5).
 analysis on the self-test's activity, and transition-delay patterns, which
 need the chip's at-speed clocking.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The stuck-at target is met on the collapsed fault list, the project's stated
@@ -217,7 +274,7 @@ figure. The known weaknesses W2 to W4, W7 and W8 stay open, each for the
 reason given in *SFN Echo Analyzer: Design Review*, section 3. Metal
 density is not checked. Nothing stands in signoff/pending or tb/pending.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit d137cc5. It holds both revisions of ``sfn_echo``
@@ -245,7 +302,7 @@ configurations gained two goals: a workload power of at most 28.0 mW, and a
 static drop of at most 0.5%, the block's share of the 3% per rail
 (*SFN Echo Analyzer: Integration Notes*, section 5).
 
-3.1 Release runs
+4.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of d137cc5 through
@@ -272,7 +329,7 @@ The rebuilt DEF files of both revisions were byte-equal to those of runs 11
 and 12, and the rebuilt abstract and Liberty views equal the committed ones.
 The whole ``make signoff`` took 60 minutes with ``THREADS=8``.
 
-3.2 What was run and what was not
+4.2 What was run and what was not
 ---------------------------------
 
 The release runs include every check of the sign-off command in both modes
@@ -284,7 +341,7 @@ Analyzer: Design Review*, section 4). The kit's extra DRC rules are left out
 of the release runs; their own runs on the GDS files of both releases are
 given in section 5.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The known weaknesses W2 to W5 and W7 stay open, each for the reason given in
@@ -297,7 +354,7 @@ the slot between the west macro columns (163%, run 11), with no routing
 violation. Metal density is not checked. Nothing stands in signoff/pending
 or tb/pending.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 28272cf. To rebuild it, check out that commit and run
@@ -317,7 +374,7 @@ signoff/sfn_echo_revb.toml --release``. The views that a chip team takes are
 built by ``make handoff`` and listed in *SFN Echo Analyzer: Integration
 Notes*, section 2.
 
-4.1 Release runs
+5.1 Release runs
 ----------------
 
 The release runs were made from a clean checkout of 28272cf through
@@ -344,7 +401,7 @@ spare map were byte-equal to those of runs 5 and 7, and the rebuilt abstract
 and Liberty views equal the committed ones. The whole ``make signoff`` took
 59 minutes with ``THREADS=8``.
 
-4.2 What was run
+5.2 What was run
 ----------------
 
 The release runs include every check of the sign-off command in both modes
@@ -355,7 +412,7 @@ proof of both routed netlists with no point left to simulation, the clock
 report, the exception endpoints, the spare map and the XOR of both
 revisions' GDS below Metal1.
 
-4.3 What was not run
+5.3 What was not run
 --------------------
 
 - The kit's extra DRC rules are left out of the release runs, as the sign-off
@@ -373,7 +430,7 @@ revisions' GDS below Metal1.
 - The static IR drop assumes the chip's TopMetal2 straps where the
   integration notes place them.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The known weaknesses below stay open, each for the reason given in *SFN Echo
@@ -393,7 +450,7 @@ W5      Surviving mutants, listed in the test plan.
 
 W1, a ring reset that could cut a register write, is fixed in release 1.0.
 
-5 Extra DRC rules
+6 Extra DRC rules
 =================
 
 The sign-off leaves the kit's extra DRC rules out of a release of over
@@ -417,7 +474,7 @@ Release    Revision  Run                    Time        Markers
 Every group ended on all eight GDS files, the latch-up group LU.c and LU.c1
 included, and none found a marker.
 
-6 Tool versions
+7 Tool versions
 ===============
 
 The sign-off command is ``signoff 1.6d``. The flow's tools and their
