@@ -240,6 +240,22 @@ Chip grid, supply to TopMetal1     2.5%         the chip's to check
 Total per rail                     3%
 =================================  ===========  ===========================
 
+The workload's power at 7.40 ns, at the typical corner, is given below for
+the chip's supply budget. Release 1.4 draws less because the SRAM macros and
+most spare flip-flops left the free-running clock tree (*SFN Echo Analyzer:
+Block Specification*, section 9.2).
+
+=====================  ====================  ====================
+Part                   Release 1.3           Release 1.4 (run 38)
+=====================  ====================  ====================
+Flip-flops             13.97 mW              13.27 mW
+Clock tree buffers     9.89 mW               6.17 mW
+Clock gates            0.07 mW               0.07 mW
+SRAMs                  0.32 mW               0.11 mW
+Logic                  3.44 mW               3.21 mW
+Total                  27.68 mW              22.83 mW
+=====================  ====================  ====================
+
 6 Ring
 ======
 
