@@ -11,106 +11,128 @@ hard block on IHP SG13G2 at 117.5 MHz with 16 SRAMs and spare-cell clusters for
 a metal-only revision B. From release 1.3 it is timed at 135.1 MHz (7.40 ns),
 which meets the 117.5 MHz requirement as well.
 
-<img src="runs/placement_units_run25.png" width="900" alt="Placed sfn_echo of run 25: standard cells coloured by unit, SRAM macros labelled">
+<img src="runs/placement_units_run38.png" width="900" alt="Placed sfn_echo of run 38: standard cells coloured by unit, SRAM macros labelled">
 
 ## Targets and results
 
 Release 1.3, the 135 MHz grade (clk at 7.40 ns, no RTL change), is commit
 f63cd9a (runs 28 and 29 of [runs/runs.rst](runs/runs.rst), record
-[runs/027_release_1_3.rst](runs/027_release_1_3.rst)). Its figures below
-come from runs 28 and 29, which equal those of runs 26 and 27. Release 1.2 is
-commit a1bff7f (runs 21 and 22, record
-[runs/021_release_1_2.rst](runs/021_release_1_2.rst)); its figures come from
-run 17 (equal in run 21). Where the revisions differ, both are given.
+[runs/027_release_1_3.rst](runs/027_release_1_3.rst)); `git checkout f63cd9a
+&& make signoff THREADS=8` rebuilds it. Release 1.4 wins margin back at the
+same grade and is not yet released: it has no release commit, and its
+figures below come from run 38 (sign-off `--only` runs on its routed
+revision A) and the runs named in the table
+([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst)).
 
-| Target (specification) | Limit | Release 1.2 (8.51 ns) | Release 1.3 (7.40 ns) |
+| Target (specification) | Limit | Release 1.3 (f63cd9a) | Release 1.4 (run 38, not released) |
 |---|---|---|---|
-| Power, workload, typical corner, at the release's period | at most 28.0 mW (sign-off goal) | 22.9 mW | 27.7 mW |
-| Setup, slow corner, func | slack >= 0 | +0.847 ns | +0.129 ns |
-| Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.092 ns | +0.086 ns |
-| Setup and hold, shift (40 ns) | slack >= 0 | A +1.766 ns, B +1.765 ns; +0.092 ns | A +2.244 ns, B +2.243 ns; +0.086 ns |
-| Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | same |
-| Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack and sdc checks) |
-| Port registers from the mean clock arrival | 0.5 ns (with macros) | 0.034 ns | 0.053 ns |
-| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (workload run) | 71,682 cycles (530.4 us at 7.40 ns) |
-| Size | planned: the estimate of 31,000 cells, corrected at RTL freeze to the measured 63,458 because 32 lanes are the fewest that meet the frame budget (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,620 cells synthesized | 64,100 cells synthesized (synthesis at its highest effort) |
+| Power, workload, typical corner, at 7.40 ns | at most 28.0 mW (sign-off goal); 1.4's target 25.2 mW | 27.7 mW | 22.8 mW |
+| Setup, slow corner, func | slack >= 0; 1.4's target +0.25 ns | +0.129 ns | +0.431 ns |
+| Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.086 ns | +0.079 ns |
+| Flow's routed setup against the sign-off's, same database | 1.4: within 0.05 ns, each of the 100 worst endpoints within 0.10 ns | +0.296 ns, endpoints up to +0.326 ns (run 35) | -0.032 ns and up to -0.090 ns on run 25's database (run 35); 0.000 ns on run 38 |
+| Setup and hold, shift (40 ns) | slack >= 0 | A +2.244 ns, B +2.243 ns; +0.086 ns | see the sign-off record |
+| Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | same SDC |
+| Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack check, run 38) |
+| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (530.4 us at 7.40 ns) | 71,682 cycles (bench on the RTL) |
+| Size | planned 31,000 cells, corrected at RTL freeze to the measured 63,458 (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,100 cells synthesized | 64,374 cells synthesized |
 | Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 4,175,831 um2 | same |
-| Starting utilization | 52%, at most 52.4% from release 1.2 | 52.2% at the floorplan, 55.7% final | 52.3% at the floorplan, 55.9% final |
-| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | 2.41%, farthest cell 71.6 um (floorplan check) | floorplan check passes |
-| Routing layers | signals Metal1 to Metal5, grid to TopMetal1 | Metal2 to Metal5, grid on Metal1, Metal5, TopMetal1 | same |
-| Static IR drop | 3% per rail; the block's share 0.5% (sign-off goal) | 0.048% VDD, 0.052% VSS | 0.069% VDD, 0.064% VSS; in the self-test 0.107% and 0.110% on both revisions |
-| Supply current density | the kit's DC limits per layer and cut | not checked | worst 0.618 of a limit in the workload, 0.954 in the self-test (a via stack), both revisions |
-| DRC, LVS | clean | 0 markers, LVS passes | 0 markers, LVS passes |
-| Kit's extra DRC rules | clean | 0 markers on both GDS files (run 20) | 0 markers on both GDS files (run 30) |
-| Slew, capacitance, fanout | Liberty, fanout 8 | no violation | no violation |
-| Coverage | 90% of lines and branches | 99.7%, 99.0% | 99.7%, 99.0% |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20; `make mutant_tests` catches 6 patches |
-| Stuck-at test coverage | at least 98.0% on each revision | A 98.15%, B 98.16% of collapsed faults; scan patterns alone 97.95% and 97.96% | A 98.21%, B 98.23%; scan patterns alone 98.02% and 98.03% |
-| Scan patterns and test time at 25 MHz | none | A: 2,597 patterns, 128.4 ms; B: 2,649 patterns, 131.1 ms | A: 2,504 patterns, 123.8 ms; B: 2,534 patterns, 125.4 ms |
-| Transition-delay patterns, clk at 7.40 ns | none | not made | A: 4,220 patterns, 208.6 ms, 67.93% test coverage; B: 4,154, 205.5 ms, 67.94% (run 34) |
-| Memory self-test | every address and bit of all 16 SRAMs | March C-, 7 data backgrounds, 16 macros, 138,489 cycles (1.18 ms) | same, 1.025 ms at 7.40 ns |
-| Revision B | metal-only, at most 30 gates a change, spare cells only | 14 + 3 spare cells, 58 nets rerouted | 14 + 3 spare cells, 52 nets rerouted |
+| Starting utilization | at most 52.4% | 52.3% at the floorplan, 55.9% final | 52.3% at the floorplan, 55.7% final |
+| Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | floorplan check passes | floorplan check passes |
+| Routing, global route | 1.4: fullest tile at most 110%, at most 167 tiles over 100% | 168%, 334 tiles | 168%, 245 tiles (missed after three trials, run 36) |
+| Revision B | metal-only, at most 30 gates a change, spare cells only | 14 + 3 spare cells, 52 nets rerouted | 14 + 3 spare cells, 52 nets touched (run 39) |
 
 Power by class, summed from the sign-off's power table by
 `scripts/power_breakdown.py`
-([runs/power_release_1_2.txt](runs/power_release_1_2.txt),
-[runs/power_release_1_3.txt](runs/power_release_1_3.txt)):
+([runs/power_release_1_3.txt](runs/power_release_1_3.txt),
+[runs/power_run38.txt](runs/power_run38.txt)), and the free-running `clk`
+tree by what it reaches (`scripts/clock_reach.py`,
+[runs/clock_reach_run25.txt](runs/clock_reach_run25.txt),
+[runs/clock_reach_run38.txt](runs/clock_reach_run38.txt)):
 
-| Class | Release 1.2 (8.51 ns) | Release 1.3 (7.40 ns) |
+| Class | Release 1.3 | Release 1.4 (run 38) |
 |---|---|---|
-| Flip-flops | 8,850 cells, 12.18 mW | 8,850 cells, 13.97 mW |
-| Clock tree buffers | 1,872, 7.58 mW | 2,055, 9.89 mW |
-| Clock gates | 26, 0.06 mW | 26, 0.07 mW |
-| Logic | 2.79 mW | 3.44 mW |
-| SRAMs | 16, 0.28 mW | 16, 0.32 mW |
-| Total | 22.89 mW | 27.68 mW |
+| Flip-flops | 8,850 cells, 13.97 mW | 8,850 cells, 13.27 mW |
+| Clock tree buffers | 2,055, 9.89 mW | 1,836, 6.17 mW |
+| Of them on the free-running tree | 415, 5.60 mW (2.85 mW for spare flip-flops, 0.67 mW for SRAM clock pins) | 83, 1.70 mW |
+| Clock gates | 26, 0.07 mW | 26, 0.07 mW |
+| Logic | 3.44 mW | 3.21 mW |
+| SRAMs | 16, 0.32 mW | 16, 0.11 mW |
+| Total | 27.68 mW | 22.83 mW |
 
-The clk tree of each release, measured by `make clock_report` with the
-sign-off's parasitics, one corner a session (release 1.3: run 26's
-database):
+The clk tree, measured by `make clock_report` with the sign-off's
+parasitics, one corner a session (release 1.3: run 26's database; release
+1.4: run 38's):
 
-| Figure | 1.2, slow | 1.2, fast | 1.3, slow | 1.3, fast |
+| Figure | 1.3, slow | 1.3, fast | 1.4, slow | 1.4, fast |
 |---|---|---|---|---|
-| Insertion to flip-flops, min / max / mean | 2.067 / 2.242 / 2.124 ns | 0.893 / 0.988 / 0.924 ns | 2.312 / 2.540 / 2.378 ns | 1.005 / 1.122 / 1.057 ns |
-| Skew, all flip-flops / largest clock-gate group | 0.176 / 0.081 ns | 0.095 / 0.042 ns | 0.228 / 0.072 ns | 0.117 / 0.036 ns |
-| SRAM clock pins, mean insertion / advance | 1.651 / 0.473 ns | 0.730 / 0.195 ns | 1.877 / 0.501 ns | 0.836 / 0.221 ns |
-| Profile banks' test clock pins, largest difference from A_CLK | 0.002 ns | 0.000 ns | 0.046 ns | 0.016 ns |
-| Tree buffers, clock gates, largest leaf fanout | 1,853, 26, 7 | same | 2,036, 26, 7 | same |
-| Worst clock gate enable slack | setup +1.385 ns | hold +0.434 ns | setup +1.133 ns | hold +0.439 ns |
+| Insertion to flip-flops, min / max / mean | 2.312 / 2.540 / 2.378 ns | 1.005 / 1.122 / 1.057 ns | 1.974 / 2.247 / 2.059 ns | 0.867 / 0.969 / 0.909 ns |
+| Skew, all flip-flops / largest clock-gate group | 0.228 / 0.072 ns | 0.117 / 0.036 ns | 0.273 / 0.119 ns | 0.101 / 0.055 ns |
+| SRAM clock advance, min / max / mean | 0.399 / 0.587 / 0.501 ns | 0.117 / 0.266 / 0.221 ns | 0.386 / 0.513 / 0.442 ns | 0.157 / 0.235 / 0.200 ns |
+| Profile banks' test clock pins, largest difference from A_CLK | 0.046 ns | 0.016 ns | 0.001 ns | 0.000 ns |
+| Tree buffers, clock gates, largest leaf fanout | 2,036, 26, 7 | same | 1,814, 26, 7 | same |
+| Worst clock gate enable slack | setup +1.133 ns | hold +0.439 ns | setup +0.698 ns | hold +0.493 ns |
 
-The ring_clk tree of release 1.3 has 19 buffers and 0.012 ns of skew at the
-slow corner.
+## Reading the layout (run 38)
 
-## Reading the layout (run 25)
+<img src="runs/congestion_run38.png" width="900" alt="Global-route congestion of run 38 with the fullest tiles marked">
 
-<img src="runs/congestion_run25.png" width="900" alt="Global-route congestion of run 25 with the fullest tiles marked">
+The floorplan and the units' places are those of release 1.3. The clk tree
+with its 26 gates is drawn in
+[runs/clock_tree_run38.png](runs/clock_tree_run38.png): the free-running
+part now runs from the port to the gates and to the few free-running
+registers, and no longer to every second spare cluster or to the SRAMs.
 
-The correlator lanes fill the west of the south band, the MER unit its east,
-and the cancellation engine the spine between the west macro columns and the
-east banks, as in release 1.2. The clk tree with its 26 gates is drawn in
-[runs/clock_tree_run25.png](runs/clock_tree_run25.png).
-
-- The worst setup path (+0.129 ns) runs from capture bank 5's `rvalid` into
-  the self-test's `u_mbist.fail[4]`, 18 cells deep with 6.23 ns of cell
-  delay. The families that failed when release 1.2's layout was timed at
-  7.40 ns (bank read registers into the search, the image decoupling into
-  the subtraction, the correlator control into the accumulate unit, and
-  paths into the banks' write data) now keep +0.18 to +0.69 ns
-  ([runs/023_grade_7_40.rst](runs/023_grade_7_40.rst), section 3).
-- The worst hold path (+0.086 ns) is the data input of reference SRAM 0
-  (`A_DIN[12]`), as in releases 1.1 and 1.2.
-- The fullest global-route tile is still the one in the slot between the
-  west macro columns (168%, as in run 17), and 334 tiles are over 100%
-  (211 in run 17). Detailed routing ends with no violation.
+- The worst setup path (+0.431 ns) is reference SRAM 1's read path into its
+  read register. Every family below +0.25 ns in run 25 now keeps at least
+  +0.52 ns; the self-test compare into `u_mbist.fail` rose from +0.129 ns
+  to +0.583 ns, because the routed repair now sees the load of its long
+  nets as the sign-off does.
+- The worst hold path (+0.079 ns) is a data input of profile bank 2
+  (`A_DIN[16]`), on the SRAM inputs as before.
+- The fullest global-route tile is still in the gap between the west macro
+  columns (168%), crossed by the capture memory's common write bus and
+  address, and 245 tiles are over 100% (334 in run 25). Detailed routing
+  ends with no violation.
 
 ## Status
 
-Release 1.3 is made, and nothing stands in signoff/pending or tb/pending.
+Release 1.3 is made. Release 1.4 is in progress: its RTL, flow and layout
+are committed and its targets of power, setup and hold are met on run 38,
+but its sign-off rows and views are not yet recorded and its clean-checkout
+release run is not made. Nothing stands in signoff/pending or tb/pending.
 The figures of this README come from the runs it names, at commits a1bff7f
-(release 1.2) and f63cd9a (release 1.3), and at f4e42c3, c7124a5 and
-07204e6 for runs 31 to 34 on release 1.3's databases.
+(release 1.2), f63cd9a (release 1.3), f4e42c3, c7124a5 and 07204e6 (runs 31
+to 34 on release 1.3's databases), and 1c90df8 (runs 35 to 39, whose flow
+and RTL later commits leave unchanged).
 
 Closed:
+- The flow's routed timing predicts the sign-off's (run 35, `make
+  timing_correlation`). On release 1.3's routed database the flow read
+  +0.425 ns and the sign-off +0.129 ns. Compared path by path over the
+  sign-off's 100 worst endpoints, the difference came from the parasitics
+  alone: the platform's wire settings gave the cuts a tenth of the kit's
+  resistance, the flow read the slow corner at nominal capacitance, and its
+  extraction engine read 3% more capacitance on short nets. Mended, the
+  flow reads 0.032 ns below the sign-off and no endpoint 0.090 ns or more
+  from it; on run 38 both read +0.431 ns. The routed repair aims at
+  +0.25 ns with no offset (floorplan description, section 10).
+- Release 1.4's power and timing targets on revision A (run 38): 22.83 mW
+  against 25.2 mW, setup +0.431 ns against +0.25 ns, hold +0.079 ns
+  against +0.05 ns. The SRAM macros take their clock from their wrappers'
+  gates (RTL change with one reviewer's reading, design review section 7),
+  and the spare flip-flops away from `accum` hang on gated nets, so the
+  free-running tree fell from 415 buffers and 5.60 mW to 83 and 1.70 mW.
+  The clock gates stay at the centre of their registers (worst enable setup
+  +0.698 ns). The bench passes unchanged on the RTL, with 71,682 frame
+  cycles.
+- Revision B's ECO was tried on run 38, the first routed layout with the new
+  spare clocking (run 39): 17 spare cells, no violation, the flag flop taken
+  from the spares on free-running leaves (four sinks, 17.0 um from its
+  driver).
+- Every global-route tile at or over 110% is listed with the nets that cross
+  it (`scripts/congestion_tiles.tcl`,
+  [runs/congestion_tiles_run25.txt](runs/congestion_tiles_run25.txt)).
+
 - Release 1.3, the 135 MHz grade, is made: from a clean checkout of
   f63cd9a, `make signoff THREADS=8` gave SIGNOFF PASS with `--release` on
   revision A (31 checks, run 28) and revision B (32 checks, run 29), the
@@ -216,8 +238,21 @@ Closed:
   with a fault left out and from models that ignore pin faults.
 
 Open:
+- Release 1.4 is not released: the whole sign-off of both revisions with
+  `--record`, the views committed under views/, and then `make signoff` from
+  a clean checkout of that commit are still to be made. Its self-test drop,
+  current density, strict antenna run, extra DRC rules and transition
+  patterns are not yet run.
+- Release 1.4's routing target is missed after three trials (run 36): the
+  fullest tile stays at 168% in the gap between the west columns (target
+  110%), and 245 tiles are over 100% (target 167). The capture memory's
+  common write bus and address cross that gap between the south band and
+  channel B; widening the gap drew more nets into it, and widening channel A
+  moved the fullest tile to the gap's south end. Moving the bus's registers
+  into channel B was not tried.
 - Release 1.3 leaves little room for a later change: setup +0.129 ns at
-  7.40 ns, and 27.68 mW against the 28.0 mW goal (0.32 mW).
+  7.40 ns, and 27.68 mW against the 28.0 mW goal (0.32 mW). Release 1.4
+  mends both.
 - The stuck-at target is met on the collapsed fault list, which is the
   project's stated measure; the uncollapsed figures of release 1.3 (97.26%
   and 97.28%) stay below 98.0%. The SRAMs still block 6,031 of the 390,396
@@ -241,8 +276,9 @@ Open:
 
 ## Releases
 
-Release 1.3 is commit f63cd9a (runs 25 to 30): `git checkout f63cd9a &&
-make signoff THREADS=8`. Release 1.2 is commit a1bff7f (runs 17 to 22): `git
+Release 1.4 has no release commit yet (runs 35 to 39). Release 1.3 is
+commit f63cd9a (runs 25 to 30): `git checkout f63cd9a && make signoff
+THREADS=8`. Release 1.2 is commit a1bff7f (runs 17 to 22): `git
 checkout a1bff7f && make signoff THREADS=8`. Release 1.1 is commit d137cc5
 (runs 11 to 16): `git checkout d137cc5 && make signoff THREADS=8`. Release
 1.0 is commit 28272cf (runs 6 to 10, 13): `git checkout 28272cf && make
@@ -272,11 +308,16 @@ simulation and the planted-fault checks), `make atpg_target`,
 `make transition_short` (transition-delay patterns of a netlist given by
 `NETLIST` and `OUT`), `make selftest_ir_reva` and `make selftest_ir_revb`
 (drop and current density under the memory self-test), `make
-antenna_strict`, and `make revb_rtl revb_synth revb_layout revb_gds
-revb_scan revb_eq` for revision B. Two scripts read a sign-off run's
-output: `scripts/power_breakdown.py` sums its power table by class, unit and
-clock gate, and `scripts/gds_digest.py` sums a GDS without its time stamps,
-so that a rebuilt GDS can be compared with a released one.
+antenna_strict`, `make timing_correlation` (the flow's routed timing
+against a sign-off run's on the same database, path by path, naming the run
+by `CORRELATION_SIGNOFF`), and `make revb_rtl revb_synth revb_layout
+revb_gds revb_scan revb_eq` for revision B. Scripts that read a sign-off
+run's output: `scripts/power_breakdown.py` sums its power table by class,
+unit and clock gate, `scripts/clock_reach.py` gives the free-running clock
+tree's power by the kind of sink it reaches, and `scripts/gds_digest.py`
+sums a GDS without its time stamps, so that a rebuilt GDS can be compared
+with a released one. `scripts/congestion_tiles.tcl` lists the fullest
+global-route tiles with the nets that cross them.
 
 The project needs the machine's `signoff` command, which is its sign-off, the
 synthesis, layout, simulation and equivalence tools listed with their versions
@@ -292,7 +333,8 @@ with yices for the mutant proofs, and the IHP SG13G2 PDK in `$PDK_ROOT`.
   result words, conflicts and resets
 - [doc/pin_order.rst](doc/pin_order.rst): the south-edge pin order
 - [doc/floorplan.rst](doc/floorplan.rst): outline, macro rows, the west slot,
-  scan, clock trees and layout figures
+  spare clocking, scan, the flow's timing against the sign-off's, clock
+  trees and layout figures
 - [doc/timing_exceptions.rst](doc/timing_exceptions.rst): each exception with
   its endpoints and reason
 - [doc/integration.rst](doc/integration.rst): views and the chip's duties
@@ -302,4 +344,5 @@ with yices for the mutant proofs, and the IHP SG13G2 PDK in `$PDK_ROOT`.
   model, test cases and test plan
 - [doc/verification.rst](doc/verification.rst): netlist checks, mutants,
   stuck-at and transition-delay patterns and the memory self-test
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.3, 1.2, 1.1 and 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): release 1.4 (in progress)
+  and releases 1.3, 1.2, 1.1 and 1.0
