@@ -603,3 +603,28 @@ ring_reset  11    6 s     15 s             pass
 
 A copy of the RTL in which the core leaves reset one ``clk`` edge early
 fails the resets run at 8.51 ns.
+
+9 Flow checks against the sign-off
+==================================
+
+Three scripts of release 1.4 read the layout and a sign-off run's output,
+and none of them judges what the sign-off judges. Each stops with a message
+on an input that it cannot read, and each was seen to fail as given below.
+
+========================================  ==================================  ==========================================
+Script                                    What it gives                       Seen to fail
+========================================  ==================================  ==========================================
+``scripts/timing_correlation.tcl``,       the flow's setup paths of the       on the flow's extraction as it was before
+``.py`` (``make timing_correlation``)     sign-off's 100 worst endpoints,     release 1.4 (worst slack +0.296 ns and an
+                                          term by term, against the           endpoint +0.326 ns from the sign-off's,
+                                          sign-off's table; fails beyond      run 35); a path report line it cannot
+                                          0.05 ns on the worst slack or       read stops it
+                                          0.10 ns on an endpoint
+``scripts/clock_reach.py``                the free-running tree's buffers     on a netlist cut inside or after a
+                                          and power by the kind of sink they  statement, a DEF cut inside NETS, a
+                                          reach; fails if its total leaves    missing file and an empty power table
+                                          the clock domain's by over 1%
+``scripts/congestion_tiles.tcl``          every tile at or over 110% after    on a folder without the clock tree
+                                          global routing, with the nets that  database
+                                          cross it
+========================================  ==================================  ==========================================
