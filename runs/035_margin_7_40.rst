@@ -230,9 +230,74 @@ sinks, 17.0 um from the driver::
 It used 17 spare cells, none added or moved, touched 52 nets and routed with
 no violation. Its sign-off is part of the release's record.
 
-6 Not run
+6 Whole sign-off of revision A (run 40)
+=======================================
+
+The committed flow rebuilt run 38's layout byte for byte (DEF sum
+``ceb3b76e...``) in ``build/layout``. ``make gds handoff_reva
+check_floorplan scan_sim xprop_sim reset_reach eq-routed bench_851_reva``
+and ``make patterns_reva`` then passed as in ``make signoff``, the
+revision's views were copied under ``views/``, and ``signoff run
+signoff/sfn_echo.toml --record -j 8`` gave SIGNOFF PASS with 31 checks (lock
+passed; frozen, levels and record not applicable), writing 15 figures to
+``runs/signoff.csv`` (``signoff_excerpt_run40.txt``). It took about 2 h,
+beside a CI run and the pattern runs. Its figures are given below.
+
+======================================  ==========================
+Figure                                  Run 40
+======================================  ==========================
+Setup, slow / typical / fast (func)     +0.431 / +1.895 / +2.445 ns
+Hold, fast corner (func)                +0.079 ns
+Shift, setup at slow / hold at fast     +2.322 / +0.079 ns
+Workload power                          22.83 mW
+Static drop                             0.049%
+Frame, correlation                      71,682 and 33,972 cycles
+Coverage, lines / branches              99.7% / 99.0%
+Mutants killed, all / control           90% / 95%
+Synthesized cells (sign-off's count)    64,358
+Wire length                             5,148,600 um
+======================================  ==========================
+
+The sign-off's mutant run names the same four survivors as release 1.3's
+(the decoupling clip, the self-test's ``~test_write``, now at line 112 of the
+256x48 wrapper, the gate reset term and ``window_done`` stuck at 1), and
+``make mutant_tests`` catches each of its six patches on the changed RTL.
+The pattern runs and side checks on the same database are below.
+
+=====================================  ==========================================
+Check                                  Run 40
+=====================================  ==========================================
+Scan shift, reset X, reset reach       pass; chains of 1,233 and 1,234 flops
+Routed netlist against the RTL         equivalent (``make eq-routed``)
+Runs at 8.51 ns                        resets, ring and ring_reset pass
+Stuck-at patterns                      98.24% test coverage (97.61% uncollapsed),
+                                       2,541 patterns, 125.6 ms, every pattern
+                                       passing the routed netlist (21.5 M bits),
+                                       planted faults caught
+Transition-delay patterns              68.02% (70.89% uncollapsed), 4,101
+                                       patterns, 202.7 ms
+Self-test drop (``selftest_ir_reva``)  0.103% VDD, 0.091% VSS at 80.75 mW
+Current density, worst                 0.785 of a via stack's limit (0.954 in
+                                       release 1.3)
+Strict antenna (``antenna_strict``)    no marker
+=====================================  ==========================================
+
+7 Revision B (run 41)
+=====================
+
+``make revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop
+revb_eq spare_map bench_851_revb handoff_revb patterns_revb`` on run 40's
+database passed: 17 spare cells (14 and 3), none added or moved, 52 nets
+touched, no router violation, the XOR of both GDS files below Metal1 clean,
+29,575 points proved, the flag flop ``spare_82_flop`` on its free-running
+leaf and linked into the chain between two ``u_frame_ctrl.frame_index``
+flops, the spare map in ``spare_map_revb_run41.txt``, and stuck-at test
+coverage of 98.26% (97.63% uncollapsed). Its whole sign-off with
+``--record`` was started after run 40.
+
+8 Not run
 =========
 
-The whole sign-off of either revision, the scan and transition patterns,
-the self-test's drop and current density, the strict antenna run and the
-kit's extra DRC rules were not run on run 38 in this record.
+The kit's extra DRC rules were not run on release 1.4's GDS files, nor the
+transition patterns' simulation of revision B, nor the self-test's drop of
+revision B. The clean-checkout release run of 1.4 is not made.

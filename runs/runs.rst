@@ -421,3 +421,23 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - n/a
      - `035_margin_7_40.rst`
+   * - 40
+     - b9d189a
+     - revision A of release 1.4 (run 38's database): the whole sign-off with --record, SIGNOFF PASS (31 checks), the project's own checks, stuck-at patterns 98.24%, transition patterns 68.02%, self-test drop 0.103% and 0.091%, no strict antenna marker
+     - +0.431
+     - 0.000
+     - +0.079
+     - fullest 168%, 245 tiles over 100%
+     - 0
+     - 1,225,691
+     - `035_margin_7_40.rst`
+   * - 41
+     - b9d189a
+     - revision B of release 1.4 on run 40's revision A: the ECO, proofs, stuck-at patterns 98.26% and the whole sign-off with --record
+     - see the record
+     - see the record
+     - see the record
+     - n/a
+     - 0
+     - n/a
+     - `035_margin_7_40.rst`
