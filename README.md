@@ -19,10 +19,10 @@ Release 1.3, the 135 MHz grade (clk at 7.40 ns, no RTL change), is commit
 f63cd9a (runs 28 and 29 of [runs/runs.rst](runs/runs.rst), record
 [runs/027_release_1_3.rst](runs/027_release_1_3.rst)); `git checkout f63cd9a
 && make signoff THREADS=8` rebuilds it. Release 1.4 wins margin back at the
-same grade and is not yet released: it has no release commit, and its
-figures below come from run 38 (sign-off `--only` runs on its routed
-revision A) and the runs named in the table
-([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst)).
+same grade and is not yet released: it has no release commit. Its revision
+A passed the whole sign-off with `--record` (run 40, SIGNOFF PASS, 31
+checks), and its figures below come from runs 38 and 40 and the runs named
+in the table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst)).
 
 | Target (specification) | Limit | Release 1.3 (f63cd9a) | Release 1.4 (run 38, not released) |
 |---|---|---|---|
@@ -30,10 +30,16 @@ revision A) and the runs named in the table
 | Setup, slow corner, func | slack >= 0; 1.4's target +0.25 ns | +0.129 ns | +0.431 ns |
 | Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.086 ns | +0.079 ns |
 | Flow's routed setup against the sign-off's, same database | 1.4: within 0.05 ns, each of the 100 worst endpoints within 0.10 ns | +0.296 ns, endpoints up to +0.326 ns (run 35) | -0.032 ns and up to -0.090 ns on run 25's database (run 35); 0.000 ns on run 38 |
-| Setup and hold, shift (40 ns) | slack >= 0 | A +2.244 ns, B +2.243 ns; +0.086 ns | see the sign-off record |
+| Setup and hold, shift (40 ns) | slack >= 0 | A +2.244 ns, B +2.243 ns; +0.086 ns | A +2.322 ns; +0.079 ns (run 40) |
 | Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | same SDC |
-| Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack check, run 38) |
-| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (530.4 us at 7.40 ns) | 71,682 cycles (bench on the RTL) |
+| Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack and sdc checks, run 40) |
+| Static IR drop | 3% per rail; the block's share 0.5% | 0.069% VDD, 0.064% VSS; self-test 0.107% and 0.110% | 0.049% (run 40); self-test 0.103% VDD, 0.091% VSS |
+| Supply current density | the kit's DC limits | worst 0.954 of a via stack's limit (self-test) | worst 0.785 (self-test, run 40) |
+| DRC, LVS, antennas | clean; no antenna marker also without diode credit | clean (run 28); strict antenna clean (run 33) | clean (run 40); strict antenna clean (run 40); the kit's extra DRC rules not yet run |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.7%, 99.0%; 27 of 30, 19 of 20 | 99.7%, 99.0%; 90% and 95% (run 40) |
+| Stuck-at test coverage | at least 98.0% on each revision | A 98.21%, B 98.23% | A 98.24% (run 40), B 98.26% (run 41) |
+| Transition-delay patterns | none | A 67.93%, B 67.94% | A 68.02%, 4,101 patterns (run 40) |
+| Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (530.4 us at 7.40 ns) | 71,682 cycles (run 40) |
 | Size | planned 31,000 cells, corrected at RTL freeze to the measured 63,458 (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,100 cells synthesized | 64,374 cells synthesized |
 | Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 4,175,831 um2 | same |
 | Starting utilization | at most 52.4% | 52.3% at the floorplan, 55.9% final | 52.3% at the floorplan, 55.7% final |
@@ -97,13 +103,14 @@ registers, and no longer to every second spare cluster or to the SRAMs.
 ## Status
 
 Release 1.3 is made. Release 1.4 is in progress: its RTL, flow and layout
-are committed and its targets of power, setup and hold are met on run 38,
-but its sign-off rows and views are not yet recorded and its clean-checkout
-release run is not made. Nothing stands in signoff/pending or tb/pending.
+are committed, its targets of power, setup and hold are met, and its
+revision A passed the whole sign-off with `--record` (run 40), whose rows
+and views are committed. Revision B's sign-off with `--record` (run 41) and
+the clean-checkout release run are not yet made. Nothing stands in signoff/pending or tb/pending.
 The figures of this README come from the runs it names, at commits a1bff7f
 (release 1.2), f63cd9a (release 1.3), f4e42c3, c7124a5 and 07204e6 (runs 31
-to 34 on release 1.3's databases), and 1c90df8 (runs 35 to 39, whose flow
-and RTL later commits leave unchanged).
+to 34 on release 1.3's databases), and 1c90df8 and b9d189a (runs 35 to 41,
+whose flow and RTL later commits leave unchanged).
 
 Closed:
 - The flow's routed timing predicts the sign-off's (run 35, `make
@@ -125,10 +132,21 @@ Closed:
   The clock gates stay at the centre of their registers (worst enable setup
   +0.698 ns). The bench passes unchanged on the RTL, with 71,682 frame
   cycles.
+- Release 1.4's revision A passed the whole sign-off with `--record` (run
+  40, SIGNOFF PASS, 31 checks), with the project's own checks of `make
+  signoff`: scan shift, reset X and reach, the routed netlist proved equal to
+  the RTL, the runs at 8.51 ns, stuck-at patterns at 98.24% with every
+  pattern passing its routed netlist, the self-test's drop (0.103%) and
+  current density (worst 0.785 of a limit), and no strict antenna marker.
+  `make mutant_tests` catches its six patches on the changed RTL.
 - Revision B's ECO was tried on run 38, the first routed layout with the new
-  spare clocking (run 39): 17 spare cells, no violation, the flag flop taken
-  from the spares on free-running leaves (four sinks, 17.0 um from its
-  driver).
+  spare clocking (run 39), and made again on run 40's database (run 41): 17
+  spare cells, none added or moved, no violation, the XOR below Metal1 clean,
+  29,575 points proved, the flag flop taken from the spares on free-running
+  leaves (four sinks, 17.0 um from its driver), stuck-at coverage 98.26%.
+- CI (`.ci/run`) passed on a clean clone of 3ca4fba with an empty HOME in
+  87 minutes on a loaded machine; later commits change documents, records
+  and views.
 - Every global-route tile at or over 110% is listed with the nets that cross
   it (`scripts/congestion_tiles.tcl`,
   [runs/congestion_tiles_run25.txt](runs/congestion_tiles_run25.txt)).
@@ -238,11 +256,11 @@ Closed:
   with a fault left out and from models that ignore pin faults.
 
 Open:
-- Release 1.4 is not released: the whole sign-off of both revisions with
-  `--record`, the views committed under views/, and then `make signoff` from
-  a clean checkout of that commit are still to be made. Its self-test drop,
-  current density, strict antenna run, extra DRC rules and transition
-  patterns are not yet run.
+- Release 1.4 is not released: revision B's whole sign-off with `--record`
+  and then `make signoff` from a clean checkout of that commit are still to
+  be made. The kit's extra DRC rules on 1.4's GDS files, revision B's
+  self-test drop and transition patterns, and the simulation of revision A's
+  transition patterns are not yet run.
 - Release 1.4's routing target is missed after three trials (run 36): the
   fullest tile stays at 168% in the gap between the west columns (target
   110%), and 245 tiles are over 100% (target 167). The capture memory's
