@@ -11,9 +11,10 @@ SFN Echo Analyzer: Release Notes
 ================================
 
 Release 1.4 wins margin back at the 135 MHz grade with the same function,
-outline, pins and production test. It is not released: its records and the
-clean-checkout release run are still to be made, and the figures below come
-from the sign-off's ``--only`` runs on run 38 (*sfn_echo: Run Table*).
+outline, pins and production test. It is not released: revision B's record
+and the clean-checkout release run are still to be made. Revision A passed
+the whole sign-off with ``--record`` (run 40), and the figures below come
+from runs 38 and 40 (*sfn_echo: Run Table*).
 
 1.1 What changed and why
 ------------------------
@@ -38,7 +39,7 @@ from the sign-off's ``--only`` runs on run 38 (*sfn_echo: Run Table*).
 1.2 Figures so far
 ------------------
 
-The table below gives run 38 beside release 1.3.
+The table below gives runs 38 and 40 beside release 1.3.
 
 =================================  ===============  ===============  ===============
 Figure                             Target           Release 1.3      Run 38
@@ -53,16 +54,23 @@ sign-off's on one database                                           25's databa
                                                                      0.000 ns (run 38)
 =================================  ===============  ===============  ===============
 
+Revision A's whole sign-off (run 40) gave SIGNOFF PASS with 31 checks,
+shift +2.322 ns and +0.079 ns, a static drop of 0.049%, 71,682 frame cycles,
+coverage of 99.7% of lines and 99.0% of branches, and 90% and 95% of
+mutants killed. Its stuck-at patterns reach 98.24% and revision B's 98.26%.
+The self-test's drop is 0.103% and the worst supply via stack carries 0.785
+of its current limit. The strict antenna run found no marker.
+
 1.3 Open items
 --------------
 
 * The routing target is missed after three attempts (run 36): the fullest
   tile stays at 168% in the gap between the west columns, crossed by the
   capture memory's common write bus and address.
-* The whole sign-off of both revisions, their records and views, the scan
-  and transition patterns, the self-test's drop, the strict antenna run and
-  the kit's extra DRC rules on 1.4's GDS files, and the clean-checkout
-  release run.
+* Revision B's whole sign-off with ``--record`` (run 41), the kit's extra
+  DRC rules on 1.4's GDS files, revision B's self-test drop and transition
+  patterns, the simulation of revision A's transition patterns, and the
+  clean-checkout release run.
 
 2 Release 1.3
 =============
