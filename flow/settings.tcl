@@ -127,7 +127,7 @@ set ::route(cap_margin)        15
 # corner: the cut resistances of the kit's technology LEF, which the
 # platform's wire settings lower tenfold, and the capacitance of the nominal
 # rules raised by the slow corner's factor. Hold at the fast corner is read
-# on the same file, 0.002 to 0.037 ns above the sign-off (runs 35 and 37),
+# on the same file, 0.002 to 0.037 ns above the sign-off (runs 35 and 38),
 # which the hold margin covers.
 set ::extraction(cut_resistance) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set ::extraction(capacitance)  1.12
