@@ -69,8 +69,7 @@ of its current limit. The strict antenna run found no marker.
   capture memory's common write bus and address.
 * Revision B's whole sign-off with ``--record`` (run 41), the kit's extra
   DRC rules on 1.4's GDS files, revision B's self-test drop and transition
-  patterns, the simulation of revision A's transition patterns, and the
-  clean-checkout release run.
+  patterns, and the clean-checkout release run.
 
 2 Release 1.3
 =============

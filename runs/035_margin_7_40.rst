@@ -275,7 +275,9 @@ Stuck-at patterns                      98.24% test coverage (97.61% uncollapsed)
                                        passing the routed netlist (21.5 M bits),
                                        planted faults caught
 Transition-delay patterns              68.02% (70.89% uncollapsed), 4,101
-                                       patterns, 202.7 ms
+                                       patterns, 202.7 ms, every pattern passing
+                                       the routed netlist (32.5 M bits), 200 of
+                                       200 planted delay faults caught
 Self-test drop (``selftest_ir_reva``)  0.103% VDD, 0.091% VSS at 80.75 mW
 Current density, worst                 0.785 of a via stack's limit (0.954 in
                                        release 1.3)
@@ -298,6 +300,6 @@ coverage of 98.26% (97.63% uncollapsed). Its whole sign-off with
 8 Not run
 =========
 
-The kit's extra DRC rules were not run on release 1.4's GDS files, nor the
-transition patterns' simulation of revision B, nor the self-test's drop of
-revision B. The clean-checkout release run of 1.4 is not made.
+The kit's extra DRC rules were not run on release 1.4's GDS files, nor
+revision B's transition patterns and their simulation, nor the self-test's
+drop of revision B. The clean-checkout release run of 1.4 is not made.

@@ -38,7 +38,7 @@ in the table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst)).
 | DRC, LVS, antennas | clean; no antenna marker also without diode credit | clean (run 28); strict antenna clean (run 33) | clean (run 40); strict antenna clean (run 40); the kit's extra DRC rules not yet run |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.7%, 99.0%; 27 of 30, 19 of 20 | 99.7%, 99.0%; 90% and 95% (run 40) |
 | Stuck-at test coverage | at least 98.0% on each revision | A 98.21%, B 98.23% | A 98.24% (run 40), B 98.26% (run 41) |
-| Transition-delay patterns | none | A 67.93%, B 67.94% | A 68.02%, 4,101 patterns (run 40) |
+| Transition-delay patterns | none | A 67.93%, B 67.94% | A 68.02%, 4,101 patterns, all passing, 200 of 200 planted delay faults caught (run 40) |
 | Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (530.4 us at 7.40 ns) | 71,682 cycles (run 40) |
 | Size | planned 31,000 cells, corrected at RTL freeze to the measured 63,458 (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,100 cells synthesized | 64,374 cells synthesized |
 | Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 4,175,831 um2 | same |
@@ -258,9 +258,8 @@ Closed:
 Open:
 - Release 1.4 is not released: revision B's whole sign-off with `--record`
   and then `make signoff` from a clean checkout of that commit are still to
-  be made. The kit's extra DRC rules on 1.4's GDS files, revision B's
-  self-test drop and transition patterns, and the simulation of revision A's
-  transition patterns are not yet run.
+  be made. The kit's extra DRC rules on 1.4's GDS files and revision B's
+  self-test drop and transition patterns are not yet run.
 - Release 1.4's routing target is missed after three trials (run 36): the
   fullest tile stays at 168% in the gap between the west columns (target
   110%), and 245 tiles are over 100% (target 167). The capture memory's
