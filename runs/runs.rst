@@ -433,10 +433,10 @@ which the router may still use. The table below lists the runs in order.
      - `035_margin_7_40.rst`
    * - 41
      - b9d189a
-     - revision B of release 1.4 on run 40's revision A: the ECO, proofs, stuck-at patterns 98.26% and the whole sign-off with --record
-     - see the record
-     - see the record
-     - see the record
+     - revision B of release 1.4 on run 40's revision A: the ECO, proofs and stuck-at patterns (98.26%); its whole sign-off with --record had not ended when this table was written
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - 0
      - n/a
