@@ -295,7 +295,13 @@ touched, no router violation, the XOR of both GDS files below Metal1 clean,
 leaf and linked into the chain between two ``u_frame_ctrl.frame_index``
 flops, the spare map in ``spare_map_revb_run41.txt``, and stuck-at test
 coverage of 98.26% (97.63% uncollapsed). Its whole sign-off with
-``--record`` was started after run 40.
+``--record`` was started after run 40 and had not ended when this record was
+written: after 4,500 s it had passed 25 checks (lock, rebuilt, design, size,
+structure, placement, equiv, crossings, antenna, grid, lvs, frozen, bench,
+routing, parasitics, electrical, macros, slack, corners, power, coverage,
+clocks, exceptions, constrained and sdc) and failed none, with rtl, gatesim,
+drc, ir, mutants, goals, faults and record still running. Its rows in
+``runs/signoff.csv`` are still those of release 1.3.
 
 8 Not run
 =========

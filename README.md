@@ -257,8 +257,9 @@ Closed:
 
 Open:
 - Release 1.4 is not released: revision B's whole sign-off with `--record`
-  and then `make signoff` from a clean checkout of that commit are still to
-  be made. The kit's extra DRC rules on 1.4's GDS files and revision B's
+  (run 41 had passed 25 checks and failed none when it was cut short) and
+  then `make signoff` from a clean checkout of that commit are still to be
+  made. Revision B's rows in runs/signoff.csv are still release 1.3's. The kit's extra DRC rules on 1.4's GDS files and revision B's
   self-test drop and transition patterns are not yet run.
 - Release 1.4's routing target is missed after three trials (run 36): the
   fullest tile stays at 168% in the gap between the west columns (target
