@@ -182,8 +182,9 @@ Spare map  ``build/handoff/revb/spares_used.tsv``
 chip must deliver ``clk`` with a period of at least 7.40 ns, and a block that
 meets 7.40 ns also meets 117.5 MHz (8.51 ns). The block is timed with an
 uncertainty of 250 ps for setup and 50 ps for hold and with derates of 5%,
-as in release 1.2. Both resets are asynchronous, active low, and must be
-held for at least 8 ring cycles (400 ns) with both clocks running. Either
+as in release 1.2. Both resets are asynchronous and active low, and must be
+held low for at least 8 ring cycles and 2 ``clk`` cycles with both clocks
+running (*SFN Echo Analyzer: Block Specification*, section 7.3). Either
 may be asserted at any time, also during a ring access: each half of the
 ring handshake is cleared by a reset that a synchronizer brings into its own
 clock domain for assertion and release, so an access in flight is performed
@@ -347,8 +348,9 @@ are masked.
 
 The memory self-test then runs in functional mode at the core clock. The
 tester sets ``test_mode`` and ``scan_en`` low, runs ``clk`` at 7.40 ns and
-``ring_clk`` at 50 ns, holds both resets low for at least 400 ns and
-releases them, and then over the ring:
+``ring_clk`` at 50 ns, holds both resets low for at least 400 ns (the
+minimum of section 3 at these clocks) and releases them, and then over the
+ring:
 
 1. writes ``MBIST`` (0x0C) with bit 0 set, which is accepted because a reset
    leaves the analyzer disabled and idle,

@@ -103,8 +103,9 @@ cycles, so it never meets a passing word.
 The node never takes a second packet. A packet for node 5 that arrives while
 one is held is passed on unchanged with its done bit clear. While the core is
 in reset, a packet for node 5 is sent on with done clear, and a packet held
-when the core reset is asserted is sent on with done clear. A ring reset drops
-a held packet and clears ``ring_out_valid``.
+when the core reset is asserted is sent on with done clear, except at the
+start of the reset (section 7). A ring reset drops a held packet and clears
+``ring_out_valid``.
 
 4 Registers
 ===========
@@ -225,8 +226,10 @@ Ring write to PERIOD, MAX_PATHS, THRESH_*,          performed, acts from the
 PN_TAPS or PN_SEED during a period                  next period (spec 4)
 Ring write to a TEMPLATE tap while the              refused, done clear, tap
 cancellation engine runs                            unchanged
-Ring write to REF_DATA while the MER unit runs      refused, done clear,
-                                                    REF_ADDR unchanged
+Ring write to REF_DATA from the cycle after the     refused, done clear,
+cancellation ends to the cycle before the result    REF_ADDR unchanged
+stream starts (two cycles when no path is
+recorded)
 MBIST start while the test runs, while ENABLE is    refused, done clear,
 1 or while a frame is in progress                   nothing changes
 Ring write to CTRL or REF_DATA while the memory     refused, done clear,
@@ -234,7 +237,8 @@ self-test runs                                      nothing changes
 PN945 marker while the memory self-test runs        ignored (ENABLE is 0)
 PN945 marker while a frame is in progress           ignored, SKIPPED + 1
 Marker of another mode                              ignored
-Marker while disabled or in core reset              ignored
+Marker while disabled (a frame in progress          ignored, not counted
+included) or in core reset
 ``res_ready`` low                                   word held, frame stays
                                                     in progress
 Packet for node 5 while one is held                 passed on, done clear
@@ -257,10 +261,16 @@ core reset it is not performed and its packet is sent on with done clear. With
 a ring reset the held packet is dropped, and its access may or may not have
 been performed. The next access after either reset is performed exactly once.
 
-Both resets must be held low for at least 8 ring cycles (400 ns) with both
-clocks running. Each domain leaves reset at the second edge of its own clock
-after its reset port rises. A sample or ring word that is sampled at the first
-or the second edge is ignored, and such a ring word is not passed on. The
-word at the third edge is the first one taken. A packet for node 5 that arrives while
+Both resets must be held low for at least 8 ring cycles and 2 ``clk`` cycles
+with both clocks running (*SFN Echo Analyzer: Block Specification*, section
+7.3). Each domain leaves reset at the second edge of its own clock after its
+reset port rises. A sample or ring word that is sampled at the first or the
+second edge is ignored, and such a ring word is not passed on. The word at
+the third edge is the first one taken. A packet for node 5 that arrives while
 the end of a core reset is still being synchronized into the ring domain is
 either performed and sent with done set, or sent on unchanged with done clear.
+Until the start of a core reset has reached the ring domain (the first two
+ring edges after ``rst_n`` falls), a held packet whose access was performed
+may still leave with done set, and a packet for node 5 whose first word is
+sampled at the first edge may still be taken and is then sent on with done
+clear.

@@ -118,9 +118,10 @@ samples:
 
 Word w is held in capture SRAM w / 256 at address w mod 256. When the last word
 is written the window is complete and correlation starts. A PN945 marker that
-arrives while a frame is in progress is ignored and counted in ``SKIPPED``
-(interface, section 4). Markers of other modes are ignored and not counted.
-Samples are ignored while the analyzer is disabled or the core is in reset.
+arrives while the analyzer is enabled and a frame is in progress is ignored
+and counted in ``SKIPPED`` (interface, section 4). Markers of other modes are
+ignored and not counted. Samples are ignored while the core is in reset, and
+while the analyzer is disabled and no frame is in progress.
 
 3.2 Correlation
 ---------------
@@ -250,9 +251,10 @@ samples in reference SRAM 1, at address m >> 1. The unit then forms
 
 over the 1,022 samples, from which the MER with the best complex gain is
 computed off chip. In each cycle both reference SRAMs are read, which gives one
-path's contribution to two samples, so 16 paths take 8,176 cycles plus the
-pipeline. With no path recorded the MER unit does not run and all four sums are
-0.
+path's contribution to two samples. Each pair of samples has a slot of 16
+cycles, so the unit takes 8,176 cycles plus the pipeline for any number of
+paths from 1 to 16. With no path recorded the MER unit does not run and all
+four sums are 0.
 
 3.6 Results
 -----------
@@ -265,18 +267,22 @@ recorded path in list order, and the four MER sums (interface, section 5).
 
 A frame is in progress from the cycle in which its marker is accepted to the
 end of its accumulation, or, for the last frame of a period, to the cycle in
-which its last result word is taken. Frames run in this order:
+which its last result word is taken, that cycle included. Frames run in this
+order:
 
 1. Capture of the window (section 3.1).
 2. Correlation and accumulation (sections 3.2, 3.3).
 3. For the last frame of a period only: cancellation, MER and the result
    stream.
 
-Setting ``ENABLE`` makes the next accepted marker a find-only frame (section
-3.3). The frame after it starts a period. The working copies of ``PERIOD``,
-``MAX_PATHS``, ``THRESHOLD``, ``PN_TAPS`` and ``PN_SEED`` are taken when the
-marker of a find-only frame or of a period's first frame is accepted, so a ring
-write during a period acts from the next period on. The period start
+Setting ``ENABLE`` (writing 1 while it is 0) makes the next accepted marker a
+find-only frame (section 3.3), and a write that leaves it at 1 does not affect
+the frames. The frame after the find-only frame starts a period. The working
+copies of ``PERIOD``, ``MAX_PATHS``, ``THRESHOLD``, ``PN_TAPS`` and
+``PN_SEED`` are taken when the marker of a find-only frame or of a period's
+first frame is accepted, so a ring write during a period acts from the next
+period on. A marker sees the registers as they stood before any ring write
+performed in its own cycle. The period start
 (``period_start``) is the cycle in which the marker of a period's first frame is
 accepted. Clearing ``ENABLE`` stops new markers from being accepted. A frame in
 progress completes, including the end of its period if it is the last. The next
@@ -347,8 +353,8 @@ the SRAM inputs rests mostly on hold buffers.
 Capture writes and correlator reads never meet on one SRAM, because correlation
 starts when the window is complete. Accumulation and cancellation use the
 profile banks in different phases of a frame. The MER unit and the ring share
-the reference SRAMs, and a reference write is refused while the MER unit runs
-(interface, section 6).
+the reference SRAMs, and a reference write is refused from the end of the
+cancellation until the result stream starts (interface, section 6).
 
 6.1 Memory self-test
 --------------------
@@ -491,8 +497,11 @@ could be taken. So an access in flight is performed completely once or not at
 all, and it is reported done only if it was performed. The next access after
 either reset starts from both toggles at zero and is performed exactly once.
 
-Both resets must be held low for at least 8 ring cycles (400 ns) with both
-clocks running, which is longer than either synchronizer needs to see them.
+Both resets must be held low for at least 8 ring cycles and 2 ``clk`` cycles
+with both clocks running, which is 400 ns at the rated clocks. Each reset
+reaches the other domain only through a synchronizer that samples it at that
+domain's clock edges, and a pulse that no edge samples leaves that domain's
+half of the handshake out of step with the other.
 ``test_mode`` makes both resets follow their ports directly.
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
