@@ -139,7 +139,7 @@ model-check:
 	python3 model/test_model.py
 	rm -rf build/cases && mkdir -p build/cases
 	OMP_NUM_THREADS=1 python3 tests/cases/generate.py --output build/cases
-	diff -r -q tests/cases build/cases -x generate.py -x '__pycache__' -x README.rst -x gds -x atpg -x current_density
+	diff -r -q tests/cases build/cases -x generate.py -x '__pycache__' -x README.rst -x gds -x atpg -x current_density -x floorplan_limit
 
 .PHONY: ci
 ci: model-check

@@ -50,8 +50,12 @@ The floorplan stops with an error if the die less its margins is not a whole
 number of sites and rows, or if the macro rows and channels do not fit the
 core. It logs the starting utilization, which is the standard cell area, with
 flip-flops counted at the size of the scan cell (``sg13g2_sdfrbpq_1``) that
-replaces them at the floorplan, plus the macro area, over the core area. Every
-run record must give this figure.
+replaces them at the floorplan, plus the macro area, over the core area, and
+stops with an error if it exceeds 52.4% (``::floorplan(utilization_max)``,
+section 10). Every run record must give this figure. ``make
+floorplan_limit_case``, part of ``make ci``, adds 600 ``sg13g2_buf_16``
+(27,216 um2) to the synthesized netlist, which starts at 52.9%, and fails
+unless the floorplan stops on it.
 
 The numbers of the outline come from the derivation below, which the
 floorplan made before the freeze (L1, ``1_floorplan.log``). The core was the

@@ -119,6 +119,10 @@ if {$row_width > $core_width || $stack_height > $core_height} {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "starting utilization %.1f %% (%.0f um2 of cells and macros over %.0f um2 of core)" \
     [expr {100 * $utilization}] [expr {$cell_area + $macro_area}] [expr {$core_width * $core_height}]]
+if {$utilization > $::floorplan(utilization_max)} {
+    stage_fail [format "starting utilization %.2f %% exceeds the limit of %.1f %%" \
+        [expr {100 * $utilization}] [expr {100 * $::floorplan(utilization_max)}]]
+}
 
 # The die is rebuilt from the snapped core, so that its edges and the core's
 # fall on the same database units as the margins.

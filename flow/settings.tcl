@@ -8,23 +8,25 @@
 # ----------------------------------------------------------------------------
 
 # The outline was frozen at RTL freeze. The core lies inside the die by the
-# margins (x, y) and was sized for 52% utilization at the floorplan.
-set ::floorplan(die)           {2499.36 1670.76}
-set ::floorplan(core_margin)   {4.8 3.78}
-set ::floorplan(utilization)   0.52
-set ::floorplan(aspect_min)    1.35
-set ::floorplan(aspect_max)    1.65
-set ::floorplan(corridor)      60.0
-set ::floorplan(spine)         420.0
-set ::floorplan(channel_a)     140.0
-set ::floorplan(channel_b)     170.0
-set ::floorplan(south_band)    640.0
-set ::floorplan(slot_gap)      16.8
-set ::floorplan(back_gap)      7.56
-set ::floorplan(halo)          4.8
-set ::floorplan(pin_halo)      12.0
-set ::floorplan(pin_soft)      24.0
-set ::floorplan(pin_density)   50
+# margins (x, y) and was sized for 52% utilization at the floorplan. The
+# floorplan stops above utilization_max, the memory self-test's allowance.
+set ::floorplan(die)                 {2499.36 1670.76}
+set ::floorplan(core_margin)         {4.8 3.78}
+set ::floorplan(utilization)         0.52
+set ::floorplan(utilization_max)     0.524
+set ::floorplan(aspect_min)          1.35
+set ::floorplan(aspect_max)          1.65
+set ::floorplan(corridor)            60.0
+set ::floorplan(spine)               420.0
+set ::floorplan(channel_a)           140.0
+set ::floorplan(channel_b)           170.0
+set ::floorplan(south_band)          640.0
+set ::floorplan(slot_gap)            16.8
+set ::floorplan(back_gap)            7.56
+set ::floorplan(halo)                4.8
+set ::floorplan(pin_halo)            12.0
+set ::floorplan(pin_soft)            24.0
+set ::floorplan(pin_density)         50
 
 # Rows from north to south: orientation, two west slots, east slot.
 # R0 puts the macro pins on the south edge, MX on the north edge.
