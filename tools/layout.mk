@@ -15,9 +15,9 @@ LAYOUT_COMMON := flow/settings.tcl flow/lib.tcl flow/setup.tcl tools/layout_comm
 PLACE_TARGET    := place
 PLACED_DEF      := $(LAYOUT_DIR)/2_place.def
 PLACED_NETLIST  := $(LAYOUT_DIR)/2_place.v
-FLOORPLAN_CHECK := $(MAKE) check_floorplan
+FLOORPLAN_CHECK := $(MAKE) check_floorplan floorplan_limit_case
 
-.PHONY: floorplan place_global place clock route final gds check_floorplan layout_picture
+.PHONY: floorplan place_global place clock route final gds check_floorplan floorplan_limit_case layout_picture
 
 floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
 place_global: $(LAYOUT_DIR)/2_1_global_place.odb
@@ -92,6 +92,23 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.gds.sha256 | $(LAYOUT_DIR)/6_fi
 
 check_floorplan: $(LAYOUT_DIR)/2_place.odb
 	CHECK_LAYOUT=$< laypnr -exit scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/check_floorplan.log
+
+# The floorplan must stop on a netlist above the starting utilization limit.
+FLOORPLAN_CASE_DIR := build/floorplan_limit
+
+floorplan_limit_case: $(LAYOUT_NETLIST)
+	rm -rf $(FLOORPLAN_CASE_DIR) && mkdir -p $(FLOORPLAN_CASE_DIR)
+	python3 tests/cases/floorplan_limit/add_cells.py --netlist $< --out $(FLOORPLAN_CASE_DIR)/$(TOP).v
+	@status=0; \
+	NETLIST=$(FLOORPLAN_CASE_DIR)/$(TOP).v SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(FLOORPLAN_CASE_DIR) \
+	    laypnr -exit flow/floorplan.tcl > $(FLOORPLAN_CASE_DIR)/1_floorplan.log 2>&1 || status=$$?; \
+	grep 'starting utilization' $(FLOORPLAN_CASE_DIR)/1_floorplan.log; \
+	if [ $$status -ne 0 ] && grep -q '^ERROR: starting utilization .* exceeds the limit' $(FLOORPLAN_CASE_DIR)/1_floorplan.log \
+	    && [ ! -e $(FLOORPLAN_CASE_DIR)/1_floorplan.odb ]; then \
+	    echo "floorplan_limit_case: the floorplan stopped as it must"; \
+	else \
+	    echo "FAIL: the floorplan took a netlist above the utilization limit, see $(FLOORPLAN_CASE_DIR)/1_floorplan.log"; exit 1; \
+	fi
 
 layout_picture: $(LAYOUT_DIR)/6_final.png $(LAYOUT_DIR)/2_place.png
 
