@@ -56,16 +56,19 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# The tester changes inputs at 0 ns, strobes at 10 ns and clocks at 20 ns
+# of each 40 ns cycle, so scan inputs settle 20 ns after the launching edge
+# and outputs must be valid 30 ns after it.
 # Chains 0 to 6 are clocked by clk and chain 7 by ring_clk.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_clock -max 10.0 $core_scan_inputs
+set_input_delay {*}$core_clock -max 20.0 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0  $core_scan_inputs
 
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_clock -max 10.0 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0  $core_scan_outputs
 
-set_input_delay  {*}$ring_clock -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring_clock -max 20.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$ring_clock -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_clock -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0.0  [get_ports {scan_out[7]}]
@@ -113,13 +116,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Chains never cross domains, and the functional paths between the domains
 # keep the bound of functional mode: a toggle handshake through two-flop
 # synchronizers with held words launched no later than the toggle.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The receiving synchronizer decides the sampling cycle, so no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Acknowledge and read data return the same way, from held core registers.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # As above, the ring-side synchronizer decides the sampling cycle.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

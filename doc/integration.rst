@@ -317,14 +317,15 @@ B           1233   1233   1234   1233   1235   1233   1234   91     8726
 ==========  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The scan ports have the budgets below, counted as in section 4. Each input is
-driven by a buf_4, and each output has a load of 10 fF.
+driven by a buf_4, and each output has a load of 10 fF. The shift budgets
+follow the tester timing of section 7.4.
 
 ===================================  =======  ==========  ===========
 Ports                                Mode     Input (ns)  Output (ns)
 ===================================  =======  ==========  ===========
 ``scan_in[6:0]``, ``scan_out[6:0]``  func     3.4         3.8
 ``scan_in[7]``, ``scan_out[7]``      func     25.0        25.0
-all scan ports                       shift    10.0        10.0
+all scan ports                       shift    20.0        10.0
 ===================================  =======  ==========  ===========
 
 7.4 Production test

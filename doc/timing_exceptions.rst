@@ -91,8 +91,8 @@ The distinct count takes each endpoint once per mode, so an endpoint that a
 bound and its hold false path, or two bounds, both cover is counted once. Two
 bounds reach the first stages of ``u_core_reset_ring`` and
 ``u_ring_reset_core`` in functional mode (lines 114, 127 and 133). In shift
-mode they reach the data input of ``u_ring_node.held_done`` (lines 104 and
-122) and the enable of the clock gate ``u_regs.u_cg`` (lines 104 and 116).
+mode they reach the data input of ``u_ring_node.held_done`` (lines 107 and
+125) and the enable of the clock gate ``u_regs.u_cg`` (lines 107 and 119).
 The hold false path on the reset ports of shift mode cuts no check, so its own
 count is 0.
 
@@ -191,7 +191,7 @@ The exceptions of ``constraints/shift.sdc`` are given in the table below. The
 four ring crossing lines cover one endpoint fewer in each direction than in
 functional mode, because the reset ports start no clocked path here. The first
 stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
-104 instead.
+107 instead.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
      - clk > clk 1,279, ring_clk > ring_clk 59
      - The resets follow their ports. The constant blocks the synchronizer
        inputs of the four bypass multiplexers. Proof by mode (section 5.2).
-   * - 104
+   * - 107
      - ``set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_n
        ring_rst_n}]``
      - 1,344
@@ -226,7 +226,7 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
        (1,258 in ``clk``, 48 in ``ring_clk``), the enables of 23 clock gates
        in ``clk``, the first stages of the two ``sync_reset`` and 13
        registers of ``u_ring_node`` that ``core_in_reset`` feeds.
-   * - 107
+   * - 110
      - ``set_false_path -hold -from [get_ports {rst_n ring_rst_n}]``
      - 0 (filter 1,344)
      - none
@@ -234,27 +234,27 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
        start no hold or removal check, so the line cuts nothing and the
        report gives it a NOTE. It would take effect only with an input delay
        on the ports.
-   * - 116
-     - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk]
+   * - 119
+     - ``set_max_delay 7.0 -ignore_clock_latency -from [get_clocks ring_clk]
        -to [get_clocks clk]``
      - 597
      - ring_clk > clk 597
-     - As line 127 of functional mode, with the bound of release 1.2.
-   * - 119
+     - As line 127 of functional mode, with the same bound.
+   * - 122
      - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks
        clk]``
      - 597
      - ring_clk > clk 597
      - As line 130 of functional mode.
-   * - 122
-     - ``set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to
+   * - 125
+     - ``set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to
        [get_clocks ring_clk]``
      - 18
      - clk > ring_clk 18
-     - As line 133 of functional mode, with the bound of release 1.2. One
+     - As line 133 of functional mode, with the same bound. One
        endpoint is the data input of ``u_ring_node.held_done``, also bounded
-       by line 104.
-   * - 125
+       by line 107.
+   * - 128
      - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks
        ring_clk]``
      - 18
@@ -270,7 +270,7 @@ stages of ``u_core_reset_ring`` and ``u_ring_reset_core`` are bounded by line
 Only the two reset lines of functional mode cover paths that start and end in
 one clock. The crossing lines name two different clocks, and the query for
 each clock finds none of their endpoints. In shift mode the reset ports are
-unclocked, so lines 104 and 107 cover no same-clock path. The raw reset paths
+unclocked, so lines 107 and 110 cover no same-clock path. The raw reset paths
 through the test bypass are bounded there to 20 ns from the unclocked ports,
 and their removal is not checked. The same-clock endpoints of functional mode
 are listed below.
@@ -335,7 +335,7 @@ their reasons.
        Analyzer: Integration Notes*, section 7.3). The removed paths run from
        the raw ports through the bypass into the clears and the clock gate
        enables, and exist only with ``test_mode`` at 1. Shift mode bounds them
-       to 20 ns from the unclocked ports (line 104). A reset applied in test
+       to 20 ns from the unclocked ports (line 107). A reset applied in test
        is asynchronous, and its removal before shifting is left to the test
        procedure.
    * - shift
@@ -390,10 +390,10 @@ total    16         4,798    3,527            39,140
 =======  =========  =======  =====  ========  ==============
 
 Release 1.1 added 22 clock gates and kept the 8,672 flip-flops. The raw
-resets reach the enables of the new gates, which adds 22 endpoints to line 104
+resets reach the enables of the new gates, which adds 22 endpoints to line 107
 of shift mode. The enable of ``u_regs.u_cg`` is also reached from
 ``ring_clk``, which adds one endpoint to each ring-to-core line in both modes.
-Line 104 also covers one more recovery check in ``clk`` than on run 5 (1,205
+Line 107 also covers one more recovery check in ``clk`` than on run 5 (1,205
 against 1,204), and the ``test_mode`` constants cover 23 more endpoints in
 ``clk`` (1,225 against 1,202).
 
@@ -401,7 +401,10 @@ Release 1.3 moved the functional reset bound (line 114) and both functional
 crossing bounds (lines 127 and 133) from 8.0 to 7.0 ns, so that they stay
 within one core period at 7.40 ns. Their reasons and proofs are unchanged,
 and on run 26's routed netlist they cover the same endpoints as on run 17's
-(``runs/exceptions_run26.txt``).
+(``runs/exceptions_run26.txt``). The crossing bounds of shift mode (lines 119
+and 125) are 7.0 ns as well. On run 42's routed netlist, which is run 38's,
+they cover the same 597 and 18 endpoints as the bounds of 8.0 ns did on run
+26's (``runs/exceptions_run42.txt``).
 
 7 Regenerating
 ==============
@@ -410,8 +413,8 @@ and on run 26's routed netlist they cover the same endpoints as on run 17's
 ``sta`` on two threads, once for each mode. It writes ``func.txt``,
 ``shift.txt`` and their logs in ``build/exceptions/`` and joins the two
 reports into ``exceptions.txt``, which is kept as
-``runs/exceptions_run17.txt`` for release 1.2 and ``runs/exceptions_run26.txt``
-for release 1.3. The two modes take about 3 minutes together. The
+``runs/exceptions_run17.txt`` for release 1.2, ``runs/exceptions_run26.txt``
+for release 1.3 and ``runs/exceptions_run42.txt`` for release 1.4. The two modes take about 3 minutes together. The
 script reads the variables below.
 
 ===========  ==============================  =================================
@@ -442,4 +445,4 @@ written, with a FAIL line.
 Note that a path exception which selects paths but none with a check on its
 own side, such as a ``-hold`` false path from a port without an input delay,
 does not fail the script. It is reported with an own count of 0 and a NOTE
-line, and it cuts nothing. Line 107 of shift mode is such a line.
+line, and it cuts nothing. Line 110 of shift mode is such a line.

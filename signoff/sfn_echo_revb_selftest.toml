@@ -59,7 +59,7 @@ load_ff   = 10
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [0.0, 20.0]
 driver   = "sg13g2_buf_4"
 
 [[timing.port]]
