@@ -25,6 +25,7 @@ module sfn_echo_tb;
     localparam int POLL_DELAY   = 30000;
 
     localparam real    RING_NS  = 50.0;
+    localparam real    SHIFT_NS = 40.0;
     localparam longint RESET_PS = 400000;
 
     localparam logic [5:0] NODE = 6'd5;
@@ -126,6 +127,9 @@ module sfn_echo_tb;
     int unsigned seed;
     real         clk_period = 8.51;
     bit          clk_held = 0;
+    bit          shift_clocks = 0;
+    bit          clk_off_grid = 0;
+    bit          ring_off_grid = 0;
     longint      clk_ps;
     longint      ring_phase_ps;
     int          errors = 0;
@@ -186,15 +190,35 @@ module sfn_echo_tb;
         // Ring edges fall on 2 ps past a multiple of 5 ps and core edges on
         // multiples of 5 ps, so the two clocks never share an instant.
         ring_phase_ps = 5 * longint'(rand_main(9000)) + 2;
+
+        // Each clock leaves the shift period at the next edge of its own
+        // grid, so the time arithmetic of later steps holds again.
         fork
             forever begin
-                #(clk_period / 2.0);
+                if (shift_clocks) begin
+                    #(SHIFT_NS / 2.0);
+                    clk_off_grid = 1;
+                end else if (clk_off_grid) begin
+                    wait_until(grid_edge(0, clk_ps / 2, !clk));
+                    clk_off_grid = 0;
+                end else
+                    #(clk_period / 2.0);
                 if (clk || !clk_held)
                     clk = ~clk;
             end
             begin
                 #(ring_phase_ps / 1000.0);
-                forever #(RING_NS / 2.0) ring_clk = ~ring_clk;
+                forever begin
+                    if (shift_clocks) begin
+                        #(SHIFT_NS / 2.0);
+                        ring_off_grid = 1;
+                    end else if (ring_off_grid) begin
+                        wait_until(grid_edge(ring_phase_ps, longint'(RING_NS * 500.0), !ring_clk));
+                        ring_off_grid = 0;
+                    end else
+                        #(RING_NS / 2.0);
+                    ring_clk = ~ring_clk;
+                end
             end
         join_none
         run_selected();
@@ -226,6 +250,17 @@ module sfn_echo_tb;
         if (d > 0)
             #(d / 1000.0);
     endtask
+
+    // Time of the first edge on a grid of half periods from origin that lies
+    // at least half a period ahead and drives the clock to the given level.
+    // Odd half periods from the origin are rising edges.
+    function automatic longint grid_edge(input longint origin, input longint half, input bit level);
+        longint k;
+        k = (now_ps() - origin) / half + 2;
+        if (k[0] != level)
+            k++;
+        return origin + k * half;
+    endfunction
 
     // ========================================================================
     // Domain state
@@ -1027,6 +1062,65 @@ module sfn_echo_tb;
     endtask
 
     // ========================================================================
+    // Scan shift
+    // ========================================================================
+
+    // Shift with test_mode, random chain data and both clocks at 40 ns, then
+    // both resets with test_mode low. The monitors rest from the shift until
+    // the reset, because in a netlist the chains drive the outputs and leave
+    // every register at random. scan_out is not checked, because the RTL ties
+    // it to 0 and a netlist carries chain data there.
+    task automatic scan_shift(input int cycles, input string what);
+        longint t;
+        core_check = 0;
+        ring_check = 0;
+        test_mode = 1;
+        accept_min = 1;
+        shift_clocks = 1;
+        fork
+            repeat (2) @(negedge clk);
+            repeat (2) @(negedge ring_clk);
+        join
+        @(negedge clk);
+        scan_en = 1;
+        fork
+            repeat (cycles) begin
+                scan_in[6:0] = 7'(rand_main(128));
+                @(negedge clk);
+            end
+            repeat (cycles) begin
+                @(negedge ring_clk);
+                scan_in[7] = 1'(rand_main(2));
+            end
+        join
+        @(negedge clk);
+        scan_en = 0;
+        scan_in = 0;
+        shift_clocks = 0;
+
+        // Later steps turn cycle numbers into times, so the count goes on
+        // from the edges that the free-running clock would have given.
+        wait (!clk_off_grid && !ring_off_grid);
+        @(negedge clk);
+        cycle = now_ps() / clk_ps;
+
+        test_mode = 0;
+        accept_min = 3;
+        t = now_ps() + 100000;
+        fork
+            both_reset_at(t);
+            begin
+                wait_until(event_time(t) + 20000);
+                core_check = 1;
+                ring_check = 1;
+            end
+        join
+        wait_active();
+        model_reset();
+        check_all_registers(what, 0);
+    endtask
+
+    // ========================================================================
     // Frame helpers
     // ========================================================================
 
@@ -1793,11 +1887,7 @@ module sfn_echo_tb;
         model_reset();
         wait_cycles(20);
         reg_check(VERSION, 16'h0A01, "(test_mode)");
-        test_mode = 0;
-        accept_min = 3;
-        both_reset_at(now_ps() + 100000);
-        wait_active();
-        check_all_registers("(after leaving test_mode)", 0);
+        scan_shift(64, "(after a scan shift and leaving test_mode)");
     endtask
 
     // Each reset asserted in every core cycle of a ring transfer
@@ -2117,6 +2207,7 @@ module sfn_echo_tb;
         resets_sweep(0, 0);
         model_reset();
         resets_traffic();
+        scan_shift(64, "(after a scan shift that followed a period)");
         resets_release_edge();
     endtask
 
