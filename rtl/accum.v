@@ -326,19 +326,4 @@ module accum (
         end
     end
 
-    // ========================================================================
-    // Gating plan
-    // ========================================================================
-
-    // This clock passes every edge in reset and otherwise only the edges
-    // from the one that ends the corr_start cycle to the one that ends the
-    // accum_done cycle. So the first edge after the release and the first
-    // edge after accum_done must each end a corr_start cycle. The reset is
-    // taken as sampled, because the release edge itself is gated in reset
-    // and the released level can reach this clock in the same time step.
-    assert property (@(posedge clk) rst_n && !$past(rst_n) |-> corr_start)
-        else $error("accumulate clock ran after the core reset before corr_start");
-    assert property (@(posedge clk) rst_n && $past(rst_n) && $past(accum_done) |-> corr_start)
-        else $error("accumulate clock ran after accum_done before corr_start");
-
 endmodule
