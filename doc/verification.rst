@@ -208,7 +208,7 @@ released one ``clk`` edge early             waiting at the release, with ``clk``
 copies reloaded at every frame start        after frame 10's marker and
                                             restored after the result stream
 ``~core_rst_n`` inverted in the enable of   assertions of the gating plan in
-``u_cg_corr_ctrl`` and ``u_cg_accum``       ``rtl/accum.v``
+``u_cg_corr_ctrl`` and ``u_cg_accum``       ``rtl/sfn_echo.v``
 ``window_done`` stuck at 1 in the set of    assertions of the gating plan in
 ``corr_busy``                               ``rtl/frame_ctrl.v``
 the clip of the image decoupling removed    proved equivalent at the ports
@@ -222,8 +222,10 @@ The assertions check the gating plan of specification 9.2 from its own
 conditions: each busy level rises only with its start pulse, is high in that
 cycle and falls in the cycle after its done pulse, and the accumulate clock
 passes no edge between ``accum_done`` and the next ``corr_start``. The
-sign-off reads the RTL without assertions, so it still counts the two gating
-mutants as survivors, and its own proof of the clip mutant runs out of time.
+accumulate clock's two assertions are off while ``scan_en`` is high, because
+the gate then passes every edge, and the resets run shifts with assertions
+on after a reset and after a period. The sign-off's mutant run reads the RTL
+without assertions, so it still counts the two gating mutants as survivors, and its own proof of the clip mutant runs out of time.
 For the clip, two proofs stand (``tests/mutants/clip_lane.sby`` and
 ``clip_control.sby``): a masked lane writes the same word with or without the
 clip, for every pair of bank words, and no unmasked bank write takes an
