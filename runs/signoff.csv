@@ -7,7 +7,7 @@ sfn_echo,die_area_um2,4.17583e+06
 sfn_echo,excepted_endpoints,5172
 sfn_echo,exceptions,16
 sfn_echo,hold_slack_ns,0.079231
-sfn_echo,max_delays_ns,35
+sfn_echo,max_delays_ns,27
 sfn_echo,period_ns,7.4
 sfn_echo,power_mw,22.8252
 sfn_echo,setup_slack_ns,0.431313
