@@ -11,10 +11,10 @@ SFN Echo Analyzer: Release Notes
 ================================
 
 Release 1.4 wins margin back at the 135 MHz grade with the same function,
-outline, pins and production test. It is not released: revision B's record
-and the clean-checkout release run are still to be made. Revision A passed
-the whole sign-off with ``--record`` (run 40), and the figures below come
-from runs 38 and 40 (*sfn_echo: Run Table*).
+outline, pins and production test. It is not released: the clean-checkout
+release run is still to be made. Both revisions passed the whole sign-off
+with ``--record`` under the current constraints (runs 42 and 43), and the
+figures below come from runs 38, 40, 42 and 43 (*sfn_echo: Run Table*).
 
 1.1 What changed and why
 ------------------------
@@ -35,6 +35,13 @@ from runs 38 and 40 (*sfn_echo: Run Table*).
   Revision B takes its flag flop from the spares on free-running leaves.
 * The free-running ``clk`` tree fell from 415 buffers (5.60 mW) to 83
   (1.70 mW), and the workload power from 27.68 mW to 22.83 mW.
+* The accumulate clock's two assertions are off while ``scan_en`` is high,
+  since the gate then passes every edge and RTL simulations of scan shift
+  failed on them. Synthesis gives the same netlist. The testbench's resets
+  run shifts after a reset and after a period.
+* Shift mode times the scan inputs with the tester's 20 ns (10 ns before),
+  and its crossing bounds are functional mode's 7.0 ns (8.0 ns before).
+* The floorplan stops when the starting utilization exceeds 52.4%.
 
 1.2 Figures so far
 ------------------
@@ -55,9 +62,11 @@ sign-off's on one database                                           25's databa
 =================================  ===============  ===============  ===============
 
 Revision A's whole sign-off (run 40) gave SIGNOFF PASS with 31 checks,
-shift +2.322 ns and +0.079 ns, a static drop of 0.049%, 71,682 frame cycles,
-coverage of 99.7% of lines and 99.0% of branches, and 90% and 95% of
-mutants killed. Its stuck-at patterns reach 98.24% and revision B's 98.26%.
+a static drop of 0.049%, 71,682 frame cycles, coverage of 99.7% of lines
+and 99.0% of branches, and 90% and 95% of mutants killed. Under the current
+shift constraints, run 42 (revision A, 31 checks) and run 43 (revision B,
+32 checks) gave SIGNOFF PASS with the same functional figures and shift
+setup +1.322 ns and hold +0.079 ns on both revisions. Its stuck-at patterns reach 98.24% and revision B's 98.26%.
 The self-test's drop is 0.103% and the worst supply via stack carries 0.785
 of its current limit. The strict antenna run found no marker.
 
@@ -67,9 +76,8 @@ of its current limit. The strict antenna run found no marker.
 * The routing target is missed after three attempts (run 36): the fullest
   tile stays at 168% in the gap between the west columns, crossed by the
   capture memory's common write bus and address.
-* Revision B's whole sign-off with ``--record`` (run 41), the kit's extra
-  DRC rules on 1.4's GDS files, revision B's self-test drop and transition
-  patterns, and the clean-checkout release run.
+* The kit's extra DRC rules on 1.4's GDS files, revision B's self-test drop
+  and transition patterns, and the clean-checkout release run.
 
 2 Release 1.3
 =============

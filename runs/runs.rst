@@ -441,3 +441,23 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - n/a
      - `035_margin_7_40.rst`
+   * - 42
+     - d90a525
+     - revision A rebuilt from synthesis with the floorplan's utilization limit (DEF equal to run 38's) and the mended RTL (same netlist); the whole sign-off with --record under the shift constraints with scan inputs at 20 ns and crossing bounds of 7.0 ns, SIGNOFF PASS (31 checks), shift setup +1.322 ns
+     - +0.431
+     - 0.000
+     - +0.079
+     - fullest 168%, 245 tiles over 100%
+     - 0
+     - 1,225,691
+     - `042_scan_shift_faults.rst`
+   * - 43
+     - d90a525
+     - revision B on run 42's revision A: the ECO (spare map of run 41), stuck-at patterns 98.26%, the whole sign-off with --record, SIGNOFF PASS (32 checks), shift setup +1.322 ns
+     - +0.431
+     - 0.000
+     - +0.079
+     - n/a
+     - 0
+     - 1,225,691
+     - `042_scan_shift_faults.rst`

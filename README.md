@@ -19,10 +19,12 @@ Release 1.3, the 135 MHz grade (clk at 7.40 ns, no RTL change), is commit
 f63cd9a (runs 28 and 29 of [runs/runs.rst](runs/runs.rst), record
 [runs/027_release_1_3.rst](runs/027_release_1_3.rst)); `git checkout f63cd9a
 && make signoff THREADS=8` rebuilds it. Release 1.4 wins margin back at the
-same grade and is not yet released: it has no release commit. Its revision
-A passed the whole sign-off with `--record` (run 40, SIGNOFF PASS, 31
-checks), and its figures below come from runs 38 and 40 and the runs named
-in the table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst)).
+same grade and is not yet released: it has no release commit. Both its
+revisions passed the whole sign-off with `--record` under the current
+constraints (runs 42 and 43, SIGNOFF PASS with 31 and 32 checks), and its
+figures below come from runs 38, 40, 42 and 43 and the runs named in the
+table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst),
+[runs/042_scan_shift_faults.rst](runs/042_scan_shift_faults.rst)).
 
 | Target (specification) | Limit | Release 1.3 (f63cd9a) | Release 1.4 (run 38, not released) |
 |---|---|---|---|
@@ -30,7 +32,7 @@ in the table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst)).
 | Setup, slow corner, func | slack >= 0; 1.4's target +0.25 ns | +0.129 ns | +0.431 ns |
 | Hold, fast corner, func | slack >= 0 (kept: +0.05 ns) | +0.086 ns | +0.079 ns |
 | Flow's routed setup against the sign-off's, same database | 1.4: within 0.05 ns, each of the 100 worst endpoints within 0.10 ns | +0.296 ns, endpoints up to +0.326 ns (run 35) | -0.032 ns and up to -0.090 ns on run 25's database (run 35); 0.000 ns on run 38 |
-| Setup and hold, shift (40 ns) | slack >= 0 | A +2.244 ns, B +2.243 ns; +0.086 ns | A +2.322 ns; +0.079 ns (run 40) |
+| Setup and hold, shift (40 ns) | slack >= 0 | A +2.244 ns, B +2.243 ns; +0.086 ns (scan inputs at 10 ns, crossing bounds 8.0 ns) | A and B +1.322 ns; +0.079 ns (runs 42 and 43; scan inputs at 20 ns, crossing bounds 7.0 ns) |
 | Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | same SDC |
 | Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack and sdc checks, run 40) |
 | Static IR drop | 3% per rail; the block's share 0.5% | 0.069% VDD, 0.064% VSS; self-test 0.107% and 0.110% | 0.049% (run 40); self-test 0.103% VDD, 0.091% VSS |
@@ -42,10 +44,10 @@ in the table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst)).
 | Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (530.4 us at 7.40 ns) | 71,682 cycles (run 40) |
 | Size | planned 31,000 cells, corrected at RTL freeze to the measured 63,458 (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,100 cells synthesized | 64,374 cells synthesized |
 | Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 4,175,831 um2 | same |
-| Starting utilization | at most 52.4% | 52.3% at the floorplan, 55.9% final | 52.3% at the floorplan, 55.7% final |
+| Starting utilization | at most 52.4%, the floorplan stops above it | 52.3% at the floorplan, 55.9% final | 52.3% at the floorplan, 55.7% final |
 | Spare clusters | 2 to 3% of cell area, one within 75 um of every cell | floorplan check passes | floorplan check passes |
 | Routing, global route | 1.4: fullest tile at most 110%, at most 167 tiles over 100% | 168%, 334 tiles | 168%, 245 tiles (missed after three trials, run 36) |
-| Revision B | metal-only, at most 30 gates a change, spare cells only | 14 + 3 spare cells, 52 nets rerouted | 14 + 3 spare cells, 52 nets touched (run 39) |
+| Revision B | metal-only, at most 30 gates a change, spare cells only | 14 + 3 spare cells, 52 nets rerouted | 14 + 3 spare cells, 52 nets touched (runs 39, 41 and 43) |
 
 Power by class, summed from the sign-off's power table by
 `scripts/power_breakdown.py`
@@ -103,16 +105,28 @@ registers, and no longer to every second spare cluster or to the SRAMs.
 ## Status
 
 Release 1.3 is made. Release 1.4 is in progress: its RTL, flow and layout
-are committed, its targets of power, setup and hold are met, and its
-revision A passed the whole sign-off with `--record` (run 40), whose rows
-and views are committed. Revision B's sign-off with `--record` (run 41) and
-the clean-checkout release run are not yet made. Nothing stands in signoff/pending or tb/pending.
+are committed, its targets of power, setup and hold are met, and both its
+revisions passed the whole sign-off with `--record` (runs 42 and 43), whose
+rows and views are committed. The clean-checkout release run is not yet
+made. Nothing stands in signoff/pending or tb/pending.
 The figures of this README come from the runs it names, at commits a1bff7f
 (release 1.2), f63cd9a (release 1.3), f4e42c3, c7124a5 and 07204e6 (runs 31
-to 34 on release 1.3's databases), and 1c90df8 and b9d189a (runs 35 to 41,
-whose flow and RTL later commits leave unchanged).
+to 34 on release 1.3's databases), 1c90df8 and b9d189a (runs 35 to 41), and
+d90a525 (runs 42 and 43, whose design, constraint and flow files later
+commits leave unchanged).
 
 Closed:
+- Scan shift in RTL simulation: the accumulate clock's two assertions are
+  off while `scan_en` opens its gate, and the testbench's resets run shifts
+  with assertions on after a reset and after a period. The testbench of
+  this change fails on the RTL before it, and passes after it in the
+  simulator and in the sign-off's bench; synthesis gives the same netlist
+  and the routed netlist is proved equal to the mended RTL (29,572 points).
+- Shift mode is timed with the tester's 20 ns on the scan inputs and with
+  crossing bounds of 7.0 ns, as in functional mode: setup +1.322 ns and
+  hold +0.079 ns on both revisions (runs 42 and 43).
+- The floorplan stops above 52.4% starting utilization, and `make
+  floorplan_limit_case` in CI shows it stopping at 52.9%.
 - The flow's routed timing predicts the sign-off's (run 35, `make
   timing_correlation`). On release 1.3's routed database the flow read
   +0.425 ns and the sign-off +0.129 ns. Compared path by path over the
@@ -133,8 +147,8 @@ Closed:
   +0.698 ns). The bench passes unchanged on the RTL, with 71,682 frame
   cycles.
 - Release 1.4's revision A passed the whole sign-off with `--record` (run
-  40, SIGNOFF PASS, 31 checks), with the project's own checks of `make
-  signoff`: scan shift, reset X and reach, the routed netlist proved equal to
+  40, SIGNOFF PASS, 31 checks, and again as run 42 under the current
+  constraints), with the project's own checks of `make signoff`: scan shift, reset X and reach, the routed netlist proved equal to
   the RTL, the runs at 8.51 ns, stuck-at patterns at 98.24% with every
   pattern passing its routed netlist, the self-test's drop (0.103%) and
   current density (worst 0.785 of a limit), and no strict antenna marker.
@@ -144,9 +158,11 @@ Closed:
   spare cells, none added or moved, no violation, the XOR below Metal1 clean,
   29,575 points proved, the flag flop taken from the spares on free-running
   leaves (four sinks, 17.0 um from its driver), stuck-at coverage 98.26%.
-- CI (`.ci/run`) passed on a clean clone of 3ca4fba with an empty HOME in
-  87 minutes on a loaded machine; later commits change documents, records
-  and views.
+  Made again on run 42's database with the same spare map, it passed the
+  whole sign-off with `--record` (run 43, SIGNOFF PASS, 32 checks).
+- CI (`.ci/run`) passed on a clean clone of d90a525 with an empty HOME in
+  31 minutes beside a whole sign-off; later commits change documents and
+  records.
 - Every global-route tile at or over 110% is listed with the nets that cross
   it (`scripts/congestion_tiles.tcl`,
   [runs/congestion_tiles_run25.txt](runs/congestion_tiles_run25.txt)).
@@ -256,11 +272,9 @@ Closed:
   with a fault left out and from models that ignore pin faults.
 
 Open:
-- Release 1.4 is not released: revision B's whole sign-off with `--record`
-  (run 41 had passed 25 checks and failed none when it was cut short) and
-  then `make signoff` from a clean checkout of that commit are still to be
-  made. Revision B's rows in runs/signoff.csv are still release 1.3's. The kit's extra DRC rules on 1.4's GDS files and revision B's
-  self-test drop and transition patterns are not yet run.
+- Release 1.4 is not released: `make signoff` from a clean checkout is
+  still to be made. The kit's extra DRC rules on 1.4's GDS files and
+  revision B's self-test drop and transition patterns are not yet run.
 - Release 1.4's routing target is missed after three trials (run 36): the
   fullest tile stays at 168% in the gap between the west columns (target
   110%), and 245 tiles are over 100% (target 167). The capture memory's
@@ -294,7 +308,7 @@ Open:
 
 ## Releases
 
-Release 1.4 has no release commit yet (runs 35 to 39). Release 1.3 is
+Release 1.4 has no release commit yet (runs 35 to 43). Release 1.3 is
 commit f63cd9a (runs 25 to 30): `git checkout f63cd9a && make signoff
 THREADS=8`. Release 1.2 is commit a1bff7f (runs 17 to 22): `git
 checkout a1bff7f && make signoff THREADS=8`. Release 1.1 is commit d137cc5
