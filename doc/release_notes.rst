@@ -66,9 +66,11 @@ a static drop of 0.049%, 71,682 frame cycles, coverage of 99.7% of lines
 and 99.0% of branches, and 90% and 95% of mutants killed. Under the current
 shift constraints, run 42 (revision A, 31 checks) and run 43 (revision B,
 32 checks) gave SIGNOFF PASS with the same functional figures and shift
-setup +1.322 ns and hold +0.079 ns on both revisions. Its stuck-at patterns reach 98.24% and revision B's 98.26%.
-The self-test's drop is 0.103% and the worst supply via stack carries 0.785
-of its current limit. The strict antenna run found no marker.
+setup +1.322 ns and hold +0.079 ns on both revisions. The stuck-at patterns
+reach 98.24% on revision A and 98.26% on revision B, and the transition
+patterns 68.02% and 68.01%. The self-test's drop is 0.103% and the worst
+supply via stack carries 0.785 of its current limit, on both revisions
+(runs 40 and 44). The strict antenna run found no marker.
 
 1.3 Open items
 --------------
@@ -76,8 +78,7 @@ of its current limit. The strict antenna run found no marker.
 * The routing target is missed after three attempts (run 36): the fullest
   tile stays at 168% in the gap between the west columns, crossed by the
   capture memory's common write bus and address.
-* The kit's extra DRC rules on 1.4's GDS files, revision B's self-test drop
-  and transition patterns, and the clean-checkout release run.
+* The clean-checkout release run.
 
 2 Release 1.3
 =============
@@ -484,9 +485,11 @@ Release    Revision  Run                    Time        Markers
 1.2        B         20                     2 h 27 min  0
 1.3        A         30                     2 h 47 min  0
 1.3        B         30                     2 h 48 min  0
+1.4        A         44 (GDS of run 42)     2 h 2 min   0
+1.4        B         44 (GDS of run 43)     2 h 1 min   0
 =========  ========  =====================  ==========  =======
 
-Every group ended on all eight GDS files, the latch-up group LU.c and LU.c1
+Every group ended on all ten GDS files, the latch-up group LU.c and LU.c1
 included, and none found a marker.
 
 7 Tool versions

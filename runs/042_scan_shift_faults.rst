@@ -136,7 +136,46 @@ its routed netlist (98.26% of the collapsed faults, 97.63% uncollapsed, as in
 run 41), and the resets, ring and ring_reset runs passed at 8.51 ns on its
 RTL and routed netlist.
 
-5 Not run
+5 Revision B's self-test drop, transition patterns and extra DRC (run 44)
+=========================================================================
+
+Run 44 ran the checks of release 1.4 that were still missing, on the
+databases of runs 42 and 43. The self-test's drop (``make selftest_ir_revb``, the
+sign-off's power and drop checks on the testbench's selftest run) and the
+current density equal revision A's of run 40:
+
+.. code-block:: text
+
+   pass total: 80.75 mW on the run +test=selftest +seed=12 +period_ns=7.40 +revision=B
+   pass drop/VDD: 0.10283 % (at most 3), 1.23 mV
+   pass drop/VSS: 0.091 % (at most 3), 1.09 mV
+   CURRENT DENSITY PASS: 876644 segments, worst ratio 0.7846
+
+Revision B's transition-delay patterns (``make transition_atpg``,
+``transition_sim`` and ``transition_check`` with ``NETLIST`` and ``OUT`` set
+to revision B's) reach 68.01% test coverage of the collapsed transition
+faults (70.89% uncollapsed) with 4,143 patterns and 204.990 ms at the
+tester's clocks. 22,770 faults are left undecided at 2,000 conflicts. Every
+pattern passes the zero-delay simulation of the routed netlist through the
+real chains (32,872,562 bits compared, none mismatched), and 200 of 200
+planted delay faults are caught.
+
+The kit's extra DRC rules ran on both GDS files of runs 42 and 43, copied
+with their DEF and synthesized netlist to folders of their own, through
+``signoff/sfn_echo_drc.toml`` alone with ``-j 3`` and their own output
+folders, side by side from 00:52 UTC. Both ended with the drc check passed
+and no marker in any of the nine groups: revision A after 7,332 s
+(2 h 2 min) and revision B after 7,276 s (2 h 1 min). Density was not
+checked, and the SRAM macros are black boxes to the deck.
+
+===========  =====================================================================
+Revision     Date-free sha256 of 6_final.gds (``scripts/gds_digest.py``)
+===========  =====================================================================
+A (run 42)   a2342680307749411383c8c13ae9807ab6f21cec8431e98eb8c4ee359eebbaa0
+B (run 43)   a47bcfc5d91fbc204c51bc288ce67fcc8307241d1566c75bfce396d4f0095852
+===========  =====================================================================
+
+6 Not run
 =========
 
 The clean-checkout release run (``make signoff``) was not made, so these

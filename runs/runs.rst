@@ -461,3 +461,13 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - 1,225,691
      - `042_scan_shift_faults.rst`
+   * - 44
+     - aa79538
+     - checks on the databases of runs 42 and 43: the kit's extra DRC rules on both GDS files (no marker, 2 h 2 min and 2 h 1 min), revision B's self-test drop (0.103% and 0.091%, current density 0.785) and transition patterns (68.01%, 4,143 patterns, all passing, 200 of 200 planted faults caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `042_scan_shift_faults.rst`

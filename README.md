@@ -22,8 +22,8 @@ f63cd9a (runs 28 and 29 of [runs/runs.rst](runs/runs.rst), record
 same grade and is not yet released: it has no release commit. Both its
 revisions passed the whole sign-off with `--record` under the current
 constraints (runs 42 and 43, SIGNOFF PASS with 31 and 32 checks), and its
-figures below come from runs 38, 40, 42 and 43 and the runs named in the
-table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst),
+figures below come from runs 38, 40 and 42 to 44 and the runs named in
+the table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst),
 [runs/042_scan_shift_faults.rst](runs/042_scan_shift_faults.rst)).
 
 | Target (specification) | Limit | Release 1.3 (f63cd9a) | Release 1.4 (run 38, not released) |
@@ -35,12 +35,12 @@ table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst),
 | Setup and hold, shift (40 ns) | slack >= 0 | A +2.244 ns, B +2.243 ns; +0.086 ns (scan inputs at 10 ns, crossing bounds 8.0 ns) | A and B +1.322 ns; +0.079 ns (runs 42 and 43; scan inputs at 20 ns, crossing bounds 7.0 ns) |
 | Uncertainty, derates | 250 ps setup, 50 ps hold, 5% OCV | in the SDC, sign-off sdc check passes | same SDC |
 | Port budgets (smp, res, ring) | 3.4, 3.8, 25 ns from the mean clock arrival | met (slack and sdc checks) | met (slack and sdc checks, run 40) |
-| Static IR drop | 3% per rail; the block's share 0.5% | 0.069% VDD, 0.064% VSS; self-test 0.107% and 0.110% | 0.049% (run 40); self-test 0.103% VDD, 0.091% VSS |
-| Supply current density | the kit's DC limits | worst 0.954 of a via stack's limit (self-test) | worst 0.785 (self-test, run 40) |
-| DRC, LVS, antennas | clean; no antenna marker also without diode credit | clean (run 28); strict antenna clean (run 33) | clean (run 40); strict antenna clean (run 40); the kit's extra DRC rules not yet run |
+| Static IR drop | 3% per rail; the block's share 0.5% | 0.069% VDD, 0.064% VSS; self-test 0.107% and 0.110% | 0.049% (run 40); self-test 0.103% VDD, 0.091% VSS on both revisions (runs 40 and 44) |
+| Supply current density | the kit's DC limits | worst 0.954 of a via stack's limit (self-test) | worst 0.785 (self-test, A run 40, B run 44) |
+| DRC, LVS, antennas | clean; no antenna marker also without diode credit | clean (run 28); strict antenna clean (run 33) | clean (run 40); strict antenna clean (run 40); the kit's extra DRC rules without a marker on both GDS files (run 44) |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.7%, 99.0%; 27 of 30, 19 of 20 | 99.7%, 99.0%; 90% and 95% (run 40) |
 | Stuck-at test coverage | at least 98.0% on each revision | A 98.21%, B 98.23% | A 98.24% (run 40), B 98.26% (run 41) |
-| Transition-delay patterns | none | A 67.93%, B 67.94% | A 68.02%, 4,101 patterns, all passing, 200 of 200 planted delay faults caught (run 40) |
+| Transition-delay patterns | none | A 67.93%, B 67.94% | A 68.02%, 4,101 patterns (run 40); B 68.01%, 4,143 patterns (run 44); all passing, 200 of 200 planted delay faults caught on each |
 | Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (530.4 us at 7.40 ns) | 71,682 cycles (run 40) |
 | Size | planned 31,000 cells, corrected at RTL freeze to the measured 63,458 (specification, section 12); size check: at most 1.5 times the limits' 62,000 cells | 64,100 cells synthesized | 64,374 cells synthesized |
 | Outline | die frozen at RTL freeze, at most 4,176,000 um2 | 4,175,831 um2 | same |
@@ -112,8 +112,8 @@ made. Nothing stands in signoff/pending or tb/pending.
 The figures of this README come from the runs it names, at commits a1bff7f
 (release 1.2), f63cd9a (release 1.3), f4e42c3, c7124a5 and 07204e6 (runs 31
 to 34 on release 1.3's databases), 1c90df8 and b9d189a (runs 35 to 41), and
-d90a525 (runs 42 and 43, whose design, constraint and flow files later
-commits leave unchanged).
+d90a525 and aa79538 (runs 42 to 44, whose design, constraint and flow files
+later commits leave unchanged).
 
 Closed:
 - Scan shift in RTL simulation: the accumulate clock's two assertions are
@@ -127,6 +127,11 @@ Closed:
   hold +0.079 ns on both revisions (runs 42 and 43).
 - The floorplan stops above 52.4% starting utilization, and `make
   floorplan_limit_case` in CI shows it stopping at 52.9%.
+- Release 1.4's checks beyond the sign-off, on the databases of runs 42 and
+  43 (run 44): the kit's extra DRC rules found no marker on either GDS file,
+  and revision B's self-test drop (0.103% and 0.091%), current density
+  (worst 0.785) and transition patterns (68.01%, every pattern passing, 200
+  of 200 planted delay faults caught) match revision A's.
 - The flow's routed timing predicts the sign-off's (run 35, `make
   timing_correlation`). On release 1.3's routed database the flow read
   +0.425 ns and the sign-off +0.129 ns. Compared path by path over the
@@ -273,8 +278,7 @@ Closed:
 
 Open:
 - Release 1.4 is not released: `make signoff` from a clean checkout is
-  still to be made. The kit's extra DRC rules on 1.4's GDS files and
-  revision B's self-test drop and transition patterns are not yet run.
+  still to be made.
 - Release 1.4's routing target is missed after three trials (run 36): the
   fullest tile stays at 168% in the gap between the west columns (target
   110%), and 245 tiles are over 100% (target 167). The capture memory's
@@ -308,7 +312,7 @@ Open:
 
 ## Releases
 
-Release 1.4 has no release commit yet (runs 35 to 43). Release 1.3 is
+Release 1.4 has no release commit yet (runs 35 to 44). Release 1.3 is
 commit f63cd9a (runs 25 to 30): `git checkout f63cd9a && make signoff
 THREADS=8`. Release 1.2 is commit a1bff7f (runs 17 to 22): `git
 checkout a1bff7f && make signoff THREADS=8`. Release 1.1 is commit d137cc5
