@@ -15,6 +15,16 @@ def   = "build/layout/6_final.def"
 gds   = "build/layout/6_final.gds"
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# An all-zero profile at THRESHOLD 1, beside the main testbench
+[[extra_bench]]
+top      = "sfn_echo_silent_tb"
+files    = ["tests/bench/silent_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 

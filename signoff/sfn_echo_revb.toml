@@ -20,6 +20,16 @@ def   = "build/revb/6_final.def"
 gds   = "build/revb/6_final.gds"
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# An all-zero profile at THRESHOLD 1, beside the main testbench
+[[extra_bench]]
+top      = "sfn_echo_silent_tb"
+files    = ["tests/bench/silent_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
