@@ -6,6 +6,8 @@
 MUTANT_DIR      := build/mutant_tests
 MUTANT_PATCHES  := tests/mutants
 MUTANT_BENCH    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+SILENT_BENCH    := tests/bench/silent_tb.sv
+SILENT_TOP      := sfn_echo_silent_tb
 MUTANT_PERIOD   := 7.40
 MUTANT_SBY_TIME := 1200
 
@@ -43,6 +45,10 @@ $(MUTANT_DIR)/%/selftest.f: $(MUTANT_DIR)/%/files.f
 	@printf '%s\n' $(addprefix $(@D)/,$(RTL_FILES)) $(MUTANT_BENCH) $(MUTANT_SELFTEST_MODELS) $(MUTANT_PORT_CHECK) \
 	    $(addprefix -v ,$(MUTANT_CELLS)) > $@
 
+# The silent period's own bench on the same copy
+$(MUTANT_DIR)/%/silent.f: $(MUTANT_DIR)/%/files.f
+	@printf '%s\n' $(addprefix $(@D)/,$(RTL_FILES)) $(SILENT_BENCH) $(addprefix -v ,$(MUTANT_MODELS)) > $@
+
 # ============================================================================
 # Bench runs
 # ============================================================================
@@ -53,7 +59,7 @@ $(MUTANT_DIR)/%/selftest.f: $(MUTANT_DIR)/%/files.f
 define mutant_run
 	@echo "$(POPPY_VERSION): +test=$(2) +seed=$(3) on $(1)"
 	@start=$$(date +%s); status=0; \
-	poppy sim -f $(MUTANT_DIR)/$(1)/$(or $(4),files).f --top sfn_echo_tb --seed 1 -nospecify +define+FUNCTIONAL \
+	poppy sim -f $(MUTANT_DIR)/$(1)/$(or $(4),files).f --top $(or $(5),sfn_echo_tb) --seed 1 -nospecify +define+FUNCTIONAL \
 	    +incdir+tb --timescale 1ns/1ps --threads 1 --build-threads 2 \
 	    +test=$(2) +seed=$(3) +period_ns=$(MUTANT_PERIOD) > $(MUTANT_DIR)/$(1)/$(2).log 2>&1 || status=$$?; \
 	echo "exit $$status after $$(( $$(date +%s) - start )) s" >> $(MUTANT_DIR)/$(1)/$(2).log
@@ -87,17 +93,21 @@ mutant_runs: $(MUTANT_DIR)/clean/files.f \
              $(MUTANT_DIR)/22_core_reset_early/files.f \
              $(MUTANT_DIR)/26_corr_gate_reset_term/files.f \
              $(MUTANT_DIR)/94_work_taps_every_frame/files.f \
-             $(MUTANT_DIR)/103_corr_busy_always/files.f
+             $(MUTANT_DIR)/103_corr_busy_always/files.f \
+             $(MUTANT_DIR)/clean/silent.f \
+             $(MUTANT_DIR)/148_cancel_candidate_start/silent.f
 	$(call mutant_run,clean,resets,3)
 	$(call mutant_run,clean,ring_reset,11)
 	$(call mutant_run,clean,long,8)
 	$(call mutant_run,clean,image,6)
 	$(call mutant_run,clean,selftest,12,selftest)
+	$(call mutant_run,clean,silent,1,silent,$(SILENT_TOP))
 	$(call mutant_pass,resets)
 	$(call mutant_pass,ring_reset)
 	$(call mutant_pass,long)
 	$(call mutant_pass,image)
 	$(call mutant_pass,selftest)
+	$(call mutant_pass,silent)
 	@grep -q '^test port check: [0-9]* reads and [0-9]* writes at every profile bank$$' $(MUTANT_DIR)/clean/selftest.log \
 	    || { echo "FAIL: the test port check saw no whole test, see $(MUTANT_DIR)/clean/selftest.log"; exit 1; }
 	@echo "clean design passes the test port check in $$(grep -c '^test port check:' $(MUTANT_DIR)/clean/selftest.log) whole tests:$$(grep -m1 '^test port check:' $(MUTANT_DIR)/clean/selftest.log | cut -d: -f2)"
@@ -109,6 +119,8 @@ mutant_runs: $(MUTANT_DIR)/clean/files.f \
 	$(call mutant_caught,94_work_taps_every_frame,long,^BENCH FAIL.*result word)
 	$(call mutant_run,103_corr_busy_always,ring_reset,11)
 	$(call mutant_caught,103_corr_busy_always,ring_reset,corr_busy rose without corr_start)
+	$(call mutant_run,148_cancel_candidate_start,silent,1,silent,$(SILENT_TOP))
+	$(call mutant_caught,148_cancel_candidate_start,silent,^BENCH FAIL.*silent period)
 	$(call mutant_run,17_bist_read_on_write,selftest,12,selftest)
 	$(call mutant_caught,17_bist_read_on_write,selftest,test port read enable outside a March read)
 
