@@ -255,12 +255,44 @@ first pass's upper half, where ``A_BIST_MEN`` is low and the macro takes no
 access. The mutant fails the checker at the first write of the test, and the
 run then stops.
 
+The candidate magnitude cleared to 1 instead of 0 before each search
+(``rtl/cancel.v``), a mutant outside the sign-off's draws, changes a result
+only when every magnitude of a search is 0 or 1 and ``THRESHOLD`` is 0 or 1.
+The testbench plays no such profile and is held fixed, so a bench of its own
+does (``tests/bench/silent_tb.sv``, top ``sfn_echo_silent_tb``), which the
+sign-off runs beside the testbench as an extra bench. It writes
+``THRESHOLD`` 1 and ``ENABLE`` over the ring, sends the find-only frame and
+one period of 16 frames whose windows are all zero, and requires exactly five
+result words. The header must give K 0, ``first_mag`` 0, period 0, P 4 and
+``REF_READY`` 0, since no reference is loaded, and the MER sums must be 0.
+``PERIODS`` must then read 1, and ``STATUS``, ``SKIPPED`` and ``LAST_LAG`` 0.
+The mutant records 16 paths of lag 0 with ``first_mag`` 1 there and fails
+the run.
+
+The following weaknesses remain.
+
+- The stop term taken at equality needs a candidate exactly at
+  ``THRESHOLD``, and the candidate lag cleared to a value other than 0 needs
+  an all-zero profile at ``THRESHOLD`` 0. No run plays either.
+- The silent bench sees the header's ``REF_READY`` only at 0. The
+  testbench's long run sees it at 1.
+- The silent bench's filler samples are zero, so it would not see a window
+  that takes filler. The testbench's filler is random.
+- Verilator and the four-state simulator draw different random streams from
+  one seed of the testbench (seed 6 gives a ring phase of 41,832 ps in one
+  and 24,312 ps in the other), so a run repeats exactly only in the
+  simulator that made it. The silent bench draws the same stream in both.
+- The testbench holds both resets for 10 ring cycles from time 0, and the
+  ring clock's first rising edge comes up to 70 ns later, after its drawn
+  phase. The reset then spans at least nine ring edges and 8.6 running ring
+  cycles, close to the 8 that specification section 7.3 requires.
+
 ``make mutant_tests`` applies each patch of ``tests/mutants/`` to a copy of
 the RTL and requires the run named above to fail with the message of its own
 check, and the clean copy to pass. The ``selftest`` runs use the testbench's
 own SRAM models, and the clean one must also report two whole tests from the
 checker. It also runs both proofs and requires the wrong claim to fail. It
-takes about 3.5 minutes and is not part of CI.
+takes about 7.5 minutes beside two sign-off runs and is not part of CI.
 
 6 Stuck-at scan patterns
 ========================
