@@ -138,3 +138,35 @@ bench_851_reva bench_851_revb: bench_851_%:
 	    done; \
 	done; \
 	exit $$status
+
+# ============================================================================
+# Silent-period bench on the routed netlists
+# ============================================================================
+
+# The sign-off runs the extra bench on the RTL alone, so each revision's
+# routed netlist runs it here at 7.40 ns.
+SILENT_DIR    := $(SIM_DIR)/silent
+SILENT_BENCH  := tests/bench/silent_tb.sv
+SILENT_PERIOD := 7.40
+
+.PHONY: silent_netlists
+
+silent_netlists:
+	@mkdir -p $(SILENT_DIR)
+	@status=0; \
+	for revision in reva revb; do \
+	    netlist=$$(case $$revision in reva) echo $(GRADE_NETLIST_reva);; revb) echo $(GRADE_NETLIST_revb);; esac); \
+	    log=$(SILENT_DIR)/$$revision.log; \
+	    printf '%s\n' $$netlist $(SILENT_BENCH) $(addprefix -v ,$(SIM_MODELS)) > $(SILENT_DIR)/$$revision.f; \
+	    start=$$(date +%s); exit_code=0; \
+	    poppy sim -f $(SILENT_DIR)/$$revision.f --top sfn_echo_silent_tb --seed 1 -nospecify +define+FUNCTIONAL \
+	        --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	        +seed=1 +period_ns=$(SILENT_PERIOD) > $$log 2>&1 || exit_code=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$exit_code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "$$revision netlist, silent period at $(SILENT_PERIOD) ns: BENCH PASS in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        echo "FAIL: $$revision netlist, silent period at $(SILENT_PERIOD) ns (exit $$exit_code), see $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
