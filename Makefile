@@ -171,7 +171,7 @@ signoff:
 	$(MAKE) patterns_reva
 	signoff run $(SIGNOFF) --release -j $(THREADS)
 	$(MAKE) clock_report exceptions
-	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop revb_eq spare_map bench_851_revb
+	$(MAKE) revb_rtl revb_synth revb_layout revb_gds revb_scan revb_xprop revb_eq spare_map bench_851_revb silent_netlists
 	$(MAKE) handoff_revb patterns_revb
 	signoff run signoff/$(TOP)_revb.toml --release -j $(THREADS)
 	$(MAKE) atpg_target
