@@ -42,6 +42,10 @@ figures below come from runs 38, 40, 42 and 43 (*sfn_echo: Run Table*).
 * Shift mode times the scan inputs with the tester's 20 ns (10 ns before),
   and its crossing bounds are functional mode's 7.0 ns (8.0 ns before).
 * The floorplan stops when the starting utilization exceeds 52.4%.
+* A bench of its own plays an all-zero profile at ``THRESHOLD`` 1 and
+  requires a period with no path. The sign-off runs it beside the testbench
+  in its coverage and mutant checks, and ``make silent_netlists`` on both
+  routed netlists (run 45). The design is unchanged.
 
 1.2 Figures so far
 ------------------

@@ -638,6 +638,13 @@ ring_reset  11    6 s     15 s             pass
 A copy of the RTL in which the core leaves reset one ``clk`` edge early
 fails the resets run at 8.51 ns.
 
+The sign-off runs the silent-period bench (section 5) on the RTL alone.
+``make silent_netlists`` runs it at 7.40 ns on the routed netlist of each
+revision in the same way, and ``make signoff`` runs it once revision B is
+built. Both netlists pass it in about a minute each, and a copy of the RTL
+with the candidate-start mutant given in place of revision A's netlist
+fails it.
+
 9 Flow checks against the sign-off
 ==================================
 

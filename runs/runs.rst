@@ -471,3 +471,13 @@ which the router may still use. The table below lists the runs in order.
      - 0
      - n/a
      - `042_scan_shift_faults.rst`
+   * - 45
+     - 17d97bd
+     - the silent-period bench as an extra bench: the sign-off's lock, design, bench, coverage, mutant and gate-simulation checks on both revisions (databases of runs 42 and 43 rebuilt byte for byte), all passing; the bench also passes on both routed netlists and fails with the candidate-start mutant
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `045_silent_period.rst`

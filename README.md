@@ -38,7 +38,7 @@ the table ([runs/035_margin_7_40.rst](runs/035_margin_7_40.rst),
 | Static IR drop | 3% per rail; the block's share 0.5% | 0.069% VDD, 0.064% VSS; self-test 0.107% and 0.110% | 0.049% (run 40); self-test 0.103% VDD, 0.091% VSS on both revisions (runs 40 and 44) |
 | Supply current density | the kit's DC limits | worst 0.954 of a via stack's limit (self-test) | worst 0.785 (self-test, A run 40, B run 44) |
 | DRC, LVS, antennas | clean; no antenna marker also without diode credit | clean (run 28); strict antenna clean (run 33) | clean (run 40); strict antenna clean (run 40); the kit's extra DRC rules without a marker on both GDS files (run 44) |
-| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.7%, 99.0%; 27 of 30, 19 of 20 | 99.7%, 99.0%; 90% and 95% (run 40) |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.7%, 99.0%; 27 of 30, 19 of 20 | 99.7%, 99.3%; 90% and 95% (run 45, both revisions) |
 | Stuck-at test coverage | at least 98.0% on each revision | A 98.21%, B 98.23% | A 98.24% (run 40), B 98.26% (run 41) |
 | Transition-delay patterns | none | A 67.93%, B 67.94% | A 68.02%, 4,101 patterns (run 40); B 68.01%, 4,143 patterns (run 44); all passing, 200 of 200 planted delay faults caught on each |
 | Frame time, marker to last result word | 73,400 cycles | 71,682 cycles (530.4 us at 7.40 ns) | 71,682 cycles (run 40) |
@@ -108,14 +108,28 @@ Release 1.3 is made. Release 1.4 is in progress: its RTL, flow and layout
 are committed, its targets of power, setup and hold are met, and both its
 revisions passed the whole sign-off with `--record` (runs 42 and 43), whose
 rows and views are committed. The clean-checkout release run is not yet
-made. Nothing stands in signoff/pending or tb/pending.
+made. Nothing stands in signoff/pending or tb/pending. The testbench under
+tb/ is held fixed, so a new check stands in a bench of its own under
+tests/bench/.
 The figures of this README come from the runs it names, at commits a1bff7f
 (release 1.2), f63cd9a (release 1.3), f4e42c3, c7124a5 and 07204e6 (runs 31
 to 34 on release 1.3's databases), 1c90df8 and b9d189a (runs 35 to 41), and
 d90a525 and aa79538 (runs 42 to 44, whose design, constraint and flow files
-later commits leave unchanged).
+later commits leave unchanged), and 17d97bd (run 45).
 
 Closed:
+- An all-zero profile at `THRESHOLD` 1: a bench of its own
+  (`tests/bench/silent_tb.sv`) sends a find-only frame and one period of
+  zero windows and requires one period with no path, `first_mag` 0 and MER
+  sums of 0. Both sign-off configurations run it as an extra bench, which
+  counts in the coverage and mutant checks, and not in the bench check, the
+  gate simulation or at a release. `make silent_netlists` runs it on both
+  routed netlists (pass), and `make signoff` includes that. The candidate
+  magnitude cleared to 1 before each search (`rtl/cancel.v`, line 148)
+  fails this bench in both simulators and in `make mutant_tests` (seven
+  patches caught). Run 45 passed the lock, design, bench, coverage, mutant
+  and gate-simulation checks on both revisions with the bench in place
+  ([runs/045_silent_period.rst](runs/045_silent_period.rst)).
 - Scan shift in RTL simulation: the accumulate clock's two assertions are
   off while `scan_en` opens its gate, and the testbench's resets run shifts
   with assertions on after a reset and after a period. The testbench of
@@ -309,6 +323,15 @@ Open:
   (run 32). The chip fills the die and checks density after its fill.
 - Known weaknesses W2 to W4, W7 and W8 are listed in
   [doc/design_review.rst](doc/design_review.rst).
+- Two faults of the cancellation search are seen by no run: the stop term
+  taken at equality (it needs a candidate exactly at `THRESHOLD`) and the
+  candidate lag cleared to a value other than 0 (it needs an all-zero
+  profile at `THRESHOLD` 0). The silent-period bench sees `REF_READY` only
+  at 0. One seed of the testbench gives different random streams in
+  Verilator and in the four-state simulator (verification, section 5).
+- The testbench's twelve runs take 56 s to 76 s together (run 45 and the
+  bench-only run before it), over the 40 s that the sign-off asks for. The
+  sign-off notes it and does not fail.
 
 ## Releases
 
@@ -337,6 +360,7 @@ hand-off views, runs the project's own checks, and runs
 `make scan_sim`, `make xprop_sim`, `make reset_reach`, `make eq-routed`,
 `make clock_report`, `make exceptions`, `make layout_figures RUN=N`,
 `make spare_map`, `make mem_model_check`, `make mutant_tests`,
+`make silent_netlists` (the silent-period bench on both routed netlists),
 `make patterns_reva` and `make patterns_revb` (stuck-at patterns with the
 memory self-test's simulation of the tie faults on SRAM pins, the pattern
 simulation and the planted-fault checks), `make atpg_target`,
