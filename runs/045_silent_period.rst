@@ -46,12 +46,12 @@ its gate simulation or at a release.
 3 Results
 =========
 
-============================================  ===============  ===============
-Run                                           Clean RTL        Patch 148
-============================================  ===============  ===============
-Verilator, sign-off build, 7.40 ns            BENCH PASS, 3 s  fails, 3 s
-Four-state simulator, kit models              BENCH PASS, 25 s fails, 25 s
-============================================  ===============  ===============
+============================================  ================  ===============
+Run                                           Clean RTL         Patch 148
+============================================  ================  ===============
+Verilator, sign-off build, 7.40 ns            BENCH PASS, 3 s   fails, 3 s
+Four-state simulator, kit models              BENCH PASS, 25 s  fails, 25 s
+============================================  ================  ===============
 
 The patched copy records 16 paths of lag 0 with ``first_mag`` 1:
 
