@@ -179,9 +179,11 @@ Closed:
   leaves (four sinks, 17.0 um from its driver), stuck-at coverage 98.26%.
   Made again on run 42's database with the same spare map, it passed the
   whole sign-off with `--record` (run 43, SIGNOFF PASS, 32 checks).
-- CI (`.ci/run`) passed on a clean clone of d90a525 with an empty HOME in
-  31 minutes beside a whole sign-off; later commits change documents and
-  records.
+- CI (`.ci/run`) passed on a clean clone of 17d97bd, with the
+  silent-period bench, with an empty HOME in 71 minutes, half of them beside
+  run 45's two sign-off runs (31 minutes at d90a525). Later commits change
+  documents, records, `make signoff` and the new `make silent_netlists`,
+  which ran on its own.
 - Every global-route tile at or over 110% is listed with the nets that cross
   it (`scripts/congestion_tiles.tcl`,
   [runs/congestion_tiles_run25.txt](runs/congestion_tiles_run25.txt)).
